@@ -41,4 +41,254 @@ module mhx_issue_arb
   output logic ev_full
 );
 
+  localparam int CREDITS = 4;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int SLOT_W = $clog2(BUFFER_DEPTH);
+  localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
+
+  // buffer pointer with a phase bit that flips at each wrap
+  function automatic logic [SLOT_W:0] advance(input logic [SLOT_W:0] pointer);
+    if (pointer[SLOT_W-1:0] == SLOT_W'(BUFFER_DEPTH - 1)) begin
+      return {!pointer[SLOT_W], SLOT_W'(0)};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // lane credits and buffer room, checked at the pick
+  logic [1:0][2:0] credit;
+  logic [1:0][COUNT_W-1:0] reserved;
+  logic [1:0][2:0] credit_next;
+  logic [1:0][COUNT_W-1:0] reserved_next;
+  logic [1:0] lane_open;
+
+  // P1 and P2
+  logic p1_valid;
+  logic p1_shared_write;
+  logic [1:0] p1_host;
+  mhx_req_t p1_req;
+  logic p2_valid;
+  logic p2_shared_write;
+  logic [1:0] p2_host;
+  mhx_req_t p2_req;
+
+  // hosts with a shared write in P1 or P2 wait for its result
+  logic [3:0] busy;
+  logic [3:0] request;
+
+  for (genvar h = 0; h < 4; h++) begin : g_request
+    assign busy[h] = (p1_shared_write & (p1_host == 2'(h))) | (p2_shared_write & (p2_host == 2'(h)));
+    assign request[h] = host_valid[h] & !busy[h] & lane_open[host_req[h].is_write ? 0 : 1];
+  end
+
+  // round robin pick
+  logic [1:0] last_host;
+  logic [3:0] grant;
+
+  always_comb begin
+    logic [1:0] candidate;
+    logic found;
+    grant = '0;
+    found = 1'b0;
+    for (int i = 1; i <= 4; i++) begin
+      candidate = last_host + 2'(i);
+      if (!found && request[candidate]) begin
+        grant[candidate] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign host_pick = grant;
+
+  logic picked;
+  logic [1:0] picked_host;
+  mhx_req_t picked_req;
+
+  always_comb begin
+    picked_host = '0;
+    picked_req = '0;
+    for (int h = 0; h < 4; h++) begin
+      if (grant[h]) begin
+        picked_host = picked_host | 2'(h);
+        picked_req = picked_req | host_req[h];
+      end
+    end
+  end
+
+  assign picked = |grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_host <= 2'd3;
+      p1_valid <= 1'b0;
+      p1_shared_write <= 1'b0;
+      p2_valid <= 1'b0;
+      p2_shared_write <= 1'b0;
+    end else begin
+      if (picked) begin
+        last_host <= picked_host;
+      end
+      p1_valid <= picked;
+      p1_shared_write <= picked & picked_req.is_write & picked_req.shared;
+      p2_valid <= p1_valid;
+      p2_shared_write <= p1_shared_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_host <= picked_host;
+    p1_req <= picked_req;
+    p2_host <= p1_host;
+    p2_req <= p1_req;
+  end
+
+  // conflict check, result registered in the table
+  assign ct_valid = p1_shared_write;
+  assign ct_line = p1_req.line;
+
+  logic rejected;
+  logic send;
+
+  assign rejected = p2_shared_write & (ct_result != CT_ACCEPT);
+  assign send = p2_valid & !rejected;
+
+  for (genvar h = 0; h < 4; h++) begin : g_result
+    assign host_result_valid[h] = p2_shared_write & (p2_host == 2'(h));
+  end
+
+  assign host_result = ct_result;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_retry <= 1'b0;
+      ev_skip <= 1'b0;
+      ev_full <= 1'b0;
+    end else begin
+      ev_retry <= p2_shared_write & (ct_result == CT_RETRY);
+      ev_skip <= p2_shared_write & (ct_result == CT_SKIP);
+      ev_full <= p2_shared_write & (ct_result == CT_RETRY) & ct_full;
+    end
+  end
+
+  // golden lookup in P2
+  mhx_lookup_t lookup;
+
+  assign lookup.op = p2_req.is_write ? OP_ISSUE_WRITE : OP_ISSUE_READ;
+  assign lookup.index = p2_req.index;
+  assign lookup.writer = p2_req.host;
+  assign lookup.version = '0;
+  assign lk_valid[0] = send & p2_req.is_write;
+  assign lk_valid[1] = send & !p2_req.is_write;
+  assign lk[0] = lookup;
+  assign lk[1] = lookup;
+
+  // per-lane buffers, filled in lookup order and completed in the same order by rt
+  logic [1:0] take;
+  logic [1:0] leave;
+  logic [1:0] give_back;
+  logic [1:0][SLOT_W:0] push_pointer;
+  logic [1:0][SLOT_W:0] return_pointer;
+  logic [1:0][SLOT_W:0] pop_pointer;
+  logic [1:0] ready;
+  mhx_req_t [1:0] head_req;
+  logic [1:0][VER_W-1:0] head_version;
+
+  assign take[0] = picked & picked_req.is_write;
+  assign take[1] = picked & !picked_req.is_write;
+  assign leave[0] = wr_valid & wr_ready;
+  assign leave[1] = rd_valid & rd_ready;
+  assign give_back[0] = rejected;
+  assign give_back[1] = 1'b0;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    mhx_req_t request_store [BUFFER_DEPTH];
+    logic [VER_W-1:0] version_store [BUFFER_DEPTH];
+    logic [VER_W-1:0] returned;
+
+    // writes carry the new version, reads the snapshot lo
+    if (lane == 0) begin : g_write
+      assign returned = rt[lane].version;
+    end else begin : g_read
+      assign returned = rt[lane].version - VER_W'(rt[lane].distance);
+    end
+
+    always_ff @(posedge clk) begin
+      if (lk_valid[lane]) begin
+        request_store[push_pointer[lane][SLOT_W-1:0]] <= p2_req;
+      end
+      if (rt_valid[lane]) begin
+        version_store[return_pointer[lane][SLOT_W-1:0]] <= returned;
+      end
+    end
+
+    assign ready[lane] = pop_pointer[lane] != return_pointer[lane];
+    assign head_req[lane] = request_store[pop_pointer[lane][SLOT_W-1:0]];
+    assign head_version[lane] = version_store[pop_pointer[lane][SLOT_W-1:0]];
+
+    // credit and room
+    assign credit_next[lane] = credit[lane] - 3'(take[lane]) + 3'(lk_pop[lane]) + 3'(give_back[lane]);
+    assign reserved_next[lane] = reserved[lane] + COUNT_W'(take[lane]) - COUNT_W'(leave[lane]) - COUNT_W'(give_back[lane]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        push_pointer[lane] <= '0;
+        return_pointer[lane] <= '0;
+        pop_pointer[lane] <= '0;
+        credit[lane] <= 3'(CREDITS);
+        reserved[lane] <= '0;
+        lane_open[lane] <= 1'b1;
+      end else begin
+        if (lk_valid[lane]) begin
+          push_pointer[lane] <= advance(push_pointer[lane]);
+        end
+        if (rt_valid[lane]) begin
+          return_pointer[lane] <= advance(return_pointer[lane]);
+        end
+        if (leave[lane]) begin
+          pop_pointer[lane] <= advance(pop_pointer[lane]);
+        end
+        credit[lane] <= credit_next[lane];
+        reserved[lane] <= reserved_next[lane];
+        lane_open[lane] <= (credit_next[lane] != '0) & (reserved_next[lane] != COUNT_W'(BUFFER_DEPTH));
+      end
+    end
+
+    // golden returns never outrun the lookups, and the room count keeps the buffer from overflowing
+    assert property (@(posedge clk) disable iff (rst) !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
+    assert property (@(posedge clk) disable iff (rst) !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) disable iff (rst) credit[lane] <= 3'(CREDITS));
+    assert property (@(posedge clk) disable iff (rst) !take[lane] || (credit[lane] != '0));
+  end
+
+  // conflict entries of buffered writes
+  logic ct_valid_store [BUFFER_DEPTH];
+  logic [CT_ID_W-1:0] ct_entry_store [BUFFER_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (lk_valid[0]) begin
+      ct_valid_store[push_pointer[0][SLOT_W-1:0]] <= p2_shared_write;
+      ct_entry_store[push_pointer[0][SLOT_W-1:0]] <= ct_entry;
+    end
+  end
+
+  // link port side
+  assign wr_valid = ready[0];
+  assign wr.req = head_req[0];
+  assign wr.version = head_version[0];
+  assign wr.ct_valid = ct_valid_store[pop_pointer[0][SLOT_W-1:0]];
+  assign wr.ct_entry = ct_entry_store[pop_pointer[0][SLOT_W-1:0]];
+  assign rd_valid = ready[1];
+  assign rd.req = head_req[1];
+  assign rd.version = head_version[1];
+  assign rd.ct_valid = 1'b0;
+  assign rd.ct_entry = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (reserved_next == '0);
+    end
+  end
+
 endmodule
