@@ -1,0 +1,707 @@
+Derrick-MHX specification
+=========================
+
+Derrick-MHX is the multi-host exerciser and checker of a CXL memory-pool validation device. It emulates eight
+hosts that drive the pooled memory device under test through the device's two-port CXL controller, and it checks
+every line that comes back against a golden image of the writes it has issued. The block abuts the controller along
+its south edge. It is one flat ASAP7 block at 1.125 GHz (888.9 ps) with about 50,000 standard cells and 20 SRAM
+macros of 128 words by 64 bits (``fakeregfile_128x64``, one read port, one write port, bit write mask).
+
+Hosts 0 to 3 issue on port 0 and hosts 4 to 7 on port 1. Each port drives an M2S channel (96-bit header, 256-bit
+data beat) and receives an S2M channel (64-bit header, 256-bit beat). Every channel has separate header and data
+lanes, each with its own valid and credit return, so that a read request header can travel beside the second beat
+of a write. A 64-byte line is two beats. Ports, formats and registers are given in the interface document.
+
+
+Function
+--------
+
+Each host generator runs an address stream over its own private window and over one shared window, sequential,
+strided or pseudo-random, with a programmable mix of reads and writes and programmable request fields per region.
+Every write carries its writer, its line address and a version number in the first 64-bit word of the line, and a
+keyed mix of that word in the other seven words. The golden image holds, for each of 4,096 lines, the writer and
+version of the latest write issued and how far the device may lag behind it. A read passes when the version that
+comes back lies between the oldest version the device may still hold when the read was issued and the latest
+version issued when the response arrives, and when the rest of the line matches the pattern of that version.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 34 8 38
+
+   * - Unit
+     - Module and instance
+     - Count
+     - Function
+   * - host generator
+     - ``mhx_host_gen``, ``g_host[h].u_host``
+     - 8
+     - address stream, read and write mix, request fields, at most one request per cycle
+   * - issue arbiter
+     - ``mhx_issue_arb``, ``g_port[p].u_arb``
+     - 2
+     - round robin over the port's four hosts, one request per cycle, issue-side golden lookups
+   * - conflict table
+     - ``mhx_conflict_table``, ``u_conflict``
+     - 1
+     - ``CONFLICT_DEPTH`` entries of shared-line writes in flight, two 40-bit lookups per cycle
+   * - golden image
+     - ``mhx_golden``, ``u_golden`` with ``g_bank[b].u_bank`` and ``u_xbar``
+     - 1, 16, 1
+     - version state of 4,096 lines, eight lookup lanes
+   * - tag tracker
+     - ``mhx_tag_tracker``, ``g_port[p].u_tracker``
+     - 2
+     - 128 tags of 128 bits in two macros, free-tag list, response screen state, tag ages
+   * - pattern expander
+     - ``mhx_expander``, ``g_port[p].u_expander``
+     - 2
+     - write beats from the first word and the key
+   * - checker
+     - ``mhx_checker``, ``g_port[p].u_checker``
+     - 2
+     - response screen, beat rebuild and compare, completion lookups, verdict
+   * - link port
+     - ``mhx_link_port``, ``g_port[p].u_link``
+     - 2
+     - port registers, credit counters, tag allocation, S2M FIFOs
+   * - register block
+     - ``mhx_axil_slave`` and ``mhx_regs``, ``u_axil`` and ``u_regs``
+     - 1
+     - AXI4-Lite slave, configuration, counters, first-failure log, initialization and drain control
+   * - wrappers
+     - ``mhx_sram_128x64``, ``mhx_clock_gate``, ``mhx_reset_sync``
+     - 20, 1, 2
+     - the only modules that name kit cells or macros
+
+A request moves through the block as follows. A host presents it to its port's arbiter, which picks one request
+per cycle. A write to the shared window is checked against the conflict table in the next cycle and is accepted,
+returned to the host for a retry, or skipped. The arbiter then sends a lookup to the golden image, which assigns a
+write its version and gives a read its snapshot. When the lookup returns, the link port allocates a tag, writes the
+tag's record into the tracker, and sends the header. For a write, the expander turns the first word into the two
+beats, which leave with and after the header. On the way back the link port registers the S2M lanes into FIFOs.
+The checker screens each response against the tags it expects, reads the tag's record, rebuilds the expected
+pattern from the returned first word, looks up the golden entry once more and gives the verdict. Counters and the
+first failure go to the register block.
+
+
+Clocking
+--------
+
+``clk`` is the only clock input. The AXI clock ``aclk`` is ``clk`` passed through one clock gate
+(``u_aclk_gate``, wrapper ``mhx_clock_gate`` around an ASAP7 ICG) whose enable is the input ``aclk_en``. The
+device's clock controller drives ``aclk_en`` high in every core cycle that ends on a rising edge of the management
+processor's 562.5 MHz clock, which is every second core cycle. The gate passes the ``clk`` pulse that ends such a
+cycle, so ``aclk`` is a generated clock with edges 1, 2 and 5 of ``clk`` (period 1,777.8 ps, high for 444.4 ps).
+The phase of ``aclk`` is given at the boundary and the block needs one clock tree.
+
+Every path between ``clk`` and ``aclk`` is a one-core-cycle path, so no multicycle exception is needed. A level
+launched on ``aclk`` is seen by ``clk`` for two core cycles, and a one-cycle pulse on ``clk`` can be missed by
+``aclk``. Commands from the register block to the core are therefore toggles, which the core acts on once, and
+events from the core to the register block are counts or flags held until read or cleared.
+
+The block has two modes. In ``func`` ``scan_en`` is held low. In ``shift`` ``scan_en`` forces every clock gate
+open, so ``aclk`` equals ``clk``, and 32 balanced chains of at most 450 flops shift at 100 MHz. Chains are stitched
+by location, never end on a synchronizer's first stage, and get a lockup latch where they change clock branch.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Both are active low. Each enters a two-stage
+synchronizer in its own domain (``u_core_reset_sync`` on ``clk``, ``u_axi_reset_sync`` on ``aclk``), and the core
+reset then fans out through one register per floorplan region. Every flop has a synchronous reset, because the
+ASAP7 scan flops have no other, so ``clk`` must run while ``rst_n`` is low and ``aclk_en`` must keep toggling while
+``axi_aresetn`` is low.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset (``rst_n``)
+     - AXI reset (``axi_aresetn``)
+   * - cleared
+     - hosts, arbiters, conflict table, golden image, trackers, quarantine, expanders, checkers, link ports,
+       counters, ``CYCLES``, first-failure log, in-use copies of key and windows
+     - AXI slave and every configuration register (``CONTROL.run`` clears, so the hosts stop issuing), command
+       toggles, key-written flag
+   * - kept
+     - configuration registers and the key-written flag
+     - golden image, in-use copies, counters, first-failure log, traffic in flight
+   * - link ports
+     - all valid and credit outputs low until the initialization ends
+     - stay open, responses in flight are checked and counted
+   * - AXI port
+     - accepts transfers, a ``COMMAND`` write is ignored, core registers read their reset values
+     - ``awready``, ``wready`` and ``arready`` low, ``bvalid`` and ``rvalid`` low
+   * - afterwards
+     - golden initialization (128 cycles), then drain (``DRAIN`` cycles), then hosts may run
+     - software sets the configuration again, the in-use copies still apply
+
+No port accepts a transfer while the logic behind it is in reset. During a core reset the link valid and credit
+outputs are low, and the controller, whose transaction layer is reset by the same ``rst_n``, holds no S2M credit,
+so nothing can be sent to the block. The M2S credit counters of both link ports are reset by the synchronizer's
+output directly and leave reset one cycle ahead of the rest of the core, so that a credit that the controller
+returns after its own reset is never lost. The controller must wait at least 16 core cycles after its reset ends
+before it returns the first credit (see the integration notes). During an AXI reset the AXI slave holds every ready
+and valid output low.
+
+A core reset in mid-traffic abandons every request in flight. The device may still return responses to them
+after the reset, carrying tags that the new run will reuse. The block therefore follows every initialization with a
+drain. The sequence after ``rst_n`` rises is as follows.
+
+.. list-table:: Core reset sequence
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cycle (after ``rst_n`` rises at the pin)
+     - Event
+   * - 2 to 3
+     - synchronizer output falls, M2S credit counters count from here
+   * - 3 to 4
+     - region resets fall, the register block issues ``init_start`` in its first cycle out of reset
+   * - next 128 cycles
+     - golden initialization (``STATUS.init_busy``), which sets every entry to writer 0, distance 0 and version 0
+       in all 16 banks in parallel, after the key, windows, sizes and index bases are copied into use
+   * - next ``DRAIN`` cycles
+     - drain (``STATUS.drain_busy``), in which the initial S2M credits (16 header, 32 beat) are returned one pulse
+       per cycle and every response is consumed, counted in ``DROPPED`` and discarded without a check or a log
+       entry
+   * - afterwards
+     - hosts run when ``CONTROL.run`` is set and the key is fresh
+
+With the default ``DRAIN`` of 1,024 the first request can leave about 1,160 cycles (1.03 µs) after ``rst_n``
+rises. ``DRAIN`` must exceed the device's longest round trip. Each tag also carries a two-bit epoch in the header,
+which advances whenever the tag is released, so that a late response that arrives after the drain is caught as an
+unknown tag rather than matched to a new request.
+
+A software initialization (``COMMAND.init``) runs the same 128 cycles and drain without a reset. It starts only
+when ``CONTROL.run`` is clear, the issue and completion pipelines are empty and no tag is outstanding
+(quarantined tags excepted). Until then it is held pending (``STATUS.init_pending``) and the hosts stay stopped.
+
+A command that the register block holds as a toggle is acted on by the core only when the core's copy of the toggle
+differs from it. While either reset or the initialization is in progress the core's copy follows the toggle without
+acting, so that no reset can fire a command.
+
+
+Golden image and the read check
+-------------------------------
+
+A line's golden entry is 32 bits.
+
+.. list-table:: Golden entry
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - writer
+     - host of the latest write issued
+   * - 28:21
+     - distance ``d``
+     - latest version issued minus the latest version known to be applied, saturating at 255
+   * - 20:0
+     - version
+     - latest version issued, counted modulo 2\ :sup:`21`
+
+The 12-bit golden index of a request is the window's index base plus the request's offset, modulo 4,096. The bank
+is ``idx[3:0] ^ idx[7:4] ^ idx[11:8]``, the SRAM word is ``idx[11:5]`` and ``idx[4]`` selects the half (0 for bits
+31:0, 1 for bits 63:32). The mapping is one-to-one, since the bank, word and half give back every index bit. Each
+bank does its read-modify-write in its own pipeline. It reads, modifies, and writes two cycles later, and forwards
+each half-word from both write stages to a new read of the same word.
+
+.. list-table:: Golden operations
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Operation
+     - Entry update
+     - Returned to the requester
+   * - issue write
+     - version + 1, ``d`` = min(``d`` + 1, 255), writer = host
+     - the new entry, whose version the write carries
+   * - issue read
+     - none
+     - the entry, from which ``lo`` = version - ``d`` (mod 2\ :sup:`21`)
+   * - write completion of version ``w``
+     - ``d`` = min(``d``, (version - ``w``) mod 2\ :sup:`21`)
+     - the updated entry
+   * - read completion
+     - none
+     - the entry, whose version is ``hi`` and writer ``gw``
+
+A write completion may lower ``d`` because the device applies one port's writes to one line in arrival order, so
+the completion of ``w`` shows that every earlier version is applied too. Completions that return out of order are
+harmless, since ``d`` only takes the lesser value. ``lo`` is the oldest version that the device may still hold when
+the read is issued.
+
+The returned first word gives the version ``v``, the writer and the line. A read passes when all of these hold:
+
+* ``(v - lo) mod 2^21 <= (hi - lo) mod 2^21``
+* ``v != hi`` or the writer equals ``gw``
+* the line equals the line in the tag's record
+* every mix word of both beats equals the one rebuilt from the returned first word and the key in use
+* the poison bit of the response is 0
+
+When several checks fail, the lowest failure code is logged (the codes are listed in the interface document). The
+writer is compared only for ``v = hi``, because the golden image keeps only the latest writer. The mix words carry
+the writer of every version.
+
+Version 0 means that no write to the line has completed since the initialization. A read whose ``lo`` is 0 is
+counted as unchecked, not passed, because the device may still hold data from before the initialization. Only the
+protocol checks (failure codes 6 to 8) apply to it.
+
+All version arithmetic is serial arithmetic modulo 2\ :sup:`21`. The check stays correct when the version wraps
+from 2,097,151 to 0, as long as ``hi - lo`` is below 2\ :sup:`21`, which the tag count guarantees by a wide margin.
+After a wrap the version passes through 0 again, and a read whose ``lo`` happens to be 0 at that moment is counted
+as unchecked. ``d`` saturates at 255 as a guard only. Every write to a line whose completion has not returned is
+either between its golden lookup and its tag allocation (a few requests) or holds one of the 128 tags of the one
+port that writes the line, outstanding or quarantined, so ``d`` stays well below 255 while index ranges are kept
+apart. A saturated ``d`` would make ``lo`` newer than the oldest version that the device may hold.
+
+
+Pattern key and configuration in use
+------------------------------------
+
+The 64-bit pattern key, the window bases, sizes and golden index bases are copied into use at the start of every
+initialization and do not change until the next one. Completions read only these in-use copies and the tracker
+record, never live configuration, so moving a window or changing the key under traffic cannot fail a good device.
+Writes to those registers take effect at the next initialization.
+
+Any write to ``KEY_LO`` or ``KEY_HI`` sets a key-written flag. Each initialization consumes the flag at its start.
+The hosts run only if the initialization in use consumed a set flag, and ``STATUS.key_stale`` shows that they may
+not. A write during an initialization sets the flag for the next one. The flag survives a core reset, so a key
+written before a core reset is consumed by the initialization that follows it, and an AXI reset clears it.
+
+The rule exists because a core reset sets every version back to 0. Data left in the device by the previous run
+carries versions that the new run will issue again, so without a new key an old line can pass as a new one. Software
+must write a key that differs from every key used since the device's memory was last overwritten.
+
+
+Ordering the device must keep
+-----------------------------
+
+The read check assumes that the device keeps these rules, so that every failure it reports is a fault of the
+device.
+
+* Writes to one line that arrive on one port are applied in arrival order.
+* A write completion is sent only after its write is applied.
+* A read returns the line as applied when the read is served. A read that arrives after a write's completion has
+  been sent therefore returns that write's data or later data, on either port.
+* Every request gets exactly one response, on the port that carried it, with the tag, line and request fields of
+  the request echoed as the interface document lists.
+
+Nothing else is ordered. Responses may return in any order, and reads may pass writes. The block keeps the rest
+itself. A port sends its writes in pick order, so writes to one line leave in the order of their versions. A shared
+line never has two writes in flight, because of the conflict table, and a private window belongs to one host on one
+port.
+
+
+Issue pipeline
+--------------
+
+.. list-table:: Issue pipeline, per port
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Stage
+     - Cycles
+     - Work
+   * - P0 pick
+     - 1
+     - round robin over the port's four hosts, masking those whose shared write is in P1
+   * - P1 conflict check
+     - 1
+     - a shared-window write is compared with every valid entry and with the other port's P1 shared write, decided
+       and, if accepted, inserted, and the result goes back to the host in the same cycle
+   * - golden lookup
+     - 6 or more
+     - requester register, register beside the bank, SRAM read, bank output register, return register beside the
+       requester, and requester, with more cycles for a lane queue or a lost bank arbitration
+   * - issue queue
+     - 0 or more
+     - the request waits for the link port
+   * - send
+     - 1
+     - the link port takes a write or a read (alternating when both wait) when it holds a header credit, a free tag
+       and, for a write, two beat credits, then allocates the tag, writes the tracker row and passes the first word
+       to the expander
+   * - expand
+     - 2
+     - mix words of beat 0, then beat 1 one cycle later (``MIX_LATENCY``)
+   * - M2S registers
+     - 1
+     - header and beat 0 leave together, beat 1 in the next data-lane transfer
+
+A request is sent only after its golden lookup returns, because a write's data carries its version and a read's
+snapshot must be taken before the device can see the read. Each requester (issue and completion of each port) has
+two lanes into the golden image, one for writes and one for reads, each with a four-entry queue and four credits.
+The crossbar gives each bank one lookup per cycle in round robin over the eight lanes, and a head that loses waits.
+Lookups of one lane return in order, lookups of different lanes may return out of order, and the issue path after
+P1 is elastic. A lookup returns the golden entry after its operation.
+
+
+Completion pipeline
+-------------------
+
+.. list-table:: Completion pipeline, per port
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Stage
+     - Cycles
+     - Work
+   * - S2M registers
+     - 1
+     - inputs registered, headers into a 16-entry FIFO, beats into a 32-entry FIFO
+   * - screen
+     - 1
+     - the header is popped and its tag checked against the screen flops (outstanding, epoch, kind), and a read
+       response takes its two beats in order, which a screened-out one discards
+   * - tracker read and rebuild
+     - 2
+     - the tracker row is read by tag and the tag released (epoch + 1), while the mix words are rebuilt from the
+       returned first word with the key in use
+   * - golden lookup
+     - 6 or more
+     - lane 0 for a write completion (updates ``d``), lane 1 for a read completion (reads ``hi`` and ``gw``)
+   * - verdict
+     - 1
+     - pass or failure, counters, failure report, release of the conflict-table entry
+
+The screen holds in flops which tags are outstanding, with their epoch and kind. A response whose tag is not
+outstanding, carries the wrong epoch, or is of the wrong kind, and a duplicate, is logged as a protocol failure and
+dropped before it reaches the tracker record, the golden image, the conflict table or the free list. Responses
+that pass the screen release their tag at the tracker read, since the pipeline carries what it read. Time-outs use
+the tracker read port in a cycle with no response.
+
+
+Conflict table
+--------------
+
+The conflict table holds ``CONFLICT_DEPTH`` entries (default 32, legal 16 to 48) of shared-window writes in flight,
+each with its 40-bit line address and a valid and failed bit. In P1 a port's shared write compares its line with
+every valid entry and with the other port's P1 shared write. The first case in the table that applies decides.
+
+.. list-table:: Conflict decision in P1
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Case
+     - Result
+     - Counted
+   * - line matches a failed entry, or every entry has failed
+     - SKIP
+     - ``SKIPS``
+   * - line matches a live entry
+     - RETRY
+     - ``RETRIES``
+   * - both ports on one line this cycle, the other port holds the tie
+     - RETRY
+     - ``RETRIES``
+   * - no free entry
+     - RETRY
+     - ``RETRIES`` and ``TABLE_FULL``
+   * - otherwise
+     - ACCEPT, inserted into a free entry in P1
+     - 
+
+The tie priority starts with port 0 after a core reset and passes to the other port after every cycle in which it
+decided a tie. A RETRY returns the request to its host, which presents the same request again later, while the
+arbiter moves on. ACCEPT and SKIP advance the host's stream, and a skipped write sends nothing. Because compare,
+decision and insertion all happen in P1, no two valid entries ever hold one line.
+
+An entry is released when its write's completion passes the screen. If the write times out instead, the entry is
+marked failed and stays valid until the next core reset. Later writes to that line are skipped and counted rather
+than retried for ever. When every entry has failed, ``STATUS.ct_dead`` is set and every shared write is skipped.
+
+
+Time-out
+--------
+
+The register block emits an epoch tick every ``TIMEOUT`` core cycles (default 4,096), shared by both ports. Each
+outstanding tag has a two-bit age that is cleared at allocation and counts ticks, saturating at 3. A tag of age 3
+has timed out. It is logged (code 9) with the record's fields, no longer outstanding, its epoch advanced, and it is
+quarantined until the next core reset. A late response to it is then an unknown-tag failure.
+
+A tag therefore times out at the third tick after its allocation, between 2 x ``TIMEOUT`` + 1 and 3 x ``TIMEOUT``
+cycles after it (8,193 to 12,288 cycles with the default, 7.3 to 10.9 µs), and later if responses keep the
+completion path busy. A response never times out when it reaches the screen within 2 x ``TIMEOUT`` cycles of the
+tag's allocation. ``TIMEOUT`` must be set so that 2 x ``TIMEOUT`` exceeds the device's longest round trip.
+
+
+Throughput
+----------
+
+Per port and per two cycles the link carries one write (header and two beats) and one read request on M2S, and
+one read response (header and two beats) and one write completion on S2M. That is one 64-byte line every two
+cycles each way, 500 lines per 1,000 cycles, or 64 B x 1.125 GHz / 2 = 36 GB/s per port and direction. The data
+lanes are then fully used, so every unit on the path accepts one request or beat per cycle without a bubble. The
+target holds when no shared-line conflict stalls the port, for private writes and any reads, with a device round
+trip ``R`` up to 100 cycles. ``R`` counts from a header leaving the M2S pins to its response header reaching the S2M
+pins.
+
+The bounds below set that range.
+
+* Golden lanes. Each requester makes one lookup per cycle at the target rate, alternating write and read, so each
+  lane runs at half its capacity and four requesters load the 16 banks to a quarter on average.
+* Tags. A tag is held from its allocation at send to the completion's tracker read, ``R`` plus about five cycles
+  (three before the header reaches the pins, two from the S2M pins to the tracker read). A port allocates one tag
+  per cycle, so 128 tags sustain the rate while ``R`` + 5 <= 128, that is ``R`` up to about 120 cycles (107 ns).
+  Each quarantined tag lowers the bound by one cycle.
+* Conflict table. A shared write holds its entry from P1 to its completion, about ``R`` + 20 cycles, so both ports
+  together can sustain at most ``CONFLICT_DEPTH`` / (``R`` + 20) shared writes per cycle, whatever the lines. At
+  ``R`` = 100 and 32 entries that is 0.27 writes per cycle, against the 1.0 write per cycle of both ports at the
+  target. ``TABLE_FULL`` counts the cycles lost to a full table.
+
+The sustained workload of the testbench reports the lowest rate over both ports and both directions as
+``FIGURE lines_per_kcycle N``. The target is 500 or more.
+
+
+Bank mapping and strides
+------------------------
+
+The bank XORs the three nibbles of the golden index. Strides of 16, 64 and 256 lines, which would put every lookup
+of a low-bit mapping on one bank, now walk all 16 banks. No stride puts a whole stream on one bank, since the
+mapping is one-to-one and a stream of period ``P`` of at least 16 visits every bank ``P`` / 16 times. Some strides
+still send a run of 16 or more consecutive requests to one bank. Such a run halves the port's rate while it lasts,
+because the port's issue and completion lookups then share one bank that serves one lookup per cycle.
+
+In strided mode the offset of a window of 2\ :sup:`n` lines advances by ``STRIDE`` modulo 2\ :sup:`n`. With an
+index base that is a multiple of 2\ :sup:`n` (the shared default, 0xC00 with 2\ :sup:`10` lines, is one), the
+bank of the k-th request is the nibble fold of k x ``STRIDE`` mod 2\ :sup:`n` XORed with a constant. A run of 16 or
+more requests on one bank occurs exactly for these strides, taken modulo 2\ :sup:`n`:
+
+* 15 x 2\ :sup:`j` and 17 x 2\ :sup:`j` for j = 0 to n - 8, and 2\ :sup:`n` minus each of them
+* in a window of 4,096 lines also 255, 257, 3,839 and 3,841
+
+.. list-table:: Strides with runs of 16 or more requests on one bank
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Window (lines)
+     - Strides in lines
+   * - 256
+     - 15, 17, 239, 241
+   * - 512
+     - 15, 17, 30, 34, 478, 482, 495, 497
+   * - 1,024
+     - 15, 17, 30, 34, 60, 68, 956, 964, 990, 994, 1,007, 1,009
+   * - 2,048
+     - 15, 17, 30, 34, 60, 68, 120, 136, 1,912, 1,928, 1,980, 1,988, 2,014, 2,018, 2,031, 2,033
+   * - 4,096
+     - 15, 17, 30, 34, 60, 68, 120, 136, 240, 255, 257, 272, 3,824, 3,839, 3,841, 3,856, 3,960, 3,976, 4,028,
+       4,036, 4,062, 4,066, 4,079, 4,081
+
+For example 272 (0x110) adds the same value to two nibbles at every step, so k x 272 for k = 0 to 15 folds to
+bank 0. A stride of 15 moves two nibbles in opposite directions, so k x 15 for k = 1 to 16 folds to bank 15.
+Windows below 256 lines have no such stride. An unaligned index base moves the carries, which shifts and can shorten
+or lengthen these runs, so the list is exact only for aligned bases.
+
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, at 52% starting utilization. Its area comes from the
+first synthesis:
+
+   A = (A\ :sub:`cells` + 20 x 280.9 µm²) / 0.52,   W = sqrt(2 A),   H = W / 2
+
+where 280.9 µm² is one macro (8.36 x 33.6 µm). The estimated 50,000 cells at about 0.163 µm² each give
+A\ :sub:`cells` of about 8,130 µm², A of about 26,440 µm² and an outline of about 230 x 115 µm. The measured cell
+area replaces this estimate.
+
+Port 0 occupies the west half and port 1 the east half. The regions from south to north are:
+
+* South band, about 30 µm deep: port registers, credit logic, S2M FIFOs, expanders and checkers, each port's logic
+  under its own pins. Port 1's band is a translated copy of port 0's, not a mirror, because the pin order repeats
+  port by port. Mirroring it would put port 1's M2S logic under its S2M pins and cross about 660 nets in the band.
+* Above the band: the golden crossbar in the centre and the 16 banks in eight columns of two, four columns on each
+  side. Each macro faces its pin edge towards the crossbar, with its bank logic in the channel on that side. Only
+  this macro area is mirrored about the vertical centre line. The farthest bank sets the wire length in the
+  six-cycle lookup loop, which has a register at each end of every long wire.
+* West and east ends: each port's two tracker macros in a column, flush with the core edge.
+* Centre, just above the band: the conflict table between the two issue arbiters, which keeps the two 40-bit
+  broadcasts to all entries short.
+* North, in the strip above the banks (115 - 30 - 2 x 33.6 = about 18 µm): hosts 0 to 3 to the west, hosts 4 to 7
+  to the east, and the register block in the centre under the AXI pins.
+
+Macros keep R0 or MY orientation, since their pins on M4 must stay horizontal, and keep a channel wide enough for
+pin escape and hold buffers. Soft blockages keep standard cells out of narrow channels between macros.
+
+The south edge carries the 1,360 link pins (680 per port, 356 for M2S and 324 for S2M). Over an edge of about
+230 µm that is a pitch of 230 / 1,360 = 0.169 µm, about 3.5 tracks of M5 (48 nm pitch), and each port's channels
+span about 115 µm (60 µm for M2S, 55 µm for S2M). The north edge carries 181 pins (112 AXI, 4 clock, reset and
+phase, 65 scan) at about 1.27 µm.
+
+
+Timing budget
+-------------
+
+The slow corner is SS, 0.63 V, 100 °C with 5% late derate on cells and nets. The SRAM has only a typical view and
+carries 10% derate. Hold is checked at SS and FF with 8 ps of uncertainty. Port delays count from the mean clock
+arrival at the port registers, so the tree's insertion delay cancels and only the port registers' skew remains,
+which must stay within 30 ps of their mean.
+
+.. list-table:: Stage budgets
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Budget
+     - Before derate
+   * - core stage
+     - 888.9 - 27 = 861.9 ps
+     - 820.9 ps
+   * - SRAM read into a flop beside the macro
+     - 218 ps x 1.10 = 240 ps of the 861.9 ps
+     - 
+   * - link input, pin to flop, or link output, flop to pin
+     - 888.9 - 356 - 27 = 506 ps
+     - 482 ps
+   * - AXI input or output
+     - 1,777.8 - 980 - 27 = 771 ps
+     - 734 ps
+   * - ``aclk_en`` to the clock gate
+     - 888.9 - 444 - 27 = 418 ps
+     - 398 ps
+   * - scan in ``shift``
+     - 10,000 - 5,000 - 27 = 4,973 ps
+     - 
+   * - placed timing before routing
+     - worst slack no worse than -44 ps (5% of the period)
+     - 
+
+A core stage holds roughly 12 to 15 gate levels at SS. The conflict check (40-bit compare, ``CONFLICT_DEPTH``-way
+OR, decision and insert) must fit in P1, and the mix function is pipelined over ``MIX_LATENCY`` cycles. Each bank
+and tracker input needs about 50 ps of hold, so the SRAM clock pins are planned to arrive ahead of the flops that
+drive them.
+
+.. list-table:: Port groups
+   :header-rows: 1
+   :widths: 18 20 20 16 26
+
+   * - Group
+     - Driver or load
+     - Delay outside
+     - Clock
+     - Reason
+   * - link inputs (S2M lanes, M2S credits)
+     - ``BUFx4_ASAP7_75t_R``
+     - 356 ps, min 0
+     - ``clk``
+     - the controller abuts, its output register drives the pin through its own buffer
+   * - link outputs (M2S lanes, S2M credits)
+     - 3 fF
+     - 356 ps, min 0
+     - ``clk``
+     - one input register of the controller and a few µm of wire
+   * - AXI inputs
+     - ``BUFx8_ASAP7_75t_R``
+     - 980 ps, min 0
+     - ``aclk``
+     - the management processor is across the die, the line arrives through the last of its repeaters
+   * - AXI outputs
+     - 10 fF
+     - 980 ps, min 0
+     - ``aclk``
+     - the first repeater of that line and the wire to it
+   * - ``aclk_en``
+     - ``BUFx4_ASAP7_75t_R``
+     - 444 ps, min 0
+     - ``clk``
+     - a flop of the clock controller beside the block drives only the gate near the clock root, which sees
+       ``clk`` about one insertion delay before the registers, so the controller gets half the period
+   * - ``clk``
+     - ``BUFx8_ASAP7_75t_R``
+     - 
+     - 
+     - the last buffer of the device's clock tree
+   * - ``rst_n``
+     - ``BUFx4_ASAP7_75t_R``
+     - 888 ps max to the first stage, no hold
+     - 
+     - asynchronous, enters a two-flop synchronizer
+   * - ``axi_aresetn``
+     - ``BUFx8_ASAP7_75t_R``
+     - 888 ps max to the first stage, no hold
+     - 
+     - from the management processor across the die, enters a two-flop synchronizer
+   * - scan inputs and outputs
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+     - 5 ns
+     - ``clk`` in ``shift``
+     - the device's test access, at the 100 MHz shift clock
+
+
+Cell budget
+-----------
+
+.. list-table:: Cell budget (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells
+   * - hosts (8)
+     - 7,000
+   * - issue arbiters (2)
+     - 4,000
+   * - conflict table (32 entries)
+     - 7,000
+   * - expanders (2)
+     - 4,000
+   * - checkers with response screens (2)
+     - 8,000
+   * - golden banks and crossbar (eight lanes, lane queues)
+     - 12,000
+   * - tag trackers (2)
+     - 1,600
+   * - link ports (2)
+     - 3,000
+   * - register block (configuration, counters, failure log)
+     - 6,500
+   * - total
+     - about 53,000
+
+``CONFLICT_DEPTH`` is the sizing parameter, at about 200 cells an entry, so 16 to 48 entries move the total by
+3,200 cells either way. It is set within that range after the first synthesis to come nearest 50,000 cells. Every
+cell serves the function, and no logic is added to reach a size.
+
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Figure
+     - Derivation
+     - Value
+   * - standard-cell count and area, chosen ``CONFLICT_DEPTH``
+     - cell budget above
+     - to be measured
+   * - outline W x H
+     - Floorplan formula
+     - to be measured
+   * - placed worst slack at SS
+     - at least -44 ps
+     - to be measured
+   * - worst routed slack from each requester to each bank
+     - six-cycle lookup loop
+     - to be measured
+   * - port register skew and insertion delay
+     - within 30 ps of the mean
+     - to be measured
+   * - ``FIGURE lines_per_kcycle``
+     - 500 or more
+     - to be measured
+   * - static IR drop per rail
+     - 3% with 1.2 mW per macro
+     - to be measured
+   * - results of the Murphi models ``mhx_protocol`` and ``mhx_pipeline``
+     - ordering and pipeline rules above
+     - to be measured
