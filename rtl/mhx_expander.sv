@@ -15,4 +15,49 @@ module mhx_expander
   output logic [BEAT_W-1:0] out_data
 );
 
+  logic stage_valid;
+  logic stage_beat;
+  logic [3:0][63:0] stage_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      stage_valid <= in_valid;
+      out_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_beat <= in_beat;
+    out_beat <= stage_beat;
+  end
+
+  // unit u makes word u of beat 0 and word u + 4 of beat 1
+  for (genvar u = 0; u < 4; u++) begin : g_unit
+    logic [63:0] beat0_input;
+    logic [63:0] beat1_input;
+
+    if (u == 0) begin : g_word0
+      assign beat0_input = in_word0;
+    end else begin : g_mix
+      assign beat0_input = mix_input(in_word0, key, 3'(u));
+    end
+    assign beat1_input = mix_input(in_word0, key, 3'(u + 4));
+
+    always_ff @(posedge clk) begin
+      stage_word[u] <= in_beat ? beat1_input : beat0_input;
+    end
+
+    // word 0 of beat 0 passes unmixed
+    always_ff @(posedge clk) begin
+      if (u == 0 && !stage_beat) begin
+        out_data[64*u +: 64] <= stage_word[u];
+      end else begin
+        out_data[64*u +: 64] <= mix_round(stage_word[u]);
+      end
+    end
+  end
+
 endmodule

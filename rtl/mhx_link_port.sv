@@ -1,7 +1,9 @@
 module mhx_link_port
   import mhx_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int PORT = 0
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,
   input  logic rst,
@@ -59,5 +61,249 @@ module mhx_link_port
   output logic ev_write_issued,
   output logic ev_read_issued
 );
+
+  localparam int CREDIT_W = 8;
+  localparam int HDR_DEPTH = 16;
+  localparam int BEAT_DEPTH = 32;
+  localparam int HDR_PTR_W = 4;
+  localparam int BEAT_PTR_W = 5;
+
+  // M2S credits
+  logic [CREDIT_W-1:0] hdr_credits;
+  logic [CREDIT_W-1:0] data_credits;
+
+  // scheduler
+  // A write takes the expander in this cycle and the next one, and it reserves both of its beat
+  // credits with the header, so nothing after this point can stall.
+  logic beat1_pending;
+  logic [63:0] beat1_word0;
+  logic last_write;
+  logic header_ok;
+  logic write_ok;
+  logic read_ok;
+  logic take_write;
+  logic take_read;
+  mhx_issue_t issue;
+
+  assign header_ok = open && free_valid && hdr_credits != '0;
+  assign write_ok = wr_valid && header_ok && data_credits[CREDIT_W-1:1] != '0 && !beat1_pending;
+  assign read_ok = rd_valid && header_ok;
+  assign take_write = write_ok && (!read_ok || !last_write);
+  assign take_read = read_ok && !take_write;
+
+  assign wr_ready = take_write;
+  assign rd_ready = take_read;
+  assign issue = take_write ? wr : rd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat1_pending <= 1'b0;
+      last_write <= 1'b0;
+    end else begin
+      beat1_pending <= take_write;
+      if (take_write || take_read) begin
+        last_write <= take_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_link) begin
+      hdr_credits <= '0;
+      data_credits <= '0;
+    end else begin
+      hdr_credits <= hdr_credits + CREDIT_W'(m2s_hdr_credit) - CREDIT_W'(alloc);
+      data_credits <= data_credits + CREDIT_W'(m2s_data_credit) - (take_write ? CREDIT_W'(2) : CREDIT_W'(0));
+    end
+  end
+
+  // tag allocation
+  assign alloc = take_write || take_read;
+  assign alloc_read = take_read;
+
+  always_comb begin
+    alloc_record.line = issue.req.line;
+    alloc_record.index = issue.req.index;
+    alloc_record.host = issue.req.host;
+    alloc_record.is_write = take_write;
+    alloc_record.version = issue.version;
+    alloc_record.ct_valid = issue.ct_valid;
+    alloc_record.ct_entry = issue.ct_entry;
+    alloc_record.ld_id = issue.req.ld_id;
+    alloc_record.meta_field = issue.req.meta_field;
+    alloc_record.meta_value = issue.req.meta_value;
+  end
+
+  // beats through the expander
+  logic [63:0] write_word0;
+
+  assign write_word0 = {wr.req.host, wr.version, wr.req.line};
+  assign expand_valid = take_write || beat1_pending;
+  assign expand_beat = beat1_pending;
+  assign expand_word0 = beat1_pending ? beat1_word0 : write_word0;
+
+  always_ff @(posedge clk) begin
+    beat1_word0 <= write_word0;
+  end
+
+  // header build
+  logic [6:0] sequence_count;
+  logic [M2S_HDR_W-1:0] header;
+
+  always_comb begin
+    header = '0;
+    header[0] = take_write;
+    header[4:1] = issue.req.mem_opcode;
+    header[7:5] = issue.req.snp_type;
+    header[9:8] = issue.req.meta_field;
+    header[11:10] = issue.req.meta_value;
+    header[20:12] = {free_epoch, free_tag};
+    header[23:21] = issue.req.host;
+    header[27:24] = issue.req.ld_id;
+    header[67:28] = issue.req.line;
+    header[88:68] = issue.version;
+    header[95:89] = sequence_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sequence_count <= '0;
+    end else if (alloc) begin
+      sequence_count <= sequence_count + 7'd1;
+    end
+  end
+
+  // header delay to meet beat 0 out of the expander
+  logic [1:0] stage_valid;
+  logic [1:0] stage_write;
+  logic [1:0][M2S_HDR_W-1:0] stage_header;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      m2s_hdr_valid <= 1'b0;
+      m2s_data_valid <= 1'b0;
+      ev_write_issued <= 1'b0;
+      ev_read_issued <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[0], alloc};
+      m2s_hdr_valid <= stage_valid[1];
+      m2s_data_valid <= expanded_valid;
+      ev_write_issued <= stage_valid[1] && stage_write[1];
+      ev_read_issued <= stage_valid[1] && !stage_write[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_write <= {stage_write[0], take_write};
+    stage_header <= {stage_header[0], header};
+    m2s_hdr <= stage_header[1];
+    m2s_data <= expanded_data;
+  end
+
+  // S2M input registers
+  logic in_hdr_valid;
+  logic [S2M_HDR_W-1:0] in_hdr;
+  logic in_data_valid;
+  logic [BEAT_W-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_hdr_valid <= 1'b0;
+      in_data_valid <= 1'b0;
+    end else begin
+      in_hdr_valid <= s2m_hdr_valid;
+      in_data_valid <= s2m_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_hdr <= s2m_hdr;
+    in_data <= s2m_data;
+  end
+
+  // header FIFO
+  logic [HDR_DEPTH-1:0][S2M_HDR_W-1:0] hdr_store;
+  logic [HDR_PTR_W:0] hdr_write_ptr;
+  logic [HDR_PTR_W:0] hdr_read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_write_ptr <= '0;
+      hdr_read_ptr <= '0;
+    end else begin
+      hdr_write_ptr <= hdr_write_ptr + (HDR_PTR_W + 1)'(in_hdr_valid);
+      hdr_read_ptr <= hdr_read_ptr + (HDR_PTR_W + 1)'(hdr_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_hdr_valid) begin
+      hdr_store[hdr_write_ptr[HDR_PTR_W-1:0]] <= in_hdr;
+    end
+  end
+
+  assign hdr_valid = hdr_write_ptr != hdr_read_ptr;
+  assign hdr = hdr_store[hdr_read_ptr[HDR_PTR_W-1:0]];
+
+  // beat FIFO
+  logic [BEAT_DEPTH-1:0][BEAT_W-1:0] beat_store;
+  logic [BEAT_PTR_W:0] beat_write_ptr;
+  logic [BEAT_PTR_W:0] beat_read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_write_ptr <= '0;
+      beat_read_ptr <= '0;
+    end else begin
+      beat_write_ptr <= beat_write_ptr + (BEAT_PTR_W + 1)'(in_data_valid);
+      beat_read_ptr <= beat_read_ptr + (BEAT_PTR_W + 1)'(data_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_data_valid) begin
+      beat_store[beat_write_ptr[BEAT_PTR_W-1:0]] <= in_data;
+    end
+  end
+
+  assign data_valid = beat_write_ptr != beat_read_ptr;
+  assign data = beat_store[beat_read_ptr[BEAT_PTR_W-1:0]];
+
+  // S2M credit return
+  // The counts start at the FIFO depths, so the initial credits go out one a cycle once open rises.
+  logic [HDR_PTR_W:0] hdr_return;
+  logic [BEAT_PTR_W:0] beat_return;
+  logic hdr_return_now;
+  logic beat_return_now;
+
+  assign hdr_return_now = open && hdr_return != '0;
+  assign beat_return_now = open && beat_return != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_link) begin
+      hdr_return <= (HDR_PTR_W + 1)'(HDR_DEPTH);
+      beat_return <= (BEAT_PTR_W + 1)'(BEAT_DEPTH);
+      s2m_hdr_credit <= 1'b0;
+      s2m_data_credit <= 1'b0;
+    end else begin
+      hdr_return <= hdr_return + (HDR_PTR_W + 1)'(hdr_pop) - (HDR_PTR_W + 1)'(hdr_return_now);
+      beat_return <= beat_return + (BEAT_PTR_W + 1)'(data_pop) - (BEAT_PTR_W + 1)'(beat_return_now);
+      s2m_hdr_credit <= hdr_return_now;
+      s2m_data_credit <= beat_return_now;
+    end
+  end
+
+  // the controller keeps to its credits, and the checker pops only what is there
+  assert property (@(posedge clk) disable iff (rst)
+    !(in_hdr_valid) || (hdr_write_ptr - hdr_read_ptr != (HDR_PTR_W + 1)'(HDR_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst)
+    !(in_data_valid) || (beat_write_ptr - beat_read_ptr != (BEAT_PTR_W + 1)'(BEAT_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst) !(hdr_pop) || (hdr_valid));
+  assert property (@(posedge clk) disable iff (rst) !(data_pop) || (data_valid));
+
+  // the expander is a fixed pipe, so beat 0 always meets its header in the last stage
+  assert property (@(posedge clk) disable iff (rst)
+    !(expanded_valid && !expanded_beat) || (stage_valid[1] && stage_write[1]));
 
 endmodule

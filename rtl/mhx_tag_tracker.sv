@@ -1,7 +1,9 @@
 module mhx_tag_tracker
   import mhx_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int PORT = 0
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,
   input  logic rst,
@@ -33,5 +35,170 @@ module mhx_tag_tracker
 
   output logic idle
 );
+
+  localparam int TAGS = 1 << TAG_W;
+
+  // record bits 91:64 go to the upper macro
+  localparam int HIGH_W = 28;
+
+  // lowest set bit as {found, index}, built as a binary tree
+  function automatic logic [TAG_W:0] lowest_set(input logic [TAGS-1:0] bits);
+    logic [TAGS-1:0] found;
+    logic [TAGS-1:0][TAG_W-1:0] index;
+    found = bits;
+    index = '0;
+    for (int level = 0; level < TAG_W; level++) begin
+      for (int i = 0; i < (TAGS >> (level + 1)); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (TAG_W'(1) << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  logic [TAGS-1:0] outstanding;
+  logic [TAGS-1:0] kind_read;
+  logic [TAGS-1:0][EPOCH_W-1:0] epoch;
+  logic [TAGS-1:0][1:0] age;
+  logic [TAGS-1:0] quarantined;
+
+  logic [TAGS-1:0] alloc_hit;
+  logic [TAGS-1:0] release_hit;
+  logic [TAGS-1:0] take_hit;
+  logic [TAGS-1:0] outstanding_next;
+
+  always_comb begin
+    alloc_hit = '0;
+    release_hit = '0;
+    take_hit = '0;
+    alloc_hit[free_tag] = alloc;
+    release_hit[read_tag] = read_valid;
+    take_hit[timeout_tag] = timeout_take;
+  end
+
+  assign outstanding_next = (outstanding & ~release_hit & ~take_hit) | alloc_hit;
+
+  // per-tag state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+      kind_read <= '0;
+      epoch <= '0;
+      age <= '0;
+      quarantined <= '0;
+    end else begin
+      outstanding <= outstanding_next;
+      for (int i = 0; i < TAGS; i++) begin
+        if (alloc_hit[i]) begin
+          kind_read[i] <= alloc_read;
+          age[i] <= 2'd0;
+        end else if (epoch_tick && outstanding[i] && age[i] != 2'd3) begin
+          age[i] <= age[i] + 2'd1;
+        end
+        if (release_hit[i] || take_hit[i]) begin
+          epoch[i] <= epoch[i] + EPOCH_W'(1);
+        end
+        if (take_hit[i]) begin
+          quarantined[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // free tag for the next cycle
+  // The tag named now is excluded when it is taken, and tags released in this cycle are seen one cycle
+  // later, so the named tag is always free when alloc uses it.
+  logic [TAGS-1:0] free_candidates;
+  logic [TAG_W:0] free_next;
+
+  assign free_candidates = ~outstanding & ~quarantined & ~alloc_hit;
+  assign free_next = lowest_set(free_candidates);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid <= 1'b0;
+      free_tag <= '0;
+    end else begin
+      free_valid <= free_next[TAG_W];
+      free_tag <= free_next[TAG_W-1:0];
+    end
+  end
+
+  assign free_epoch = epoch[free_tag];
+
+  // time-out selection
+  logic [TAGS-1:0] expired;
+  logic [TAG_W:0] expired_next;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      expired[i] = outstanding[i] && age[i] == 2'd3 && !release_hit[i] && !take_hit[i];
+    end
+  end
+
+  assign expired_next = lowest_set(expired);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeout_valid <= 1'b0;
+      timeout_tag <= '0;
+    end else begin
+      timeout_valid <= expired_next[TAG_W];
+      timeout_tag <= expired_next[TAG_W-1:0];
+    end
+  end
+
+  // response screen
+  assign query_outstanding = outstanding[query_tag];
+  assign query_read = kind_read[query_tag];
+  assign query_epoch = epoch[query_tag];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= outstanding_next == '0;
+    end
+  end
+
+  // record rows
+  logic [63:0] read_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0] read_row;
+
+  assign read_row = timeout_take ? timeout_tag : read_tag;
+
+  mhx_sram_128x64 u_sram_lo (
+    .clk(clk),
+    .read_enable(read_valid | timeout_take),
+    .read_addr(read_row),
+    .read_data(read_low),
+    .write_enable(alloc),
+    .write_addr(free_tag),
+    .write_data(alloc_record[63:0]),
+    .write_mask({64{1'b1}})
+  );
+
+  mhx_sram_128x64 u_sram_hi (
+    .clk(clk),
+    .read_enable(read_valid | timeout_take),
+    .read_addr(read_row),
+    .read_data(read_high),
+    .write_enable(alloc),
+    .write_addr(free_tag),
+    .write_data({{(64 - HIGH_W){1'b0}}, alloc_record[64 +: HIGH_W]}),
+    .write_mask({{(64 - HIGH_W){1'b0}}, {HIGH_W{1'b1}}})
+  );
+
+  assign read_record = {read_high[HIGH_W-1:0], read_low};
+
+  // an allocation never names a busy tag, and a release or time-out never names an idle one
+  assert property (@(posedge clk) disable iff (rst) !(alloc) || (free_valid && !outstanding[free_tag]));
+  assert property (@(posedge clk) disable iff (rst)
+    !(read_valid) || (outstanding[read_tag] && !timeout_take));
+  assert property (@(posedge clk) disable iff (rst)
+    !(timeout_take) || (timeout_valid && outstanding[timeout_tag]));
 
 endmodule
