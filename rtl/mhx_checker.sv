@@ -67,8 +67,6 @@ module mhx_checker
   typedef struct packed {
     logic write_lookup;
     logic read_lookup;
-    logic unchecked;
-    logic data_bad;
     logic [3:0] code;
     logic [HOST_W-1:0] host;
     logic [TAG_W-1:0] tag;
@@ -194,10 +192,11 @@ module mhx_checker
 
   // beat rebuild
   // Unit u checks word u of beat 0 (u = 1 to 3) and word u + 4 of beat 1 against the mix of word 0.
+  // Word 0 of beat 1 is read from word0_held, which the next beat 0 replaces one cycle later at the earliest.
   logic mix_valid;
   logic mix_beat;
-  logic [3:0][63:0] mix_word;
   logic [3:0][63:0] mix_data;
+  logic [63:0] mix_source;
   logic [3:0] mix_match;
   logic beat0_match;
   logic beat1_match;
@@ -215,17 +214,17 @@ module mhx_checker
     mix_data <= data;
   end
 
+  assign mix_source = mix_beat ? word0_held : mix_data[0];
+
   for (genvar u = 0; u < 4; u++) begin : g_unit
+    logic [63:0] mix_word;
+
     if (u == 0) begin : g_word0
-      always_ff @(posedge clk) begin
-        mix_word[u] <= mix_input(word0_held, key, 3'(u + 4));
-      end
+      assign mix_word = mix_input(mix_source, key, 3'(u + 4));
     end else begin : g_mix
-      always_ff @(posedge clk) begin
-        mix_word[u] <= pop_beat1 ? mix_input(word0_held, key, 3'(u + 4)) : mix_input(data[63:0], key, 3'(u));
-      end
+      assign mix_word = mix_beat ? mix_input(mix_source, key, 3'(u + 4)) : mix_input(mix_source, key, 3'(u));
     end
-    assign mix_match[u] = mix_round(mix_word[u]) == mix_data[u];
+    assign mix_match[u] = mix_round(mix_word) == mix_data[u];
   end
 
   always_ff @(posedge clk) begin
@@ -237,73 +236,108 @@ module mhx_checker
     end
   end
 
-  // record check stage
-  logic c_valid;
-  logic c_accept;
-  logic c_timeout;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [S2M_HDR_W-1:0] c_hdr;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic c_known;
-  logic [63:0] c_word0;
-  /* verilator lint_off UNUSEDSIGNAL */
-  mhx_record_t record;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic c_read;
-  logic c_field_bad;
-  logic c_poison;
-  logic [LINE_W-1:0] c_seen_line;
-  logic [3:0] c_code;
-  context_t c_context;
-
-  // record register
-  // The macro output goes straight into a flop, because the tracker sits at the end of the band.
+  // record wait
+  // The record leaves the tracker from a flop two cycles after the release, and the golden lookup goes
+  // straight from that flop. The checks use a copy in this unit one cycle later.
   logic r_valid;
   logic r_accept;
   logic r_timeout;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [S2M_HDR_W-1:0] r_hdr;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic r_known;
+  logic r_read;
+  logic [TAG_W-1:0] r_tag;
+  logic [S2M_HDR_W-1:0] r_hdr;
   logic [63:0] r_word0;
-  logic c_data_bad;
+  logic s_valid;
+  logic s_accept;
+  logic s_timeout;
+  logic s_known;
+  logic s_data_bad;
+  logic [TAG_W-1:0] s_tag;
+  logic [S2M_HDR_W-1:0] s_hdr;
+  logic [63:0] s_word0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
       r_accept <= 1'b0;
       r_timeout <= 1'b0;
-      c_valid <= 1'b0;
-      c_accept <= 1'b0;
-      c_timeout <= 1'b0;
+      s_valid <= 1'b0;
+      s_accept <= 1'b0;
+      s_timeout <= 1'b0;
     end else begin
       r_valid <= b_valid || timeout_take;
       r_accept <= b_accept;
       r_timeout <= timeout_take;
-      c_valid <= r_valid;
-      c_accept <= r_accept;
-      c_timeout <= r_timeout;
+      s_valid <= r_valid;
+      s_accept <= r_accept;
+      s_timeout <= r_timeout;
+    end
+  end
+
+  // the beat verdict is taken before the next line's beats replace it
+  always_ff @(posedge clk) begin
+    r_known <= b_known;
+    r_read <= b_hdr[0];
+    r_tag <= read_tag;
+    r_hdr <= b_hdr;
+    r_word0 <= b_word0;
+    s_known <= r_known;
+    s_data_bad <= !(beat0_match && beat1_match);
+    s_tag <= r_tag;
+    s_hdr <= r_hdr;
+    s_word0 <= r_word0;
+  end
+
+  // record check stage
+  logic c_valid;
+  logic c_accept;
+  logic c_timeout;
+  logic c_known;
+  logic c_data_bad;
+  logic [TAG_W-1:0] c_tag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [S2M_HDR_W-1:0] c_hdr;
+  mhx_record_t record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] c_word0;
+  logic c_read;
+  logic c_unchecked;
+  logic c_field_bad;
+  logic c_poison;
+  logic [LINE_W-1:0] c_seen_line;
+  logic [3:0] c_code;
+  context_t c_context;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+      c_accept <= 1'b0;
+      c_timeout <= 1'b0;
+    end else begin
+      c_valid <= s_valid;
+      c_accept <= s_accept;
+      c_timeout <= s_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_hdr <= b_hdr;
-    r_known <= b_known;
-    r_word0 <= b_word0;
-    c_hdr <= r_hdr;
-    c_known <= r_known;
-    c_word0 <= r_word0;
-    c_data_bad <= !(beat0_match && beat1_match);
+    c_known <= s_known;
+    c_data_bad <= s_data_bad;
+    c_tag <= s_tag;
+    c_hdr <= s_hdr;
+    c_word0 <= s_word0;
     record <= read_record;
   end
 
   assign c_read = c_hdr[0];
   assign c_poison = c_hdr[17];
+  assign c_unchecked = record.version == '0;
   assign c_seen_line = c_word0[39:0];
   assign c_field_bad = c_hdr[5:4] != record.meta_field || c_hdr[7:6] != record.meta_value
                        || c_hdr[21:18] != record.ld_id || c_hdr[63:24] != record.line;
 
   // failure known before the golden lookup, lowest code first
+  // A checked read keeps FAIL_DATA here, and the verdict puts stale and writer failures in front of the rest.
   always_comb begin
     c_code = 4'd0;
     if (c_timeout) begin
@@ -311,8 +345,10 @@ module mhx_checker
     end else if (!c_accept) begin
       c_code = c_known ? FAIL_KIND : FAIL_UNKNOWN_TAG;
     end else if (c_read) begin
-      if (record.version == '0) begin
+      if (c_unchecked) begin
         c_code = c_field_bad ? FAIL_FIELD : 4'd0;
+      end else if (c_data_bad) begin
+        c_code = FAIL_DATA;
       end else if (c_seen_line != record.line) begin
         c_code = FAIL_ADDRESS;
       end else if (c_poison) begin
@@ -325,37 +361,24 @@ module mhx_checker
     end
   end
 
-  // the tag of a time-out is not in the header register
-  logic [TAG_W-1:0] r_timeout_tag;
-  logic [TAG_W-1:0] timeout_tag_held;
-
-  always_ff @(posedge clk) begin
-    r_timeout_tag <= timeout_tag;
-    timeout_tag_held <= r_timeout_tag;
-  end
-
   always_comb begin
     c_context.write_lookup = c_accept && !c_read;
     c_context.read_lookup = c_accept && c_read;
-    c_context.unchecked = record.version == '0;
-    c_context.data_bad = c_data_bad;
     c_context.code = c_code;
+    c_context.tag = c_tag;
     c_context.seen_writer = c_word0[63:61];
     if (c_timeout) begin
       c_context.host = record.host;
-      c_context.tag = timeout_tag_held;
       c_context.line = record.line;
       c_context.seen = record.version;
       c_context.lo = record.is_write ? '0 : record.version;
     end else if (c_accept) begin
       c_context.host = record.host;
-      c_context.tag = c_hdr[14:8];
       c_context.line = record.line;
       c_context.seen = c_read ? c_word0[60:40] : record.version;
       c_context.lo = c_read ? record.version : '0;
     end else begin
       c_context.host = '0;
-      c_context.tag = c_hdr[14:8];
       c_context.line = c_hdr[63:24];
       c_context.seen = c_read ? c_word0[60:40] : '0;
       c_context.lo = '0;
@@ -363,32 +386,33 @@ module mhx_checker
   end
 
   // golden lookup and conflict table
-  mhx_lookup_t lookup;
-
-  // the lookup needs only the record, so it leaves from the record register
   always_ff @(posedge clk) begin
     if (rst) begin
       lk_valid <= '0;
       ct_release <= 1'b0;
       ct_fail <= 1'b0;
     end else begin
-      lk_valid <= {r_accept && r_hdr[0], r_accept && !r_hdr[0]};
+      lk_valid <= {r_accept && r_read, r_accept && !r_read};
       ct_release <= c_accept && !c_read && record.ct_valid;
       ct_fail <= c_timeout && record.is_write && record.ct_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup.op <= r_hdr[0] ? OP_DONE_READ : OP_DONE_WRITE;
-    lookup.index <= read_record.index;
-    lookup.writer <= read_record.host;
-    lookup.version <= read_record.version;
     ct_release_entry <= record.ct_entry;
     ct_fail_entry <= record.ct_entry;
   end
 
-  assign lk[0] = lookup;
-  assign lk[1] = lookup;
+  // the lookup fields come from the tracker's record flop, in the cycle lk_valid is high
+  always_comb begin
+    lk[0].op = OP_DONE_WRITE;
+    lk[1].op = OP_DONE_READ;
+    for (int lane = 0; lane < 2; lane++) begin
+      lk[lane].index = read_record.index;
+      lk[lane].writer = read_record.host;
+      lk[lane].version = read_record.version;
+    end
+  end
 
   // lane credits
   always_ff @(posedge clk) begin
@@ -458,6 +482,7 @@ module mhx_checker
   // verdict, first stage
   logic v1_valid;
   context_t v1_context;
+  logic v1_unchecked;
   logic [HOST_W-1:0] v1_golden_writer;
   logic [VER_W-1:0] v1_hi;
 
@@ -479,6 +504,7 @@ module mhx_checker
   /* verilator lint_off UNUSEDSIGNAL */
   context_t v2_context;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic v2_unchecked;
   logic [VER_W-1:0] v2_hi;
   logic [VER_W-1:0] v2_hi_minus_lo;
   logic [VER_W-1:0] v2_seen_minus_lo;
@@ -494,6 +520,7 @@ module mhx_checker
 
   always_ff @(posedge clk) begin
     v2_context <= v1_context;
+    v2_unchecked <= v1_unchecked;
     v2_hi <= v1_hi;
     v2_hi_minus_lo <= v1_hi - v1_context.lo;
     v2_seen_minus_lo <= v1_context.seen - v1_context.lo;
@@ -504,15 +531,15 @@ module mhx_checker
   logic stale;
   logic [3:0] code;
 
-  assign checked_read = v2_context.read_lookup && !v2_context.unchecked;
+  // a read whose lo is 0 is unchecked
+  assign v1_unchecked = v1_context.lo == '0;
+  assign checked_read = v2_context.read_lookup && !v2_unchecked;
   assign stale = v2_seen_minus_lo > v2_hi_minus_lo;
 
   always_comb begin
     code = v2_context.code;
-    if (checked_read) begin
-      if (v2_context.data_bad) begin
-        code = FAIL_DATA;
-      end else if (stale) begin
+    if (checked_read && code != FAIL_DATA) begin
+      if (stale) begin
         code = FAIL_STALE;
       end else if (v2_writer_bad) begin
         code = FAIL_WRITER;
@@ -530,7 +557,7 @@ module mhx_checker
       fail_valid <= v2_valid && code != 4'd0;
       ev_write_done <= v2_valid && v2_context.write_lookup && code == 4'd0;
       ev_read_pass <= v2_valid && checked_read && code == 4'd0;
-      ev_read_unchecked <= v2_valid && v2_context.read_lookup && v2_context.unchecked && code == 4'd0;
+      ev_read_unchecked <= v2_valid && v2_context.read_lookup && v2_unchecked && code == 4'd0;
     end
   end
 
@@ -548,7 +575,7 @@ module mhx_checker
     if (rst) begin
       idle <= 1'b1;
     end else begin
-      idle <= !a_valid && !b_valid && !r_valid && !c_valid && context_count == '0 && !v1_valid && !v2_valid && !beat0_held;
+      idle <= !a_valid && !b_valid && !r_valid && !s_valid && !c_valid && context_count == '0 && !v1_valid && !v2_valid && !beat0_held;
     end
   end
 

@@ -63,10 +63,10 @@ module mhx_link_port
 );
 
   localparam int CREDIT_W = 8;
-  localparam int HDR_DEPTH = 16;
-  localparam int BEAT_DEPTH = 32;
-  localparam int HDR_PTR_W = 4;
-  localparam int BEAT_PTR_W = 5;
+  localparam int HDR_DEPTH = 8;
+  localparam int BEAT_DEPTH = 8;
+  localparam int HDR_PTR_W = 3;
+  localparam int BEAT_PTR_W = 3;
 
   // M2S credits
   logic [CREDIT_W-1:0] hdr_credits;
@@ -174,32 +174,33 @@ module mhx_link_port
   end
 
   // header delay to meet beat 0 out of the expander
-  logic [1:0] stage_valid;
-  logic [1:0] stage_write;
-  logic [1:0][M2S_HDR_W-1:0] stage_header;
+  // The beats leave straight from the expander's output flops, which sit with this unit under the pins.
+  logic stage_valid;
+  logic stage_write;
+  logic [M2S_HDR_W-1:0] stage_header;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= '0;
+      stage_valid <= 1'b0;
       m2s_hdr_valid <= 1'b0;
-      m2s_data_valid <= 1'b0;
       ev_write_issued <= 1'b0;
       ev_read_issued <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[0], alloc};
-      m2s_hdr_valid <= stage_valid[1];
-      m2s_data_valid <= expanded_valid;
-      ev_write_issued <= stage_valid[1] && stage_write[1];
-      ev_read_issued <= stage_valid[1] && !stage_write[1];
+      stage_valid <= alloc;
+      m2s_hdr_valid <= stage_valid;
+      ev_write_issued <= stage_valid && stage_write;
+      ev_read_issued <= stage_valid && !stage_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_write <= {stage_write[0], take_write};
-    stage_header <= {stage_header[0], header};
-    m2s_hdr <= stage_header[1];
-    m2s_data <= expanded_data;
+    stage_write <= take_write;
+    stage_header <= header;
+    m2s_hdr <= stage_header;
   end
+
+  assign m2s_data_valid = expanded_valid;
+  assign m2s_data = expanded_data;
 
   // S2M input registers
   logic in_hdr_valid;
@@ -272,13 +273,14 @@ module mhx_link_port
 
   // S2M credit return
   // The counts start at the FIFO depths, so the initial credits go out one a cycle once open rises.
+  // A pop goes out in the next cycle when nothing is waiting, to keep the credit loop short.
   logic [HDR_PTR_W:0] hdr_return;
   logic [BEAT_PTR_W:0] beat_return;
   logic hdr_return_now;
   logic beat_return_now;
 
-  assign hdr_return_now = open && hdr_return != '0;
-  assign beat_return_now = open && beat_return != '0;
+  assign hdr_return_now = open && (hdr_return != '0 || hdr_pop);
+  assign beat_return_now = open && (beat_return != '0 || data_pop);
 
   always_ff @(posedge clk) begin
     if (rst_link) begin
@@ -302,8 +304,8 @@ module mhx_link_port
   assert property (@(posedge clk) disable iff (rst) !(hdr_pop) || (hdr_valid));
   assert property (@(posedge clk) disable iff (rst) !(data_pop) || (data_valid));
 
-  // the expander is a fixed pipe, so beat 0 always meets its header in the last stage
+  // the expander is a fixed pipe, so beat 0 always leaves with its header
   assert property (@(posedge clk) disable iff (rst)
-    !(expanded_valid && !expanded_beat) || (stage_valid[1] && stage_write[1]));
+    !(expanded_valid && !expanded_beat) || (m2s_hdr_valid && m2s_hdr[0]));
 
 endmodule

@@ -82,25 +82,29 @@ module mhx_tag_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
-      kind_read <= '0;
       epoch <= '0;
-      age <= '0;
       quarantined <= '0;
     end else begin
       outstanding <= outstanding_next;
       for (int i = 0; i < TAGS; i++) begin
-        if (alloc_hit[i]) begin
-          kind_read[i] <= alloc_read;
-          age[i] <= 2'd0;
-        end else if (epoch_tick && outstanding[i] && age[i] != 2'd3) begin
-          age[i] <= age[i] + 2'd1;
-        end
         if (release_hit[i] || take_hit[i]) begin
           epoch[i] <= epoch[i] + EPOCH_W'(1);
         end
         if (take_hit[i]) begin
           quarantined[i] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // kind and age are read only while the tag is outstanding, and the allocation sets both, so they need no reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (alloc_hit[i]) begin
+        kind_read[i] <= alloc_read;
+        age[i] <= 2'd0;
+      end else if (epoch_tick && outstanding[i] && age[i] != 2'd3) begin
+        age[i] <= age[i] + 2'd1;
       end
     end
   end
@@ -192,7 +196,10 @@ module mhx_tag_tracker
     .write_mask({{(64 - HIGH_W){1'b0}}, {HIGH_W{1'b1}}})
   );
 
-  assign read_record = {read_high[HIGH_W-1:0], read_low};
+  // the macro output ends in a flop beside the macro, so the record reaches the checker from a flop
+  always_ff @(posedge clk) begin
+    read_record <= {read_high[HIGH_W-1:0], read_low};
+  end
 
   // an allocation never names a busy tag, and a release or time-out never names an idle one
   assert property (@(posedge clk) disable iff (rst) !(alloc) || (free_valid && !outstanding[free_tag]));
