@@ -15,4 +15,66 @@ module mhx_golden
   output mhx_entry_t [LANES-1:0] rt
 );
 
+  logic [6:0] init_word;
+
+  logic [15:0] bank_valid;
+  logic [15:0][1:0] bank_op;
+  logic [15:0][7:0] bank_slot;
+  logic [15:0][VER_W-1:0] bank_operand;
+  logic [15:0][2:0] bank_lane;
+  logic [15:0] result_valid;
+  logic [15:0][2:0] result_lane;
+  mhx_entry_t [15:0] result_entry;
+
+  // initialization, one word of every bank per cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_busy <= 1'b0;
+      init_word <= 7'd0;
+    end else if (init_start) begin
+      init_busy <= 1'b1;
+      init_word <= 7'd0;
+    end else if (init_busy) begin
+      init_busy <= (init_word != 7'd127);
+      init_word <= init_word + 7'd1;
+    end
+  end
+
+  mhx_golden_xbar u_xbar (
+    .clk(clk),
+    .rst(rst),
+    .hold(init_start || init_busy),
+    .lk_valid(lk_valid),
+    .lk(lk),
+    .lk_pop(lk_pop),
+    .rt_valid(rt_valid),
+    .rt(rt),
+    .bank_valid(bank_valid),
+    .bank_op(bank_op),
+    .bank_slot(bank_slot),
+    .bank_operand(bank_operand),
+    .bank_lane(bank_lane),
+    .result_valid(result_valid),
+    .result_lane(result_lane),
+    .result_entry(result_entry)
+  );
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    mhx_golden_bank u_bank (
+      .clk(clk),
+      .rst(rst),
+      .init_start(init_start),
+      .lookup_valid(bank_valid[b]),
+      .lookup_op(bank_op[b]),
+      .lookup_slot(bank_slot[b]),
+      .lookup_operand(bank_operand[b]),
+      .lookup_lane(bank_lane[b]),
+      .result_valid(result_valid[b]),
+      .result_lane(result_lane[b]),
+      .result_entry(result_entry[b])
+    );
+  end
+
+  assert property (@(posedge clk) disable iff (rst) init_busy |=> lk_pop == '0);
+
 endmodule
