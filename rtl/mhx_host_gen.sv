@@ -69,7 +69,6 @@ module mhx_host_gen
   logic plan_valid;
   logic plan_write;
   logic plan_shared;
-  logic [11:0] plan_offset;
 
   // presented request
   logic loaded;
@@ -90,26 +89,47 @@ module mhx_host_gen
   assign take = run & !done & plan_valid & (!loaded | (consume & !last));
   assign plan_load = run & !done & (!plan_valid | take);
 
-  // kind and offset of the next plan
+  // kind of the next plan
   logic choose_write;
   logic choose_shared;
-  logic [11:0] private_mask;
-  logic [11:0] shared_mask;
+
+  assign choose_write = cfg.strict_alternation ? write_turn : ({1'b0, mix_lfsr[3:0]} < cfg.write_weight);
+  assign choose_shared = {1'b0, mix_lfsr[7:4]} < cfg.shared_weight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mix_lfsr <= 16'h0001;
+      write_turn <= 1'b1;
+      plan_valid <= 1'b0;
+      plan_write <= 1'b0;
+      plan_shared <= 1'b0;
+    end else if (start) begin
+      mix_lfsr <= mix_seed;
+      write_turn <= 1'b1;
+      plan_valid <= 1'b0;
+    end else if (plan_load) begin
+      mix_lfsr <= lfsr_step(mix_lfsr);
+      write_turn <= !choose_write;
+      plan_valid <= 1'b1;
+      plan_write <= choose_write;
+      plan_shared <= choose_shared;
+    end
+  end
+
+  // offset of the planned request
+  logic [11:0] mask;
   logic [11:0] step;
   logic [11:0] counter;
   logic [11:0] counter_next;
   logic [11:0] offset;
   logic lfsr_mode;
 
-  assign choose_write = cfg.strict_alternation ? write_turn : ({1'b0, mix_lfsr[3:0]} < cfg.write_weight);
-  assign choose_shared = {1'b0, mix_lfsr[7:4]} < cfg.shared_weight;
-  assign private_mask = window_mask(private_window.size_log2);
-  assign shared_mask = window_mask(shared_window.size_log2);
+  assign mask = window_mask(plan_shared ? shared_window.size_log2 : private_window.size_log2);
   assign lfsr_mode = cfg.mode[1];
   assign step = (cfg.mode == 2'd1) ? cfg.stride : 12'd1;
 
   always_comb begin
-    case ({choose_shared, choose_write})
+    case ({plan_shared, plan_write})
       2'b00: counter = private_read_offset;
       2'b01: counter = private_write_offset;
       2'b10: counter = shared_read_offset;
@@ -117,10 +137,10 @@ module mhx_host_gen
     endcase
   end
 
-  assign counter_next = (counter + step) & (choose_shared ? shared_mask : private_mask);
-  assign offset = lfsr_mode ? (address_lfsr[11:0] & (choose_shared ? shared_mask : private_mask)) : counter;
+  assign counter_next = (counter + step) & mask;
+  assign offset = lfsr_mode ? (address_lfsr[11:0] & mask) : counter;
 
-  // plan stage
+  // the offsets step when the request is taken, so the plan holds no offset
   always_ff @(posedge clk) begin
     if (rst) begin
       private_write_offset <= '0;
@@ -128,39 +148,23 @@ module mhx_host_gen
       shared_write_offset <= '0;
       shared_read_offset <= '0;
       address_lfsr <= 16'h0001;
-      mix_lfsr <= 16'h0001;
-      write_turn <= 1'b1;
-      plan_valid <= 1'b0;
-      plan_write <= 1'b0;
-      plan_shared <= 1'b0;
-      plan_offset <= '0;
     end else if (start) begin
       private_write_offset <= '0;
       private_read_offset <= '0;
       shared_write_offset <= '0;
       shared_read_offset <= '0;
       address_lfsr <= address_seed;
-      mix_lfsr <= mix_seed;
-      write_turn <= 1'b1;
-      plan_valid <= 1'b0;
-    end else if (plan_load) begin
-      if (!lfsr_mode) begin
-        case ({choose_shared, choose_write})
+    end else if (take) begin
+      if (lfsr_mode) begin
+        address_lfsr <= lfsr_step(address_lfsr);
+      end else begin
+        case ({plan_shared, plan_write})
           2'b00: private_read_offset <= counter_next;
           2'b01: private_write_offset <= counter_next;
           2'b10: shared_read_offset <= counter_next;
           default: shared_write_offset <= counter_next;
         endcase
       end
-      if (lfsr_mode) begin
-        address_lfsr <= lfsr_step(address_lfsr);
-      end
-      mix_lfsr <= lfsr_step(mix_lfsr);
-      write_turn <= !choose_write;
-      plan_valid <= 1'b1;
-      plan_write <= choose_write;
-      plan_shared <= choose_shared;
-      plan_offset <= offset;
     end
   end
 
@@ -187,8 +191,8 @@ module mhx_host_gen
     if (take) begin
       request_write <= plan_write;
       request_shared <= plan_shared;
-      request_line <= base + LINE_W'(plan_offset);
-      request_index <= index_base + plan_offset;
+      request_line <= base + LINE_W'(offset);
+      request_index <= index_base + offset;
       request_opcode <= plan_write ? ops.write_opcode : ops.read_opcode;
       request_snp_type <= ops.snp_type;
       request_meta_field <= ops.meta_field;

@@ -61,22 +61,35 @@ module mhx_issue_arb
   logic [1:0][COUNT_W-1:0] reserved_next;
   logic [1:0] lane_open;
 
-  // P1 and P2
+  // request fields that the link port and tracker read, kept once per buffer entry
+  typedef struct packed {
+    logic [LINE_W-1:0] line;
+    logic [IDX_W-1:0] index;
+    logic [1:0] host;
+    logic [3:0] mem_opcode;
+    logic [2:0] snp_type;
+    logic [1:0] meta_field;
+    logic [1:0] meta_value;
+    logic [3:0] ld_id;
+  } entry_t;
+
+  // P1 holds the request until it is written into its lane buffer, P2 only what the lookup needs
   logic p1_valid;
+  logic p1_write;
   logic p1_shared_write;
-  logic [1:0] p1_host;
-  mhx_req_t p1_req;
+  entry_t p1_entry;
   logic p2_valid;
+  logic p2_write;
   logic p2_shared_write;
   logic [1:0] p2_host;
-  mhx_req_t p2_req;
+  logic [IDX_W-1:0] p2_index;
 
   // hosts with a shared write in P1 or P2 wait for its result
   logic [3:0] busy;
   logic [3:0] request;
 
   for (genvar h = 0; h < 4; h++) begin : g_request
-    assign busy[h] = (p1_shared_write & (p1_host == 2'(h))) | (p2_shared_write & (p2_host == 2'(h)));
+    assign busy[h] = (p1_shared_write & (p1_entry.host == 2'(h))) | (p2_shared_write & (p2_host == 2'(h)));
     assign request[h] = host_valid[h] & !busy[h] & lane_open[host_req[h].is_write ? 0 : 1];
   end
 
@@ -117,6 +130,9 @@ module mhx_issue_arb
 
   assign picked = |grant;
 
+  // a host presents its own id, so the buffer keeps only the low two bits
+  assert property (@(posedge clk) disable iff (rst) !picked || (picked_req.host == {PORT[0], picked_host}));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_host <= 2'd3;
@@ -136,15 +152,23 @@ module mhx_issue_arb
   end
 
   always_ff @(posedge clk) begin
-    p1_host <= picked_host;
-    p1_req <= picked_req;
-    p2_host <= p1_host;
-    p2_req <= p1_req;
+    p1_write <= picked_req.is_write;
+    p1_entry.line <= picked_req.line;
+    p1_entry.index <= picked_req.index;
+    p1_entry.host <= picked_host;
+    p1_entry.mem_opcode <= picked_req.mem_opcode;
+    p1_entry.snp_type <= picked_req.snp_type;
+    p1_entry.meta_field <= picked_req.meta_field;
+    p1_entry.meta_value <= picked_req.meta_value;
+    p1_entry.ld_id <= picked_req.ld_id;
+    p2_write <= p1_write;
+    p2_host <= p1_entry.host;
+    p2_index <= p1_entry.index;
   end
 
   // conflict check, result registered in the table
   assign ct_valid = p1_shared_write;
-  assign ct_line = p1_req.line;
+  assign ct_line = p1_entry.line;
 
   logic rejected;
   logic send;
@@ -173,35 +197,39 @@ module mhx_issue_arb
   // golden lookup in P2
   mhx_lookup_t lookup;
 
-  assign lookup.op = p2_req.is_write ? OP_ISSUE_WRITE : OP_ISSUE_READ;
-  assign lookup.index = p2_req.index;
-  assign lookup.writer = p2_req.host;
+  assign lookup.op = p2_write ? OP_ISSUE_WRITE : OP_ISSUE_READ;
+  assign lookup.index = p2_index;
+  assign lookup.writer = {PORT[0], p2_host};
   assign lookup.version = '0;
-  assign lk_valid[0] = send & p2_req.is_write;
-  assign lk_valid[1] = send & !p2_req.is_write;
+  assign lk_valid[0] = send & p2_write;
+  assign lk_valid[1] = send & !p2_write;
   assign lk[0] = lookup;
   assign lk[1] = lookup;
 
-  // per-lane buffers, filled in lookup order and completed in the same order by rt
+  // per-lane buffers: the request is written from P1 and pushed by its lookup in P2, the version by rt
   logic [1:0] take;
   logic [1:0] leave;
   logic [1:0] give_back;
+  logic [1:0] fill;
   logic [1:0][SLOT_W:0] push_pointer;
+  logic [1:0][SLOT_W:0] fill_pointer;
   logic [1:0][SLOT_W:0] return_pointer;
   logic [1:0][SLOT_W:0] pop_pointer;
   logic [1:0] ready;
-  mhx_req_t [1:0] head_req;
+  entry_t [1:0] head_entry;
   logic [1:0][VER_W-1:0] head_version;
 
   assign take[0] = picked & picked_req.is_write;
   assign take[1] = picked & !picked_req.is_write;
+  assign fill[0] = p1_valid & p1_write;
+  assign fill[1] = p1_valid & !p1_write;
   assign leave[0] = wr_valid & wr_ready;
   assign leave[1] = rd_valid & rd_ready;
   assign give_back[0] = rejected;
   assign give_back[1] = 1'b0;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    mhx_req_t request_store [BUFFER_DEPTH];
+    entry_t entry_store [BUFFER_DEPTH];
     logic [VER_W-1:0] version_store [BUFFER_DEPTH];
     logic [VER_W-1:0] returned;
 
@@ -212,9 +240,12 @@ module mhx_issue_arb
       assign returned = rt[lane].version - VER_W'(rt[lane].distance);
     end
 
+    // the slot after this cycle's push; a rejected P2 write leaves its slot to the next request
+    assign fill_pointer[lane] = lk_valid[lane] ? advance(push_pointer[lane]) : push_pointer[lane];
+
     always_ff @(posedge clk) begin
-      if (lk_valid[lane]) begin
-        request_store[push_pointer[lane][SLOT_W-1:0]] <= p2_req;
+      if (fill[lane]) begin
+        entry_store[fill_pointer[lane][SLOT_W-1:0]] <= p1_entry;
       end
       if (rt_valid[lane]) begin
         version_store[return_pointer[lane][SLOT_W-1:0]] <= returned;
@@ -222,7 +253,7 @@ module mhx_issue_arb
     end
 
     assign ready[lane] = pop_pointer[lane] != return_pointer[lane];
-    assign head_req[lane] = request_store[pop_pointer[lane][SLOT_W-1:0]];
+    assign head_entry[lane] = entry_store[pop_pointer[lane][SLOT_W-1:0]];
     assign head_version[lane] = version_store[pop_pointer[lane][SLOT_W-1:0]];
 
     // credit and room
@@ -238,9 +269,7 @@ module mhx_issue_arb
         reserved[lane] <= '0;
         lane_open[lane] <= 1'b1;
       end else begin
-        if (lk_valid[lane]) begin
-          push_pointer[lane] <= advance(push_pointer[lane]);
-        end
+        push_pointer[lane] <= fill_pointer[lane];
         if (rt_valid[lane]) begin
           return_pointer[lane] <= advance(return_pointer[lane]);
         end
@@ -256,6 +285,7 @@ module mhx_issue_arb
     // golden returns never outrun the lookups, and the room count keeps the buffer from overflowing
     assert property (@(posedge clk) disable iff (rst) !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
     assert property (@(posedge clk) disable iff (rst) !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) disable iff (rst) !fill[lane] || (fill_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
     assert property (@(posedge clk) disable iff (rst) credit[lane] <= 3'(CREDITS));
     assert property (@(posedge clk) disable iff (rst) !take[lane] || (credit[lane] != '0));
   end
@@ -271,17 +301,33 @@ module mhx_issue_arb
     end
   end
 
-  // link port side
+  // link port side; the region bit is not kept past P1, and a write is shared exactly when it holds a conflict entry
+  mhx_issue_t [1:0] head;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_head
+    assign head[lane].req.is_write = lane == 0;
+    assign head[lane].req.line = head_entry[lane].line;
+    assign head[lane].req.index = head_entry[lane].index;
+    assign head[lane].req.host = {PORT[0], head_entry[lane].host};
+    assign head[lane].req.mem_opcode = head_entry[lane].mem_opcode;
+    assign head[lane].req.snp_type = head_entry[lane].snp_type;
+    assign head[lane].req.meta_field = head_entry[lane].meta_field;
+    assign head[lane].req.meta_value = head_entry[lane].meta_value;
+    assign head[lane].req.ld_id = head_entry[lane].ld_id;
+    assign head[lane].version = head_version[lane];
+  end
+
+  assign head[0].ct_valid = ct_valid_store[pop_pointer[0][SLOT_W-1:0]];
+  assign head[0].ct_entry = ct_entry_store[pop_pointer[0][SLOT_W-1:0]];
+  assign head[0].req.shared = head[0].ct_valid;
+  assign head[1].ct_valid = 1'b0;
+  assign head[1].ct_entry = '0;
+  assign head[1].req.shared = 1'b0;
+
   assign wr_valid = ready[0];
-  assign wr.req = head_req[0];
-  assign wr.version = head_version[0];
-  assign wr.ct_valid = ct_valid_store[pop_pointer[0][SLOT_W-1:0]];
-  assign wr.ct_entry = ct_entry_store[pop_pointer[0][SLOT_W-1:0]];
+  assign wr = head[0];
   assign rd_valid = ready[1];
-  assign rd.req = head_req[1];
-  assign rd.version = head_version[1];
-  assign rd.ct_valid = 1'b0;
-  assign rd.ct_entry = '0;
+  assign rd = head[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
