@@ -57,16 +57,26 @@ module mhx_checker
   output logic idle
 );
 
-  localparam int CONTEXT_DEPTH = 16;
+  localparam int LINES = 4;
+  localparam int LINE_PTR_W = 2;
+  localparam int CONTEXT_DEPTH = 10;
   localparam int CONTEXT_PTR_W = 4;
-  localparam int RETURN_DEPTH = 8;
-  localparam int RETURN_PTR_W = 3;
   localparam int LANE_CREDITS = 4;
 
-  // one completion event from the screen to the verdict
+  // response fields carried from the screen to the record check
   typedef struct packed {
-    logic write_lookup;
-    logic read_lookup;
+    logic drs;
+    logic known;
+    logic poison;
+    logic [3:0] meta;
+    logic [3:0] ld_id;
+    logic [LINE_W-1:0] line;
+    logic [63:0] word0;
+    logic match;
+  } response_t;
+
+  // read completion waiting for its golden return
+  typedef struct packed {
     logic [3:0] code;
     logic [HOST_W-1:0] host;
     logic [TAG_W-1:0] tag;
@@ -76,67 +86,134 @@ module mhx_checker
     logic [VER_W-1:0] lo;
   } context_t;
 
-  // reservations, released at the verdict or when the screen drops a response
-  logic [CONTEXT_PTR_W:0] context_count;
+  function automatic logic [CONTEXT_PTR_W-1:0] next_slot(input logic [CONTEXT_PTR_W-1:0] slot);
+    return (slot == CONTEXT_PTR_W'(CONTEXT_DEPTH - 1)) ? '0 : slot + CONTEXT_PTR_W'(1);
+  endfunction
+
+  // reservations
+  // Lane credits are taken at the screen and come back with lk_pop. A read also holds a context slot
+  // from the screen to its verdict.
   logic [2:0] write_credits;
   logic [2:0] read_credits;
-  logic [RETURN_PTR_W:0] read_inflight;
+  logic [CONTEXT_PTR_W-1:0] read_count;
+  logic [3:0] write_lookups;
+
+  // compressed beat queue
+  // Each beat is compared in the cycle it arrives, and a line keeps only word 0 and one match bit.
+  // The queue holds the eight beats of credit as four lines.
+  logic [LINES-1:0][63:0] line_word0;
+  logic [LINES-1:0] line_match;
+  logic [LINE_PTR_W-1:0] line_write_ptr;
+  logic [LINE_PTR_W-1:0] line_read_ptr;
+  logic [LINE_PTR_W:0] line_count;
+  logic line_half;
+  logic line_take;
+  logic [3:0] credits_owed;
+
+  // beat compare
+  // Unit u checks word u of beat 0 (u = 1 to 3) or word u + 4 of beat 1 against the mix of word 0.
+  logic [63:0] compare_word0;
+  logic [3:0] word_match;
+  logic check_valid;
+  logic check_beat;
+  logic check_ok;
+  logic [LINE_PTR_W-1:0] check_index;
+
+  assign compare_word0 = line_half ? line_word0[line_write_ptr] : data[63:0];
+
+  for (genvar u = 0; u < 4; u++) begin : g_unit
+    logic [63:0] mix_word;
+
+    if (u == 0) begin : g_word0
+      assign mix_word = mix_input(compare_word0, key, 3'(u + 4));
+    end else begin : g_mix
+      assign mix_word = line_half ? mix_input(compare_word0, key, 3'(u + 4)) : mix_input(compare_word0, key, 3'(u));
+    end
+    assign word_match[u] = mix_round(mix_word) == data[64*u +: 64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_beat <= line_half;
+    check_index <= line_write_ptr;
+    check_ok <= line_half ? &word_match : &word_match[3:1];
+  end
+
+  // queue update
+  // A line leaves when its header passes the screen, and its two beat slots are freed one a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_write_ptr <= '0;
+      line_read_ptr <= '0;
+      line_count <= '0;
+      line_half <= 1'b0;
+      credits_owed <= '0;
+    end else begin
+      if (data_valid) begin
+        line_half <= !line_half;
+        line_write_ptr <= line_write_ptr + LINE_PTR_W'(line_half);
+      end
+      line_read_ptr <= line_read_ptr + LINE_PTR_W'(line_take);
+      line_count <= line_count + (LINE_PTR_W + 1)'(data_valid && !line_half) - (LINE_PTR_W + 1)'(line_take);
+      credits_owed <= credits_owed + {2'd0, line_take, 1'b0} - 4'(data_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid && !line_half) begin
+      line_word0[line_write_ptr] <= data[63:0];
+    end
+    if (check_valid) begin
+      line_match[check_index] <= check_ok && (!check_beat || line_match[check_index]);
+    end
+  end
+
+  assign data_pop = line_take || credits_owed != '0;
 
   // header stage
   logic a_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [S2M_HDR_W-1:0] a_hdr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic a_drs;
+  logic a_line_ready;
   logic a_lane_ready;
-  logic a_beats_ready;
   logic a_advance;
   logic a_reserve;
+  logic a_check_head;
+  logic a_match;
+  logic a_wait;
 
-  // screen stage
-  logic b_valid;
-  logic [S2M_HDR_W-1:0] b_hdr;
-  logic b_known;
-  logic b_kind_ok;
-  logic [63:0] b_word0;
-  logic b_accept;
-  logic b_release;
-  logic b_unreserve_write;
-  logic b_unreserve_read;
-
-  // beat prefetch
-  logic beat0_held;
-  logic [63:0] word0_held;
-  logic pop_beat0;
-  logic pop_beat1;
-
+  // The last beat of a line may arrive in the cycle its header passes, and its compare result then
+  // joins one stage later.
   assign a_drs = a_hdr[0];
-  assign a_beats_ready = !a_drs || (beat0_held && data_valid);
-  assign a_lane_ready = a_drs ? (read_credits != '0 && read_inflight != (RETURN_PTR_W + 1)'(RETURN_DEPTH))
+  assign a_line_ready = line_count > (LINE_PTR_W + 1)'(1)
+                        || (line_count == (LINE_PTR_W + 1)'(1) && (!line_half || data_valid));
+  assign a_lane_ready = a_drs ? (read_credits != '0 && read_count != CONTEXT_PTR_W'(CONTEXT_DEPTH))
                               : write_credits != '0;
-
-  // a time-out in the screen stage takes its context entry first
-  assign a_advance = a_valid && a_beats_ready
-                     && (drain || (a_lane_ready && context_count + (CONTEXT_PTR_W + 1)'(timeout_take)
-                                                   < (CONTEXT_PTR_W + 1)'(CONTEXT_DEPTH)));
+  assign a_advance = a_valid && (!a_drs || a_line_ready) && (drain || a_lane_ready);
   assign a_reserve = a_advance && !drain;
+  assign line_take = a_advance && a_drs;
   assign hdr_pop = hdr_valid && (!a_valid || a_advance);
 
-  // Beat 0 of the next line is taken as soon as it is at the head, and beat 1 goes with its header,
-  // so a read header and the following write completion pass the screen in consecutive cycles.
-  assign pop_beat0 = data_valid && !beat0_held;
-  assign pop_beat1 = a_advance && a_drs;
-  assign data_pop = pop_beat0 || pop_beat1;
+  assign a_check_head = check_valid && check_index == line_read_ptr;
+  assign a_match = a_check_head ? (check_ok && (!check_beat || line_match[line_read_ptr])) : line_match[line_read_ptr];
+  assign a_wait = line_half && line_count == (LINE_PTR_W + 1)'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
-      beat0_held <= 1'b0;
-    end else begin
-      if (hdr_pop) begin
-        a_valid <= 1'b1;
-      end else if (a_advance) begin
-        a_valid <= 1'b0;
-      end
-      beat0_held <= (beat0_held && !pop_beat1) || pop_beat0;
+    end else if (hdr_pop) begin
+      a_valid <= 1'b1;
+    end else if (a_advance) begin
+      a_valid <= 1'b0;
     end
   end
 
@@ -144,14 +221,18 @@ module mhx_checker
     if (hdr_pop) begin
       a_hdr <= hdr;
     end
-    if (pop_beat0) begin
-      word0_held <= data[63:0];
-    end
   end
 
   // response screen
   // The release of the screen stage is written to the tracker at the end of this cycle, so a response
   // for the same tag right behind it is compared against that release here.
+  logic b_valid;
+  logic b_accept_ok;
+  logic b_wait;
+  logic [TAG_W-1:0] b_tag;
+  response_t b_response;
+  logic b_accept;
+  logic b_release;
   logic a_behind_release;
   logic a_known;
   logic a_kind_ok;
@@ -174,87 +255,39 @@ module mhx_checker
   end
 
   always_ff @(posedge clk) begin
-    b_hdr <= a_hdr;
-    b_known <= a_known;
-    b_kind_ok <= a_kind_ok;
-    b_word0 <= word0_held;
+    b_accept_ok <= a_known && a_kind_ok;
+    b_wait <= a_wait;
+    b_tag <= a_hdr[14:8];
+    b_response.drs <= a_drs;
+    b_response.known <= a_known;
+    b_response.poison <= a_hdr[17];
+    b_response.meta <= a_hdr[7:4];
+    b_response.ld_id <= a_hdr[21:18];
+    b_response.line <= a_hdr[63:24];
+    b_response.word0 <= line_word0[line_read_ptr];
+    b_response.match <= a_match;
   end
 
   // release or time-out
-  assign b_accept = b_valid && b_known && b_kind_ok;
-  assign timeout_take = !b_valid && !drain && timeout_valid
-                        && context_count < (CONTEXT_PTR_W + 1)'(CONTEXT_DEPTH);
+  assign b_accept = b_valid && b_accept_ok;
+  assign timeout_take = !b_valid && !drain && timeout_valid;
   assign read_valid = b_accept;
   assign b_release = b_accept || timeout_take;
-  assign read_tag = timeout_take ? timeout_tag : b_hdr[14:8];
-  assign b_unreserve_write = b_valid && !b_accept && !b_hdr[0];
-  assign b_unreserve_read = b_valid && !b_accept && b_hdr[0];
-
-  // beat rebuild
-  // Unit u checks word u of beat 0 (u = 1 to 3) and word u + 4 of beat 1 against the mix of word 0.
-  // Word 0 of beat 1 is read from word0_held, which the next beat 0 replaces one cycle later at the earliest.
-  logic mix_valid;
-  logic mix_beat;
-  logic [3:0][63:0] mix_data;
-  logic [63:0] mix_source;
-  logic [3:0] mix_match;
-  logic beat0_match;
-  logic beat1_match;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mix_valid <= 1'b0;
-    end else begin
-      mix_valid <= data_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    mix_beat <= pop_beat1;
-    mix_data <= data;
-  end
-
-  assign mix_source = mix_beat ? word0_held : mix_data[0];
-
-  for (genvar u = 0; u < 4; u++) begin : g_unit
-    logic [63:0] mix_word;
-
-    if (u == 0) begin : g_word0
-      assign mix_word = mix_input(mix_source, key, 3'(u + 4));
-    end else begin : g_mix
-      assign mix_word = mix_beat ? mix_input(mix_source, key, 3'(u + 4)) : mix_input(mix_source, key, 3'(u));
-    end
-    assign mix_match[u] = mix_round(mix_word) == mix_data[u];
-  end
-
-  always_ff @(posedge clk) begin
-    if (mix_valid && !mix_beat) begin
-      beat0_match <= &mix_match[3:1];
-    end
-    if (mix_valid && mix_beat) begin
-      beat1_match <= &mix_match;
-    end
-  end
+  assign read_tag = timeout_take ? timeout_tag : b_tag;
 
   // record wait
-  // The record leaves the tracker from a flop two cycles after the release, and the golden lookup goes
-  // straight from that flop. The checks use a copy in this unit one cycle later.
+  // The record leaves the tracker from a flop two cycles after the release, and the checks and the
+  // golden lookup both read it there.
   logic r_valid;
   logic r_accept;
   logic r_timeout;
-  logic r_known;
-  logic r_read;
   logic [TAG_W-1:0] r_tag;
-  logic [S2M_HDR_W-1:0] r_hdr;
-  logic [63:0] r_word0;
+  response_t r_response;
   logic s_valid;
   logic s_accept;
   logic s_timeout;
-  logic s_known;
-  logic s_data_bad;
   logic [TAG_W-1:0] s_tag;
-  logic [S2M_HDR_W-1:0] s_hdr;
-  logic [63:0] s_word0;
+  response_t s_response;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,134 +307,104 @@ module mhx_checker
     end
   end
 
-  // the beat verdict is taken before the next line's beats replace it
+  // a beat 1 that came with its header is compared by now
+  response_t b_checked;
+
+  always_comb begin
+    b_checked = b_response;
+    b_checked.match = b_response.match && (!b_wait || check_ok);
+  end
+
   always_ff @(posedge clk) begin
-    r_known <= b_known;
-    r_read <= b_hdr[0];
     r_tag <= read_tag;
-    r_hdr <= b_hdr;
-    r_word0 <= b_word0;
-    s_known <= r_known;
-    s_data_bad <= !(beat0_match && beat1_match);
+    r_response <= b_checked;
     s_tag <= r_tag;
-    s_hdr <= r_hdr;
-    s_word0 <= r_word0;
+    s_response <= r_response;
   end
 
-  // record check stage
-  logic c_valid;
-  logic c_accept;
-  logic c_timeout;
-  logic c_known;
-  logic c_data_bad;
-  logic [TAG_W-1:0] c_tag;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [S2M_HDR_W-1:0] c_hdr;
-  mhx_record_t record;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] c_word0;
-  logic c_read;
-  logic c_unchecked;
-  logic c_field_bad;
-  logic c_poison;
-  logic [LINE_W-1:0] c_seen_line;
-  logic [3:0] c_code;
-  context_t c_context;
+  // record check
+  logic s_read;
+  logic s_event;
+  logic s_field_bad;
+  logic [3:0] s_read_code;
+  mhx_fail_t s_report;
+  context_t s_context;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c_valid <= 1'b0;
-      c_accept <= 1'b0;
-      c_timeout <= 1'b0;
-    end else begin
-      c_valid <= s_valid;
-      c_accept <= s_accept;
-      c_timeout <= s_timeout;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    c_known <= s_known;
-    c_data_bad <= s_data_bad;
-    c_tag <= s_tag;
-    c_hdr <= s_hdr;
-    c_word0 <= s_word0;
-    record <= read_record;
-  end
-
-  assign c_read = c_hdr[0];
-  assign c_poison = c_hdr[17];
-  assign c_unchecked = record.version == '0;
-  assign c_seen_line = c_word0[39:0];
-  assign c_field_bad = c_hdr[5:4] != record.meta_field || c_hdr[7:6] != record.meta_value
-                       || c_hdr[21:18] != record.ld_id || c_hdr[63:24] != record.line;
+  assign s_read = s_accept && s_response.drs;
+  assign s_event = s_valid && !s_read;
+  assign s_field_bad = s_response.meta != {read_record.meta_value, read_record.meta_field}
+                       || s_response.ld_id != read_record.ld_id || s_response.line != read_record.line;
 
   // failure known before the golden lookup, lowest code first
   // A checked read keeps FAIL_DATA here, and the verdict puts stale and writer failures in front of the rest.
   always_comb begin
-    c_code = 4'd0;
-    if (c_timeout) begin
-      c_code = FAIL_TIMEOUT;
-    end else if (!c_accept) begin
-      c_code = c_known ? FAIL_KIND : FAIL_UNKNOWN_TAG;
-    end else if (c_read) begin
-      if (c_unchecked) begin
-        c_code = c_field_bad ? FAIL_FIELD : 4'd0;
-      end else if (c_data_bad) begin
-        c_code = FAIL_DATA;
-      end else if (c_seen_line != record.line) begin
-        c_code = FAIL_ADDRESS;
-      end else if (c_poison) begin
-        c_code = FAIL_POISON;
-      end else if (c_field_bad) begin
-        c_code = FAIL_FIELD;
-      end
-    end else if (c_field_bad || c_poison) begin
-      c_code = FAIL_FIELD;
+    s_read_code = 4'd0;
+    if (read_record.version == '0) begin
+      s_read_code = s_field_bad ? FAIL_FIELD : 4'd0;
+    end else if (!s_response.match) begin
+      s_read_code = FAIL_DATA;
+    end else if (s_response.word0[39:0] != read_record.line) begin
+      s_read_code = FAIL_ADDRESS;
+    end else if (s_response.poison) begin
+      s_read_code = FAIL_POISON;
+    end else if (s_field_bad) begin
+      s_read_code = FAIL_FIELD;
     end
   end
 
   always_comb begin
-    c_context.write_lookup = c_accept && !c_read;
-    c_context.read_lookup = c_accept && c_read;
-    c_context.code = c_code;
-    c_context.tag = c_tag;
-    c_context.seen_writer = c_word0[63:61];
-    if (c_timeout) begin
-      c_context.host = record.host;
-      c_context.line = record.line;
-      c_context.seen = record.version;
-      c_context.lo = record.is_write ? '0 : record.version;
-    end else if (c_accept) begin
-      c_context.host = record.host;
-      c_context.line = record.line;
-      c_context.seen = c_read ? c_word0[60:40] : record.version;
-      c_context.lo = c_read ? record.version : '0;
+    s_context.code = s_read_code;
+    s_context.host = read_record.host;
+    s_context.tag = s_tag;
+    s_context.line = read_record.line;
+    s_context.seen = s_response.word0[60:40];
+    s_context.seen_writer = s_response.word0[63:61];
+    s_context.lo = read_record.version;
+  end
+
+  // time-outs, screened-out responses and write completions report without the golden return
+  always_comb begin
+    s_report = '0;
+    s_report.tag = s_tag;
+    if (s_timeout) begin
+      s_report.code = FAIL_TIMEOUT;
+      s_report.host = read_record.host;
+      s_report.line = read_record.line;
+      s_report.seen = read_record.version;
+      s_report.lo = read_record.is_write ? '0 : read_record.version;
+    end else if (!s_accept) begin
+      s_report.code = s_response.known ? FAIL_KIND : FAIL_UNKNOWN_TAG;
+      s_report.line = s_response.line;
+      s_report.seen = s_response.drs ? s_response.word0[60:40] : '0;
     end else begin
-      c_context.host = '0;
-      c_context.line = c_hdr[63:24];
-      c_context.seen = c_read ? c_word0[60:40] : '0;
-      c_context.lo = '0;
+      s_report.code = (s_field_bad || s_response.poison) ? FAIL_FIELD : 4'd0;
+      s_report.host = read_record.host;
+      s_report.line = read_record.line;
+      s_report.seen = read_record.version;
     end
   end
 
   // golden lookup and conflict table
+  logic [CT_ID_W-1:0] ct_entry;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lk_valid <= '0;
       ct_release <= 1'b0;
       ct_fail <= 1'b0;
     end else begin
-      lk_valid <= {r_accept && r_read, r_accept && !r_read};
-      ct_release <= c_accept && !c_read && record.ct_valid;
-      ct_fail <= c_timeout && record.is_write && record.ct_valid;
+      lk_valid <= {r_accept && r_response.drs, r_accept && !r_response.drs};
+      ct_release <= s_accept && !s_response.drs && read_record.ct_valid;
+      ct_fail <= s_timeout && read_record.is_write && read_record.ct_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    ct_release_entry <= record.ct_entry;
-    ct_fail_entry <= record.ct_entry;
+    ct_entry <= read_record.ct_entry;
   end
+
+  assign ct_release_entry = ct_entry;
+  assign ct_fail_entry = ct_entry;
 
   // the lookup fields come from the tracker's record flop, in the cycle lk_valid is high
   always_comb begin
@@ -414,134 +417,113 @@ module mhx_checker
     end
   end
 
-  // lane credits
+  // read context FIFO
+  // The read lane returns in lookup order, so the return is written beside its context. A report
+  // without a return takes the verdict stage first, and the head waits.
+  context_t context_store [CONTEXT_DEPTH];
+  logic [HOST_W+VER_W-1:0] return_store [CONTEXT_DEPTH];
+  logic [CONTEXT_PTR_W-1:0] context_write_ptr;
+  logic [CONTEXT_PTR_W-1:0] return_write_ptr;
+  logic [CONTEXT_PTR_W-1:0] context_read_ptr;
+  logic [CONTEXT_PTR_W-1:0] returned;
+  context_t head;
+  logic [HOST_W-1:0] head_writer;
+  logic [VER_W-1:0] head_hi;
+  logic head_take;
+  logic b_unreserve_write;
+  logic b_unreserve_read;
+
+  assign head = context_store[context_read_ptr];
+  assign {head_writer, head_hi} = return_store[context_read_ptr];
+  assign head_take = returned != '0 && !s_event;
+  assign b_unreserve_write = b_valid && !b_accept_ok && !b_response.drs;
+  assign b_unreserve_read = b_valid && !b_accept_ok && b_response.drs;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_credits <= 3'(LANE_CREDITS);
       read_credits <= 3'(LANE_CREDITS);
+      read_count <= '0;
+      write_lookups <= '0;
+      context_write_ptr <= '0;
+      return_write_ptr <= '0;
+      context_read_ptr <= '0;
+      returned <= '0;
     end else begin
       write_credits <= write_credits - 3'(a_reserve && !a_drs) + 3'(b_unreserve_write) + 3'(lk_pop[0]);
       read_credits <= read_credits - 3'(a_reserve && a_drs) + 3'(b_unreserve_read) + 3'(lk_pop[1]);
-    end
-  end
-
-  // context FIFO in completion order
-  // Returns are kept per lane, and the head waits for the return of its own lane, so the verdict
-  // handles one event a cycle whatever the two lanes return together.
-  context_t [CONTEXT_DEPTH-1:0] context_store;
-  logic [CONTEXT_PTR_W:0] context_write_ptr;
-  logic [CONTEXT_PTR_W:0] context_read_ptr;
-  context_t head;
-  logic head_present;
-  logic head_ready;
-
-  logic [RETURN_DEPTH-1:0][HOST_W+VER_W-1:0] return_store;
-  logic [RETURN_PTR_W:0] return_write_ptr;
-  logic [RETURN_PTR_W:0] return_read_ptr;
-  logic [CONTEXT_PTR_W:0] write_returns;
-  logic read_return_present;
-
-  assign head = context_store[context_read_ptr[CONTEXT_PTR_W-1:0]];
-  assign head_present = context_write_ptr != context_read_ptr;
-  assign read_return_present = return_write_ptr != return_read_ptr;
-  assign head_ready = head_present && (!head.write_lookup || write_returns != '0)
-                      && (!head.read_lookup || read_return_present);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      context_write_ptr <= '0;
-      context_read_ptr <= '0;
-      context_count <= '0;
-      return_write_ptr <= '0;
-      return_read_ptr <= '0;
-      write_returns <= '0;
-      read_inflight <= '0;
-    end else begin
-      context_write_ptr <= context_write_ptr + (CONTEXT_PTR_W + 1)'(c_valid);
-      context_read_ptr <= context_read_ptr + (CONTEXT_PTR_W + 1)'(head_ready);
-      context_count <= context_count + (CONTEXT_PTR_W + 1)'(a_reserve) + (CONTEXT_PTR_W + 1)'(timeout_take)
-                       - (CONTEXT_PTR_W + 1)'(head_ready);
-      return_write_ptr <= return_write_ptr + (RETURN_PTR_W + 1)'(rt_valid[1]);
-      return_read_ptr <= return_read_ptr + (RETURN_PTR_W + 1)'(head_ready && head.read_lookup);
-      write_returns <= write_returns + (CONTEXT_PTR_W + 1)'(rt_valid[0])
-                       - (CONTEXT_PTR_W + 1)'(head_ready && head.write_lookup);
-      read_inflight <= read_inflight + (RETURN_PTR_W + 1)'(a_reserve && a_drs) - (RETURN_PTR_W + 1)'(b_unreserve_read)
-                       - (RETURN_PTR_W + 1)'(head_ready && head.read_lookup);
+      read_count <= read_count + CONTEXT_PTR_W'(a_reserve && a_drs) - CONTEXT_PTR_W'(b_unreserve_read)
+                    - CONTEXT_PTR_W'(head_take);
+      write_lookups <= write_lookups + 4'(lk_valid[0]) - 4'(rt_valid[0]);
+      if (s_read) begin
+        context_write_ptr <= next_slot(context_write_ptr);
+      end
+      if (rt_valid[1]) begin
+        return_write_ptr <= next_slot(return_write_ptr);
+      end
+      if (head_take) begin
+        context_read_ptr <= next_slot(context_read_ptr);
+      end
+      returned <= returned + CONTEXT_PTR_W'(rt_valid[1]) - CONTEXT_PTR_W'(head_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid) begin
-      context_store[context_write_ptr[CONTEXT_PTR_W-1:0]] <= c_context;
+    if (s_read) begin
+      context_store[context_write_ptr] <= s_context;
     end
     if (rt_valid[1]) begin
-      return_store[return_write_ptr[RETURN_PTR_W-1:0]] <= {rt[1].writer, rt[1].version};
+      return_store[return_write_ptr] <= {rt[1].writer, rt[1].version};
     end
   end
 
   // verdict, first stage
-  logic v1_valid;
-  context_t v1_context;
-  logic v1_unchecked;
-  logic [HOST_W-1:0] v1_golden_writer;
-  logic [VER_W-1:0] v1_hi;
+  logic v_valid;
+  logic v_read;
+  logic v_write;
+  logic v_unchecked;
+  logic v_writer_bad;
+  logic [VER_W-1:0] v_hi_minus_lo;
+  logic [VER_W-1:0] v_seen_minus_lo;
+  mhx_fail_t v_report;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      v1_valid <= 1'b0;
+      v_valid <= 1'b0;
     end else begin
-      v1_valid <= head_ready;
+      v_valid <= s_event || head_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    v1_context <= head;
-    {v1_golden_writer, v1_hi} <= return_store[return_read_ptr[RETURN_PTR_W-1:0]];
+    v_read <= !s_event;
+    v_write <= s_event && s_accept;
+    if (s_event) begin
+      v_report <= s_report;
+    end else begin
+      v_report <= {head.code, head.host, head.tag, head.line, head.seen, head.lo, head_hi};
+    end
+    v_unchecked <= head.lo == '0;
+    v_hi_minus_lo <= head_hi - head.lo;
+    v_seen_minus_lo <= head.seen - head.lo;
+    v_writer_bad <= head.seen == head_hi && head.seen_writer != head_writer;
   end
 
   // verdict, second stage
-  logic v2_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  context_t v2_context;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic v2_unchecked;
-  logic [VER_W-1:0] v2_hi;
-  logic [VER_W-1:0] v2_hi_minus_lo;
-  logic [VER_W-1:0] v2_seen_minus_lo;
-  logic v2_writer_bad;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      v2_valid <= 1'b0;
-    end else begin
-      v2_valid <= v1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    v2_context <= v1_context;
-    v2_unchecked <= v1_unchecked;
-    v2_hi <= v1_hi;
-    v2_hi_minus_lo <= v1_hi - v1_context.lo;
-    v2_seen_minus_lo <= v1_context.seen - v1_context.lo;
-    v2_writer_bad <= v1_context.seen == v1_hi && v1_context.seen_writer != v1_golden_writer;
-  end
-
+  // a read whose lo is 0 is unchecked
   logic checked_read;
   logic stale;
   logic [3:0] code;
 
-  // a read whose lo is 0 is unchecked
-  assign v1_unchecked = v1_context.lo == '0;
-  assign checked_read = v2_context.read_lookup && !v2_unchecked;
-  assign stale = v2_seen_minus_lo > v2_hi_minus_lo;
+  assign checked_read = v_read && !v_unchecked;
+  assign stale = v_seen_minus_lo > v_hi_minus_lo;
 
   always_comb begin
-    code = v2_context.code;
+    code = v_report.code;
     if (checked_read && code != FAIL_DATA) begin
       if (stale) begin
         code = FAIL_STALE;
-      end else if (v2_writer_bad) begin
+      end else if (v_writer_bad) begin
         code = FAIL_WRITER;
       end
     end
@@ -554,34 +536,39 @@ module mhx_checker
       ev_read_pass <= 1'b0;
       ev_read_unchecked <= 1'b0;
     end else begin
-      fail_valid <= v2_valid && code != 4'd0;
-      ev_write_done <= v2_valid && v2_context.write_lookup && code == 4'd0;
-      ev_read_pass <= v2_valid && checked_read && code == 4'd0;
-      ev_read_unchecked <= v2_valid && v2_context.read_lookup && v2_unchecked && code == 4'd0;
+      fail_valid <= v_valid && code != 4'd0;
+      ev_write_done <= v_valid && v_write && code == 4'd0;
+      ev_read_pass <= v_valid && checked_read && code == 4'd0;
+      ev_read_unchecked <= v_valid && v_read && v_unchecked && code == 4'd0;
     end
   end
 
+  mhx_fail_t report;
+
+  always_comb begin
+    report = v_report;
+    report.code = code;
+    report.hi = checked_read ? v_report.hi : '0;
+  end
+
   always_ff @(posedge clk) begin
-    fail.code <= code;
-    fail.host <= v2_context.host;
-    fail.tag <= v2_context.tag;
-    fail.line <= v2_context.line;
-    fail.seen <= v2_context.seen;
-    fail.lo <= v2_context.lo;
-    fail.hi <= checked_read ? v2_hi : '0;
+    fail <= report;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       idle <= 1'b1;
     end else begin
-      idle <= !a_valid && !b_valid && !r_valid && !s_valid && !c_valid && context_count == '0 && !v1_valid && !v2_valid && !beat0_held;
+      idle <= !a_valid && !b_valid && !r_valid && !s_valid && !v_valid && read_count == '0 && write_lookups == '0
+              && line_count == '0 && credits_owed == '0;
     end
   end
 
+  // the controller keeps to its beat credits, and the read lane returns only what was looked up
   assert property (@(posedge clk) disable iff (rst)
-    !(rt_valid[1]) || (return_write_ptr - return_read_ptr != (RETURN_PTR_W + 1)'(RETURN_DEPTH)));
+    !(data_valid && !line_half) || (line_count != (LINE_PTR_W + 1)'(LINES)));
   assert property (@(posedge clk) disable iff (rst)
-    !(c_valid) || (context_write_ptr - context_read_ptr != (CONTEXT_PTR_W + 1)'(CONTEXT_DEPTH)));
+    !(rt_valid[1]) || (returned != CONTEXT_PTR_W'(CONTEXT_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst) read_count <= CONTEXT_PTR_W'(CONTEXT_DEPTH));
 
 endmodule

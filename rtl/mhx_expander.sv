@@ -17,7 +17,7 @@ module mhx_expander
 
   logic stage_valid;
   logic stage_beat;
-  logic [3:0][63:0] stage_word;
+  logic [63:0] stage_word0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -29,33 +29,29 @@ module mhx_expander
     end
   end
 
+  // input register, the whole mix fits in the second cycle
   always_ff @(posedge clk) begin
     stage_beat <= in_beat;
+    stage_word0 <= in_word0;
     out_beat <= stage_beat;
   end
 
   // unit u makes word u of beat 0 and word u + 4 of beat 1
   for (genvar u = 0; u < 4; u++) begin : g_unit
-    logic [63:0] beat0_input;
-    logic [63:0] beat1_input;
+    logic [63:0] mix_word;
 
     if (u == 0) begin : g_word0
-      assign beat0_input = in_word0;
+      assign mix_word = mix_input(stage_word0, key, 3'(u + 4));
     end else begin : g_mix
-      assign beat0_input = mix_input(in_word0, key, 3'(u));
-    end
-    assign beat1_input = mix_input(in_word0, key, 3'(u + 4));
-
-    always_ff @(posedge clk) begin
-      stage_word[u] <= in_beat ? beat1_input : beat0_input;
+      assign mix_word = stage_beat ? mix_input(stage_word0, key, 3'(u + 4)) : mix_input(stage_word0, key, 3'(u));
     end
 
     // word 0 of beat 0 passes unmixed
     always_ff @(posedge clk) begin
       if (u == 0 && !stage_beat) begin
-        out_data[64*u +: 64] <= stage_word[u];
+        out_data[64*u +: 64] <= stage_word0;
       end else begin
-        out_data[64*u +: 64] <= mix_round(stage_word[u]);
+        out_data[64*u +: 64] <= mix_round(mix_word);
       end
     end
   end

@@ -64,7 +64,7 @@ module mhx_link_port
 
   localparam int CREDIT_W = 8;
   localparam int HDR_DEPTH = 8;
-  localparam int BEAT_DEPTH = 8;
+  localparam int BEAT_CREDITS = 8;
   localparam int HDR_PTR_W = 3;
   localparam int BEAT_PTR_W = 3;
 
@@ -203,77 +203,58 @@ module mhx_link_port
   assign m2s_data = expanded_data;
 
   // S2M input registers
+  // The beat register is the only beat storage here. The checker takes every beat in the cycle it
+  // arrives, and data_pop frees one beat slot.
   logic in_hdr_valid;
   logic [S2M_HDR_W-1:0] in_hdr;
-  logic in_data_valid;
-  logic [BEAT_W-1:0] in_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_hdr_valid <= 1'b0;
-      in_data_valid <= 1'b0;
+      data_valid <= 1'b0;
     end else begin
       in_hdr_valid <= s2m_hdr_valid;
-      in_data_valid <= s2m_data_valid;
+      data_valid <= s2m_data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     in_hdr <= s2m_hdr;
-    in_data <= s2m_data;
+    data <= s2m_data;
   end
 
   // header FIFO
+  // A header that finds the FIFO empty is offered at once, so it reaches the screen with its first beat.
   logic [HDR_DEPTH-1:0][S2M_HDR_W-1:0] hdr_store;
   logic [HDR_PTR_W:0] hdr_write_ptr;
   logic [HDR_PTR_W:0] hdr_read_ptr;
+  logic hdr_empty;
+  logic hdr_bypass;
+
+  assign hdr_empty = hdr_write_ptr == hdr_read_ptr;
+  assign hdr_bypass = hdr_empty && hdr_pop;
+  assign hdr_valid = in_hdr_valid || !hdr_empty;
+  assign hdr = hdr_empty ? in_hdr : hdr_store[hdr_read_ptr[HDR_PTR_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_write_ptr <= '0;
       hdr_read_ptr <= '0;
     end else begin
-      hdr_write_ptr <= hdr_write_ptr + (HDR_PTR_W + 1)'(in_hdr_valid);
-      hdr_read_ptr <= hdr_read_ptr + (HDR_PTR_W + 1)'(hdr_pop);
+      hdr_write_ptr <= hdr_write_ptr + (HDR_PTR_W + 1)'(in_hdr_valid && !hdr_bypass);
+      hdr_read_ptr <= hdr_read_ptr + (HDR_PTR_W + 1)'(hdr_pop && !hdr_empty);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_hdr_valid) begin
+    if (in_hdr_valid && !hdr_bypass) begin
       hdr_store[hdr_write_ptr[HDR_PTR_W-1:0]] <= in_hdr;
     end
   end
 
-  assign hdr_valid = hdr_write_ptr != hdr_read_ptr;
-  assign hdr = hdr_store[hdr_read_ptr[HDR_PTR_W-1:0]];
-
-  // beat FIFO
-  logic [BEAT_DEPTH-1:0][BEAT_W-1:0] beat_store;
-  logic [BEAT_PTR_W:0] beat_write_ptr;
-  logic [BEAT_PTR_W:0] beat_read_ptr;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_write_ptr <= '0;
-      beat_read_ptr <= '0;
-    end else begin
-      beat_write_ptr <= beat_write_ptr + (BEAT_PTR_W + 1)'(in_data_valid);
-      beat_read_ptr <= beat_read_ptr + (BEAT_PTR_W + 1)'(data_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_data_valid) begin
-      beat_store[beat_write_ptr[BEAT_PTR_W-1:0]] <= in_data;
-    end
-  end
-
-  assign data_valid = beat_write_ptr != beat_read_ptr;
-  assign data = beat_store[beat_read_ptr[BEAT_PTR_W-1:0]];
-
   // S2M credit return
-  // The counts start at the FIFO depths, so the initial credits go out one a cycle once open rises.
-  // A pop goes out in the next cycle when nothing is waiting, to keep the credit loop short.
+  // The counts start at the header FIFO depth and the beat credit count, so the initial credits go
+  // out one a cycle once open rises. A pop goes out in the next cycle when nothing is waiting.
   logic [HDR_PTR_W:0] hdr_return;
   logic [BEAT_PTR_W:0] beat_return;
   logic hdr_return_now;
@@ -285,7 +266,7 @@ module mhx_link_port
   always_ff @(posedge clk) begin
     if (rst_link) begin
       hdr_return <= (HDR_PTR_W + 1)'(HDR_DEPTH);
-      beat_return <= (BEAT_PTR_W + 1)'(BEAT_DEPTH);
+      beat_return <= (BEAT_PTR_W + 1)'(BEAT_CREDITS);
       s2m_hdr_credit <= 1'b0;
       s2m_data_credit <= 1'b0;
     end else begin
@@ -298,11 +279,9 @@ module mhx_link_port
 
   // the controller keeps to its credits, and the checker pops only what is there
   assert property (@(posedge clk) disable iff (rst)
-    !(in_hdr_valid) || (hdr_write_ptr - hdr_read_ptr != (HDR_PTR_W + 1)'(HDR_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst)
-    !(in_data_valid) || (beat_write_ptr - beat_read_ptr != (BEAT_PTR_W + 1)'(BEAT_DEPTH)));
+    !(in_hdr_valid && !hdr_bypass) || (hdr_write_ptr - hdr_read_ptr != (HDR_PTR_W + 1)'(HDR_DEPTH)));
   assert property (@(posedge clk) disable iff (rst) !(hdr_pop) || (hdr_valid));
-  assert property (@(posedge clk) disable iff (rst) !(data_pop) || (data_valid));
+  assert property (@(posedge clk) disable iff (rst_link) beat_return <= (BEAT_PTR_W + 1)'(BEAT_CREDITS));
 
   // the expander is a fixed pipe, so beat 0 always leaves with its header
   assert property (@(posedge clk) disable iff (rst)

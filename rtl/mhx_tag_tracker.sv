@@ -60,8 +60,8 @@ module mhx_tag_tracker
   logic [TAGS-1:0] kind_read;
   logic [TAGS-1:0][EPOCH_W-1:0] epoch;
   logic [TAGS-1:0][1:0] age;
-  logic [TAGS-1:0] quarantined;
 
+  logic [TAGS-1:0] quarantined;
   logic [TAGS-1:0] alloc_hit;
   logic [TAGS-1:0] release_hit;
   logic [TAGS-1:0] take_hit;
@@ -79,33 +79,40 @@ module mhx_tag_tracker
   assign outstanding_next = (outstanding & ~release_hit & ~take_hit) | alloc_hit;
 
   // per-tag state
+  // A tag that is not outstanding keeps age 3 only after its time-out was taken, so that age marks
+  // the quarantine. A release clears the age.
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
       epoch <= '0;
-      quarantined <= '0;
+      age <= '0;
     end else begin
       outstanding <= outstanding_next;
       for (int i = 0; i < TAGS; i++) begin
         if (release_hit[i] || take_hit[i]) begin
           epoch[i] <= epoch[i] + EPOCH_W'(1);
         end
-        if (take_hit[i]) begin
-          quarantined[i] <= 1'b1;
+        if (alloc_hit[i] || release_hit[i]) begin
+          age[i] <= 2'd0;
+        end else if (epoch_tick && outstanding[i] && age[i] != 2'd3) begin
+          age[i] <= age[i] + 2'd1;
         end
       end
     end
   end
 
-  // kind and age are read only while the tag is outstanding, and the allocation sets both, so they need no reset
+  // kind is read only while the tag is outstanding, and the allocation sets it, so it needs no reset
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (alloc_hit[i]) begin
         kind_read[i] <= alloc_read;
-        age[i] <= 2'd0;
-      end else if (epoch_tick && outstanding[i] && age[i] != 2'd3) begin
-        age[i] <= age[i] + 2'd1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      quarantined[i] = !outstanding[i] && age[i] == 2'd3;
     end
   end
 
