@@ -34,4 +34,103 @@ module mhx_axil_slave (
   input  logic [31:0] reg_read_data
 );
 
+  logic aw_full;
+  logic w_full;
+  logic ar_full;
+  logic write_response;
+  logic read_response;
+
+  // ready only from flops, so no input reaches another output
+  assign axi_awready = !aw_full & !rst;
+  assign axi_wready = !w_full & !rst;
+  assign axi_arready = !ar_full & !rst;
+
+  // write address and data, accepted independently
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      aw_full <= 1'b0;
+    end else if (axi_awvalid & axi_awready) begin
+      aw_full <= 1'b1;
+    end else if (reg_write) begin
+      aw_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (axi_awvalid & axi_awready) begin
+      reg_write_addr <= axi_awaddr;
+      reg_write_prot <= axi_awprot;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      w_full <= 1'b0;
+    end else if (axi_wvalid & axi_wready) begin
+      w_full <= 1'b1;
+    end else if (reg_write) begin
+      w_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (axi_wvalid & axi_wready) begin
+      reg_write_data <= axi_wdata;
+      reg_write_strobe <= axi_wstrb;
+    end
+  end
+
+  // write, then response
+  assign reg_write = aw_full & w_full & !write_response;
+
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      write_response <= 1'b0;
+    end else if (reg_write) begin
+      write_response <= 1'b1;
+    end else if (axi_bready) begin
+      write_response <= 1'b0;
+    end
+  end
+
+  // a response pending when the reset comes is dropped in its first cycle
+  assign axi_bvalid = write_response & !rst;
+
+  assign axi_bresp = 2'b00;
+
+  // read address
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      ar_full <= 1'b0;
+    end else if (axi_arvalid & axi_arready) begin
+      ar_full <= 1'b1;
+    end else if (reg_read) begin
+      ar_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (axi_arvalid & axi_arready) begin
+      reg_read_addr <= axi_araddr;
+      reg_read_prot <= axi_arprot;
+    end
+  end
+
+  // the register file holds its read data until the next read, so it drives rdata directly
+  assign reg_read = ar_full & !read_response;
+
+  always_ff @(posedge aclk) begin
+    if (rst) begin
+      read_response <= 1'b0;
+    end else if (reg_read) begin
+      read_response <= 1'b1;
+    end else if (axi_rready) begin
+      read_response <= 1'b0;
+    end
+  end
+
+  assign axi_rvalid = read_response & !rst;
+  assign axi_rdata = reg_read_data;
+  assign axi_rresp = 2'b00;
+
 endmodule
