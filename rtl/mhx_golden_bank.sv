@@ -4,7 +4,9 @@ module mhx_golden_bank
   input  logic clk,
   input  logic rst,
 
-  input  logic init_start,
+  // initialization writes zero to one word per cycle
+  input  logic clear,
+  input  logic [6:0] clear_word,
 
   // from the crossbar arbiter, registered here; slot is {word, half}, operand is the writer of an
   // issued write or the version of a completed one
@@ -14,13 +16,10 @@ module mhx_golden_bank
   input  logic [VER_W-1:0] lookup_operand,
   input  logic [2:0] lookup_lane,
 
-  output logic result_valid,
-  output logic [2:0] result_lane,
+  // one-hot lane of the entry in the output register
+  output logic [LANES-1:0] result_select,
   output mhx_entry_t result_entry
 );
-
-  logic clearing;
-  logic [6:0] clear_word;
 
   logic read_valid;
   logic [1:0] read_op;
@@ -28,55 +27,42 @@ module mhx_golden_bank
   logic [VER_W-1:0] read_operand;
   logic [2:0] read_lane;
 
-  logic data_valid;
-  logic [1:0] data_op;
-  logic [7:0] data_slot;
-  logic [VER_W-1:0] data_operand;
-  logic [2:0] data_lane;
-  logic data_from_modify;
-  logic data_from_result;
+  logic fetch_valid;
+  logic [1:0] fetch_op;
+  logic [7:0] fetch_slot;
+  logic [VER_W-1:0] fetch_operand;
+  logic [2:0] fetch_lane;
+  logic fetch_far;
+  logic fetch_farthest;
 
   logic modify_valid;
   logic [1:0] modify_op;
   logic [7:0] modify_slot;
-  logic [HOST_W-1:0] modify_writer;
+  logic [VER_W-1:0] modify_operand;
+  logic [VER_W-DIST_W-1:0] modify_high_next;
+  logic [DIST_W+1:0] modify_negated;
   logic [2:0] modify_lane;
-  mhx_entry_t modify_old;
-  mhx_entry_t modify_new;
+  logic modify_near;
+  mhx_entry_t modify_stored;
+
+  logic result_write;
+  logic [7:0] result_slot;
+  mhx_entry_t written_entry;
 
   logic [63:0] sram_data;
-  mhx_entry_t sram_half;
-  mhx_entry_t data_current;
-
-  logic [VER_W-DIST_W-1:0] operand_high_next;
-  logic [VER_W-1:0] forwarded;
-  logic sram_near;
-  logic forwarded_near;
-  logic [DIST_W-1:0] sram_difference;
-  logic [DIST_W-1:0] forwarded_difference;
-  logic near;
-  logic [DIST_W-1:0] difference;
-  logic modify_near;
-  logic [DIST_W-1:0] modify_difference;
+  mhx_entry_t current;
+  mhx_entry_t next_entry;
+  logic [DIST_W:0] low_difference;
+  logic [DIST_W+1:0] partial_sum;
+  logic [DIST_W:0] partial_carry;
+  logic [DIST_W+1:0] shortfall;
+  logic high_equal;
+  logic lower;
 
   logic write_enable;
   logic [6:0] write_word;
-  logic [63:0] write_data;
+  mhx_entry_t write_entry;
   logic [63:0] write_mask;
-
-  // initialization
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      clearing <= 1'b0;
-      clear_word <= 7'd0;
-    end else if (init_start) begin
-      clearing <= 1'b1;
-      clear_word <= 7'd0;
-    end else if (clearing) begin
-      clearing <= (clear_word != 7'd127);
-      clear_word <= clear_word + 7'd1;
-    end
-  end
 
   // input register and sram read
   always_ff @(posedge clk) begin
@@ -101,102 +87,95 @@ module mhx_golden_bank
     .read_data(sram_data),
     .write_enable(write_enable),
     .write_addr(write_word),
-    .write_data(write_data),
+    .write_data({write_entry, write_entry}),
     .write_mask(write_mask)
   );
 
-  // the two lookups ahead of this one write too late for its sram read, so their entries are
-  // forwarded when they hit the same half-word
+  // sram data goes straight into a register; the three lookups ahead write at or after this sram read,
+  // so their entries are forwarded from the output register and the one behind it when they hit the
+  // same half-word, the nearest first
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_valid <= 1'b0;
+      fetch_valid <= 1'b0;
     end else begin
-      data_valid <= read_valid;
+      fetch_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_op <= read_op;
-    data_slot <= read_slot;
-    data_operand <= read_operand;
-    data_lane <= read_lane;
-    data_from_modify <= data_valid && (data_slot == read_slot);
-    data_from_result <= modify_valid && (modify_slot == read_slot);
+    fetch_op <= read_op;
+    fetch_slot <= read_slot;
+    fetch_operand <= read_operand;
+    fetch_lane <= read_lane;
+    fetch_far <= modify_valid && (modify_slot == read_slot);
+    fetch_farthest <= result_write && (result_slot == read_slot);
   end
-
-  // sram data and bypass
-  assign sram_half = data_slot[0] ? sram_data[63:32] : sram_data[31:0];
-
-  always_comb begin
-    if (data_from_modify) begin
-      data_current = modify_new;
-    end else if (data_from_result) begin
-      data_current = result_entry;
-    end else begin
-      data_current = sram_half;
-    end
-  end
-
-  // a completed write takes the version difference from the selected entry a stage early, so only
-  // the 8-bit minimum stays in the one-cycle loop; the upper 13 bits are compared, not subtracted,
-  // and the sram half gets its own compare to keep the macro output path short
-  assign operand_high_next = data_operand[VER_W-1:DIST_W] + 13'd1;
-  assign forwarded = data_from_modify ? modify_new.version : result_entry.version;
-
-  always_comb begin
-    sram_difference = sram_half.version[DIST_W-1:0] - data_operand[DIST_W-1:0];
-    if (sram_half.version[DIST_W-1:0] < data_operand[DIST_W-1:0]) begin
-      sram_near = (sram_half.version[VER_W-1:DIST_W] == operand_high_next);
-    end else begin
-      sram_near = (sram_half.version[VER_W-1:DIST_W] == data_operand[VER_W-1:DIST_W]);
-    end
-  end
-
-  always_comb begin
-    forwarded_difference = forwarded[DIST_W-1:0] - data_operand[DIST_W-1:0];
-    if (forwarded[DIST_W-1:0] < data_operand[DIST_W-1:0]) begin
-      forwarded_near = (forwarded[VER_W-1:DIST_W] == operand_high_next);
-    end else begin
-      forwarded_near = (forwarded[VER_W-1:DIST_W] == data_operand[VER_W-1:DIST_W]);
-    end
-  end
-
-  assign near = (data_from_modify || data_from_result) ? forwarded_near : sram_near;
-  assign difference = (data_from_modify || data_from_result) ? forwarded_difference : sram_difference;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       modify_valid <= 1'b0;
     end else begin
-      modify_valid <= data_valid;
+      modify_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    modify_op <= data_op;
-    modify_slot <= data_slot;
-    modify_writer <= data_operand[HOST_W-1:0];
-    modify_lane <= data_lane;
-    modify_old <= data_current;
-    modify_near <= near;
-    modify_difference <= difference;
+    modify_op <= fetch_op;
+    modify_slot <= fetch_slot;
+    modify_operand <= fetch_operand;
+    modify_high_next <= fetch_operand[VER_W-1:DIST_W] + 1'b1;
+    modify_negated <= -{2'b00, fetch_operand[DIST_W-1:0]};
+    modify_lane <= fetch_lane;
+    modify_near <= modify_valid && (modify_slot == fetch_slot);
+    if (fetch_far) begin
+      modify_stored <= result_entry;
+    end else if (fetch_farthest) begin
+      modify_stored <= written_entry;
+    end else if (fetch_slot[0]) begin
+      modify_stored <= sram_data[63:32];
+    end else begin
+      modify_stored <= sram_data[31:0];
+    end
   end
 
   // modify
+  assign current = modify_near ? result_entry : modify_stored;
+
+  // a completed write lowers the distance to v - w only below 256, so just the low byte is
+  // subtracted; the borrow picks whether the upper bits of v must equal those of w or of w + 256,
+  // and the top two bits of v - w - d, read one way for each borrow, decide the minimum
+  assign low_difference = {1'b0, current.version[DIST_W-1:0]} - {1'b0, modify_operand[DIST_W-1:0]};
+
+  // v - w - d as one carry-save row and one adder, with -w registered ahead
+  assign partial_sum = {2'b00, current.version[DIST_W-1:0]} ^ modify_negated ^ {2'b11, ~current.distance};
+  assign partial_carry = ({1'b0, current.version[DIST_W-1:0]} & modify_negated[DIST_W:0])
+                       | ({1'b0, current.version[DIST_W-1:0]} & {1'b1, ~current.distance})
+                       | (modify_negated[DIST_W:0] & {1'b1, ~current.distance});
+  assign shortfall = partial_sum + {partial_carry, 1'b1};
 
   always_comb begin
-    modify_new = modify_old;
+    if (low_difference[DIST_W]) begin
+      high_equal = (current.version[VER_W-1:DIST_W] == modify_high_next);
+      lower = high_equal && shortfall[DIST_W+1] && !shortfall[DIST_W];
+    end else begin
+      high_equal = (current.version[VER_W-1:DIST_W] == modify_operand[VER_W-1:DIST_W]);
+      lower = high_equal && shortfall[DIST_W+1];
+    end
+  end
+
+  always_comb begin
+    next_entry = current;
     case (modify_op)
       OP_ISSUE_WRITE: begin
-        modify_new.version = modify_old.version + VER_W'(1);
-        modify_new.writer = modify_writer;
-        if (modify_old.distance != 8'hFF) begin
-          modify_new.distance = modify_old.distance + 8'd1;
+        next_entry.version = current.version + VER_W'(1);
+        next_entry.writer = modify_operand[HOST_W-1:0];
+        if (current.distance != 8'hFF) begin
+          next_entry.distance = current.distance + 8'd1;
         end
       end
       OP_DONE_WRITE: begin
-        if (modify_near && modify_difference < modify_old.distance) begin
-          modify_new.distance = modify_difference;
+        if (lower) begin
+          next_entry.distance = low_difference[DIST_W-1:0];
         end
       end
       default: begin
@@ -204,36 +183,39 @@ module mhx_golden_bank
     endcase
   end
 
-  // write back, initialization first
-  always_comb begin
-    if (clearing) begin
-      write_enable = 1'b1;
-      write_word = clear_word;
-      write_data = 64'd0;
-      write_mask = {64{1'b1}};
-    end else begin
-      write_enable = modify_valid && !modify_op[0];
-      write_word = modify_slot[7:1];
-      write_data = {modify_new, modify_new};
-      write_mask = modify_slot[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    end
-  end
-
-  // output register
+  // output register, which also drives the sram write
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
+      result_select <= '0;
+      result_write <= 1'b0;
     end else begin
-      result_valid <= modify_valid;
+      result_select <= modify_valid ? (LANES'(1) << modify_lane) : '0;
+      result_write <= modify_valid && !modify_op[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    result_lane <= modify_lane;
-    result_entry <= modify_new;
+    result_slot <= modify_slot;
+    result_entry <= next_entry;
+    written_entry <= result_entry;
   end
 
-  // a new lookup never arrives while the bank is being cleared
-  assert property (@(posedge clk) disable iff (rst) clearing |-> !lookup_valid);
+  // write back, initialization first
+  always_comb begin
+    if (clear) begin
+      write_enable = 1'b1;
+      write_word = clear_word;
+      write_entry = '0;
+      write_mask = {64{1'b1}};
+    end else begin
+      write_enable = result_write;
+      write_word = result_slot[7:1];
+      write_entry = result_entry;
+      write_mask = result_slot[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
+
+  // the crossbar holds every lane while the image is cleared
+  assert property (@(posedge clk) rst || !clear || !lookup_valid);
 
 endmodule

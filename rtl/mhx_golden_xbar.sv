@@ -4,8 +4,10 @@ module mhx_golden_xbar
   input  logic clk,
   input  logic rst,
 
-  // no lane may win while the image is initialized
-  input  logic hold,
+  // no lane may win while the image is initialized; busy_next is init_busy of the next cycle
+  input  logic init_start,
+  input  logic init_busy,
+  input  logic busy_next,
 
   // requester lanes
   input  logic [LANES-1:0] lk_valid,
@@ -22,8 +24,7 @@ module mhx_golden_xbar
   output logic [15:0][2:0] bank_lane,
 
   // from the bank output registers
-  input  logic [15:0] result_valid,
-  input  logic [15:0][2:0] result_lane,
+  input  logic [15:0][LANES-1:0] result_select,
   input  mhx_entry_t [15:0] result_entry
 );
 
@@ -31,68 +32,82 @@ module mhx_golden_xbar
 
   typedef struct packed {
     logic [1:0] op;
-    logic [3:0] bank;
     logic [7:0] slot;
     logic [VER_W-1:0] operand;
-  } queue_entry_t;
+  } payload_t;
 
-  queue_entry_t [LANES-1:0][DEPTH-1:0] queue;
-  logic [LANES-1:0][2:0] queue_count;
-  queue_entry_t [LANES-1:0] incoming;
-  logic [LANES-1:0] head_valid;
+  payload_t [LANES-1:0][DEPTH-1:0] queue;
+  logic [LANES-1:0][DEPTH-1:0][3:0] queue_bank;
+  logic [LANES-1:0][1:0] head;
+  logic [LANES-1:0][1:0] tail;
+  logic [LANES-1:0][2:0] count;
+  logic [LANES-1:0] occupied;
+  logic [LANES-1:0][15:0] head_request;
+  payload_t [LANES-1:0] head_payload;
   logic [LANES-1:0] won;
   logic [15:0][LANES-1:0] request;
   logic [15:0][LANES-1:0] grant;
-  logic [15:0][2:0] pointer;
-  logic [LANES-1:0][15:0] returning;
 
-  // lane queues, head at position 0
+  // lane queues, circular; the bank request of the head is kept one-hot in its own register, and is
+  // zero while the lane is empty or held, so that a win only chooses between two prepared values
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign incoming[lane].op = lk[lane].op;
-    assign incoming[lane].bank = lk[lane].index[3:0] ^ lk[lane].index[7:4] ^ lk[lane].index[11:8];
-    assign incoming[lane].slot = lk[lane].index[11:4];
-    assign incoming[lane].operand = (lk[lane].op == OP_ISSUE_WRITE) ? VER_W'(lk[lane].writer) : lk[lane].version;
+    payload_t incoming;
+    logic [3:0] incoming_bank;
+    logic [15:0] incoming_onehot;
+    logic [1:0] second;
+    logic [15:0] head_onehot;
+    logic [15:0] second_onehot;
+    logic occupied_win;
+    logic occupied_stay;
+    logic [15:0] request_win;
+    logic [15:0] request_stay;
+    logic [15:0] granted;
 
-    assign head_valid[lane] = (queue_count[lane] != 3'd0) && !hold;
+    assign incoming.op = lk[lane].op;
+    assign incoming.slot = lk[lane].index[11:4];
+    assign incoming.operand = (lk[lane].op == OP_ISSUE_WRITE) ? VER_W'(lk[lane].writer) : lk[lane].version;
+    assign incoming_bank = lk[lane].index[3:0] ^ lk[lane].index[7:4] ^ lk[lane].index[11:8];
+    assign incoming_onehot = 16'd1 << incoming_bank;
+
+    always_ff @(posedge clk) begin
+      if (lk_valid[lane]) begin
+        queue[lane][tail[lane]] <= incoming;
+        queue_bank[lane][tail[lane]] <= incoming_bank;
+      end
+    end
+
+    assign second = head[lane] + 2'd1;
+    assign head_onehot = occupied[lane] ? (16'd1 << queue_bank[lane][head[lane]]) : incoming_onehot;
+    assign second_onehot = (count[lane] > 3'd1) ? (16'd1 << queue_bank[lane][second]) : incoming_onehot;
+    assign occupied_win = lk_valid[lane] || (count[lane] > 3'd1);
+    assign occupied_stay = lk_valid[lane] || occupied[lane];
+    assign request_win = (occupied_win && !busy_next) ? second_onehot : '0;
+    assign request_stay = (occupied_stay && !busy_next) ? head_onehot : '0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        queue_count[lane] <= 3'd0;
+        head[lane] <= 2'd0;
+        tail[lane] <= 2'd0;
+        count[lane] <= 3'd0;
+        occupied[lane] <= 1'b0;
+        head_request[lane] <= '0;
       end else begin
-        queue_count[lane] <= queue_count[lane] + 3'(lk_valid[lane]) - 3'(won[lane]);
+        head[lane] <= head[lane] + 2'(won[lane]);
+        tail[lane] <= tail[lane] + 2'(lk_valid[lane]);
+        count[lane] <= count[lane] + 3'(lk_valid[lane]) - 3'(won[lane]);
+        occupied[lane] <= won[lane] ? occupied_win : occupied_stay;
+        head_request[lane] <= won[lane] ? request_win : request_stay;
       end
     end
 
-    // the pop selects between two early choices, since it settles late
-    for (genvar position = 0; position < DEPTH; position++) begin : g_position
-      queue_entry_t kept;
-      queue_entry_t shifted;
+    assign head_payload[lane] = queue[lane][head[lane]];
 
-      always_comb begin
-        kept = queue[lane][position];
-        if (lk_valid[lane] && queue_count[lane] == 3'(position)) begin
-          kept = incoming[lane];
-        end
-      end
-
-      always_comb begin
-        shifted = queue[lane][(position + 1) % DEPTH];
-        if (lk_valid[lane] && queue_count[lane] == 3'(position + 1)) begin
-          shifted = incoming[lane];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        queue[lane][position] <= won[lane] ? shifted : kept;
-      end
+    // init_start arrives late, so it gates the win instead of the request
+    for (genvar bank = 0; bank < 16; bank++) begin : g_granted
+      assign granted[bank] = grant[bank][lane];
     end
 
-    always_comb begin
-      won[lane] = 1'b0;
-      for (int bank = 0; bank < 16; bank++) begin
-        won[lane] = won[lane] | grant[bank][lane];
-      end
-    end
+    assign won[lane] = (|granted) && !init_start;
 
     // credit return
     always_ff @(posedge clk) begin
@@ -103,79 +118,87 @@ module mhx_golden_xbar
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) lk_valid[lane] |-> (queue_count[lane] != 3'(DEPTH)) || won[lane]);
+    assert property (@(posedge clk) rst || !lk_valid[lane] || count[lane] != 3'(DEPTH));
+
+    // immediate, so that it samples init_start as the registers do
+    always_ff @(posedge clk) begin
+      assert (rst || !(init_start || init_busy) || !won[lane]);
+    end
   end
 
   // bank arbiters, round robin from the lane after the last winner
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    logic [2:0] winner;
+    logic [LANES-1:0] above_last;
+    logic [LANES-1:0][LANES-1:0] ahead;
+    logic [LANES-1:0] above_winner;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_request
-      assign request[bank][lane] = head_valid[lane] && (queue[lane][0].bank == 4'(bank));
+      assign request[bank][lane] = head_request[lane][bank];
     end
 
+    // lane k goes ahead of lane l when it is above the last winner and l is not, or else when k < l
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic blocked;
-        blocked = 1'b0;
         for (int other = 0; other < LANES; other++) begin
-          if (3'(other - pointer[bank]) < 3'(lane - pointer[bank])) begin
-            blocked = blocked | request[bank][other];
-          end
+          ahead[lane][other] = (above_last[other] && !above_last[lane])
+                            || (other < lane && above_last[other] == above_last[lane]);
         end
-        grant[bank][lane] = request[bank][lane] && !blocked;
+        grant[bank][lane] = request[bank][lane] && !(|(request[bank] & ahead[lane]));
       end
     end
 
+    assign bank_valid[bank] = (|grant[bank]) && !init_start;
+
     always_comb begin
-      winner = 3'd0;
+      logic below;
+      below = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (grant[bank][lane]) begin
-          winner = winner | 3'(lane);
-        end
+        above_winner[lane] = below;
+        below = below || grant[bank][lane];
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        pointer[bank] <= 3'd0;
+        above_last <= '0;
       end else if (|grant[bank]) begin
-        pointer[bank] <= winner + 3'd1;
+        above_last <= above_winner;
       end
     end
 
     // winning head to the bank
     always_comb begin
-      bank_op[bank] = 2'd0;
-      bank_slot[bank] = 8'd0;
-      bank_operand[bank] = '0;
+      payload_t chosen;
+      chosen = '0;
+      bank_lane[bank] = 3'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (grant[bank][lane]) begin
-          bank_op[bank] = bank_op[bank] | queue[lane][0].op;
-          bank_slot[bank] = bank_slot[bank] | queue[lane][0].slot;
-          bank_operand[bank] = bank_operand[bank] | queue[lane][0].operand;
+          chosen = chosen | head_payload[lane];
+          bank_lane[bank] = bank_lane[bank] | 3'(lane);
         end
       end
+      bank_op[bank] = chosen.op;
+      bank_slot[bank] = chosen.slot;
+      bank_operand[bank] = chosen.operand;
     end
 
-    assign bank_valid[bank] = |grant[bank];
-    assign bank_lane[bank] = winner;
-
-    assert property (@(posedge clk) disable iff (rst) $onehot0(grant[bank]));
+    assert property (@(posedge clk) rst || (grant[bank] & (grant[bank] - LANES'(1))) == '0);
   end
 
   // results back to the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_return
+    logic [15:0] returning;
     mhx_entry_t selected;
+    logic [3:0] pop_history;
 
     for (genvar bank = 0; bank < 16; bank++) begin : g_source
-      assign returning[lane][bank] = result_valid[bank] && (result_lane[bank] == 3'(lane));
+      assign returning[bank] = result_select[bank][lane];
     end
 
     always_comb begin
       selected = '0;
       for (int bank = 0; bank < 16; bank++) begin
-        if (returning[lane][bank]) begin
+        if (returning[bank]) begin
           selected = selected | result_entry[bank];
         end
       end
@@ -185,7 +208,7 @@ module mhx_golden_xbar
       if (rst) begin
         rt_valid[lane] <= 1'b0;
       end else begin
-        rt_valid[lane] <= |returning[lane];
+        rt_valid[lane] <= |returning;
       end
     end
 
@@ -194,10 +217,16 @@ module mhx_golden_xbar
     end
 
     // fixed latency after the pop keeps every lane in order
-    assert property (@(posedge clk) disable iff (rst) $onehot0(returning[lane]));
-    assert property (@(posedge clk) disable iff (rst)
-      $past(lk_pop[lane] && !rst, 4) && $past(!rst, 3) && $past(!rst, 2) && $past(!rst, 1) |-> rt_valid[lane]);
-    assert property (@(posedge clk) disable iff (rst) rt_valid[lane] |-> $past(lk_pop[lane], 4));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pop_history <= '0;
+      end else begin
+        pop_history <= {pop_history[2:0], lk_pop[lane]};
+      end
+    end
+
+    assert property (@(posedge clk) rst || (returning & (returning - 16'd1)) == '0);
+    assert property (@(posedge clk) rst || rt_valid[lane] == pop_history[3]);
   end
 
 endmodule
