@@ -1,0 +1,35 @@
+SIGNOFF_CONFIG := signoff/derrick_mhx.toml
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: all model model-faults bench early check-floorplan ci signoff views clean
+
+all: flow-route
+
+# protocol and pipeline models, outside CI
+model:
+	$(MAKE) -C model model
+
+model-faults:
+	$(MAKE) -C model model-faults
+
+# bench and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_bench
+
+# constraints and taps on the placed database
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
+
+check-floorplan: flow-check
+
+ci:
+	bash tests/ci.sh
+
+# every check on the routed design
+signoff: flow-route
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/flow build/signoff build/signoff_bench

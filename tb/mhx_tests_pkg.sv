@@ -1,0 +1,1610 @@
+// the tests are class methods because Verilator compiles a method once but copies a task into every caller
+package mhx_tests_pkg;
+  import mhx_tb_pkg::*;
+
+  class mhx_tests;
+
+    static bit run_state;
+    static longint reset_release;
+
+    static task automatic cycles(int count);
+      repeat (count)
+        @(tick);
+    endtask
+
+    // register access through the driver's queues
+    static task automatic after_edge();
+      do
+        @(tick);
+      while (aclk_phase);
+    endtask
+
+    static task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                                    input logic [3:0] strobe = 4'hF, input logic [2:0] prot = 3'd0,
+                                    input int data_lag = 0, input int response_lag = 0);
+      int ticket;
+      ticket = axi_writes_queued++;
+      axi_write_queue.push_back('{address: address, data: data, strobe: strobe, prot: prot, data_lag: data_lag,
+                                  response_lag: response_lag});
+      -> axi_write_kick;
+      while (axi_writes_done <= ticket)
+        @(tick);
+      axi_accesses++;
+    endtask
+
+    static task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                                   input logic [2:0] prot = 3'd0, input int response_lag = 0);
+      int ticket;
+      ticket = axi_reads_queued++;
+      axi_read_queue.push_back('{address: address, data: '0, strobe: '0, prot: prot, data_lag: 0,
+                                 response_lag: response_lag});
+      -> axi_read_kick;
+      while (axi_reads_done <= ticket)
+        @(tick);
+      data = axi_read_results[ticket];
+      axi_accesses++;
+    endtask
+
+    static task automatic register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      axi_write(address, data, strobe);
+      if (address == REG_HOST_ENABLE)
+        host_enable_changed = cycle;
+    endtask
+
+    static task automatic expect_register(logic [11:0] address, logic [31:0] wanted, logic [31:0] mask, string what);
+      logic [31:0] data;
+      axi_read(address, data);
+      if ((data & mask) != (wanted & mask))
+        fail($sformatf("%s at %h: read %h, expected %h under mask %h", what, address, data, wanted, mask));
+    endtask
+
+    static task automatic read_status(output logic [31:0] status);
+      axi_read(REG_STATUS, status);
+    endtask
+
+    static task automatic wait_until_ready(int limit = 6000);
+      logic [31:0] status;
+      longint start;
+      start = cycle;
+      do begin
+        read_status(status);
+        if (cycle - start > limit) begin
+          fail($sformatf("initialization or drain still busy, status %h", status));
+          break;
+        end
+      end while (status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY] || status[ST_INIT_PENDING]);
+    endtask
+
+    // configuration
+    static function automatic void default_config();
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].priv.base = {8'd0, 32'(h << 16)};
+        host_config[h].priv.size_log2 = 8;
+        host_config[h].priv.index_base = h * 384;
+        host_config[h].mode = 0;
+        host_config[h].alternation = 1;
+        host_config[h].write_weight = 8;
+        host_config[h].shared_weight = 0;
+        host_config[h].stride = 1;
+        host_config[h].count = 0;
+        host_config[h].seed = 16'h1000 + 16'(h * 977);
+        host_config[h].priv_ops = '{read_opcode: h % 2 ? 4'h2 : 4'h1, write_opcode: h % 2 ? 4'h2 : 4'h1,
+                                    snp_type: 3'(h), meta_field: 2'(h), meta_value: 2'(h + 1)};
+        host_config[h].shared_ops = '{read_opcode: 4'h1, write_opcode: 4'h1, snp_type: 3'(7 - h),
+                                      meta_field: 2'(h + 2), meta_value: 2'(h + 3)};
+        host_config[h].ld_id = 4'(h + 2);
+      end
+
+      // host 3's window crosses a 32-bit line boundary
+      host_config[3].priv.base = {8'h05, 32'hFFFF_FF80};
+      shared_window = '{base: 40'h3A_0010_0000, size_log2: 10, index_base: 'hC00};
+      key = 64'h0123_4567_89AB_CDEF;
+      host_enable = 8'hFF;
+      timeout_cycles = 4096;
+      drain_cycles = 64;
+
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 100;
+        jitter[p] = 0;
+        header_depth[p] = 16;
+        beat_depth[p] = 32;
+        reset_stages[p] = 3;
+        freeze[p] = 0;
+        starve_beats[p] = 0;
+      end
+      credit_delay = 2;
+      random_devload = 1;
+      lose_writes = 0;
+      check_streams = 1;
+    endfunction
+
+    static task automatic program_host(int h);
+      register_write(host_register(h, HOST_PRIV_BASE_LO), host_config[h].priv.base[31:0]);
+      register_write(host_register(h, HOST_PRIV_BASE_HI), {24'd0, host_config[h].priv.base[39:32]});
+      register_write(host_register(h, HOST_PRIV_CFG), {4'd0, 12'(host_config[h].priv.index_base), 12'd0,
+                                                       4'(host_config[h].priv.size_log2)});
+      register_write(host_register(h, HOST_STREAM), stream_word(host_config[h]));
+      register_write(host_register(h, HOST_STRIDE), 32'(host_config[h].stride));
+      register_write(host_register(h, HOST_COUNT), 32'(host_config[h].count));
+      register_write(host_register(h, HOST_SEED), 32'(host_config[h].seed));
+      register_write(host_register(h, HOST_PRIV_OPS), ops_word(host_config[h].priv_ops, host_config[h].ld_id));
+      register_write(host_register(h, HOST_SHARED_OPS), ops_word(host_config[h].shared_ops, 4'd0));
+    endtask
+
+    static task automatic program_stream(int h);
+      register_write(host_register(h, HOST_STREAM), stream_word(host_config[h]));
+      register_write(host_register(h, HOST_COUNT), 32'(host_config[h].count));
+    endtask
+
+    static task automatic program_all();
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      register_write(REG_DRAIN, 32'(drain_cycles));
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      register_write(REG_SHARED_BASE_LO, shared_window.base[31:0]);
+      register_write(REG_SHARED_BASE_HI, {24'd0, shared_window.base[39:32]});
+      register_write(REG_SHARED_CFG, {4'd0, 12'(shared_window.index_base), 12'd0, 4'(shared_window.size_log2)});
+      for (int h = 0; h < HOSTS; h++)
+        program_host(h);
+    endtask
+
+    static task automatic write_key();
+      register_write(REG_KEY_LO, key[31:0]);
+      register_write(REG_KEY_HI, key[63:32]);
+    endtask
+
+    static task automatic set_run(bit value);
+      if (value && !run_state)
+        reset_streams();
+      run_state = value;
+      register_write(REG_CONTROL, {31'd0, value});
+    endtask
+
+    static task automatic command(int bits);
+      register_write(REG_COMMAND, 32'(bits));
+    endtask
+
+    // the bench starts an initialization only with no traffic in flight and takes the registers into use with it
+    static task automatic initialize(bit with_key = 1);
+      logic [31:0] status;
+      longint start;
+      if (with_key)
+        write_key();
+      command(1);
+      take_into_use();
+      start = cycle;
+      do
+        read_status(status);
+      while (!status[ST_INIT_BUSY] && !status[ST_DRAIN_BUSY] && cycle - start < 300);
+      if (!status[ST_INIT_BUSY] && !status[ST_DRAIN_BUSY])
+        fail("COMMAND.init started no initialization");
+      wait_until_ready();
+      read_status(status);
+      if (status[ST_KEY_STALE] == with_key)
+        fail($sformatf("key_stale is %0d after an initialization %s a key write", status[ST_KEY_STALE],
+                       with_key ? "with" : "without"));
+    endtask
+
+    static task automatic power_up(bit configure = 1);
+      core_reset_n = 0;
+      axi_reset_n = 0;
+      run_state = 0;
+      cycles(10);
+      after_edge();
+      core_reset_n = 1;
+      axi_reset_n = 1;
+      reset_release = cycle;
+      if (configure) begin
+        axi_write(REG_DRAIN, 32'(drain_cycles));
+        wait_until_ready();
+        program_all();
+        initialize();
+        clear_observations();
+      end
+    endtask
+
+    // rst_n alone, with an AXI access in the first cycle after it
+    static task automatic core_reset(int low_cycles = 6);
+      logic [31:0] data;
+      after_edge();
+      core_reset_n = 0;
+      cycles(low_cycles - 1);
+      after_edge();
+      core_reset_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        freeze[p] = 0;
+        starve_beats[p] = 0;
+        starve_headers[p] = 0;
+      end
+      reset_release = cycle;
+      take_into_use();
+      reset_streams();
+      clear_observations();
+      axi_read(counter_register(0, WR_ISSUED), data);
+      if (data != 0)
+        fail($sformatf("WR_ISSUED read %0d in the first cycle after a core reset", data));
+    endtask
+
+    static task automatic axi_reset(int low_cycles = 8);
+      logic [31:0] data;
+      after_edge();
+      axi_reset_n = 0;
+      cycles(low_cycles - 1);
+      after_edge();
+      axi_reset_n = 1;
+      run_state = 0;
+      axi_read(REG_ID, data);
+      expect_equal("ID in the first cycle after an AXI reset", data, ID_VALUE);
+    endtask
+
+    // a key written before a core reset is consumed by the initialization that follows it
+    static task automatic expect_running(string when);
+      logic [31:0] status;
+      cycles(16);
+      read_status(status);
+      if (!status[ST_RUNNING] || status[ST_KEY_STALE]) begin
+        fail($sformatf("%s: hosts not running, status %h", when, status));
+
+        // go on with a fresh initialization so that the rest of the run still checks something
+        set_run(0);
+        initialize();
+        set_run(1);
+      end
+    endtask
+
+    static task automatic wait_idle(int limit = 6000);
+      longint start;
+      bit idle;
+      start = cycle;
+      do begin
+        cycles(8);
+        idle = 1;
+        for (int p = 0; p < PORTS; p++)
+          if (outstanding[p] != 0 || pending_responses[p] != 0 || extra_header[p].size() != 0
+              || cycle - last_header_cycle[p] < 100 || cycle - last_response_cycle[p] < 40)
+            idle = 0;
+        if (cycle - start > limit) begin
+          fail($sformatf("traffic did not drain: outstanding %0d/%0d, pending %0d/%0d", outstanding[0],
+                         outstanding[1], pending_responses[0], pending_responses[1]));
+          break;
+        end
+      end while (!idle);
+
+      // every S2M credit is back once the block has consumed every response
+      for (int p = 0; p < PORTS; p++)
+        if (s2m_credits_held[p][0] != 16 || s2m_credits_held[p][1] != 32)
+          fail($sformatf("port %0d holds %0d/%0d S2M credits when idle, expected 16/32", p, s2m_credits_held[p][0],
+                         s2m_credits_held[p][1]));
+    endtask
+
+    // counters and the bench's own counts start again together, with traffic idle
+    static task automatic clear_counters();
+      command(2);
+      cycles(8);
+      clear_observations();
+    endtask
+
+    static task automatic stop_and_drain();
+      set_run(0);
+      wait_idle();
+    endtask
+
+    static task automatic read_counters(output int values [PORTS][COUNTERS]);
+      logic [31:0] data;
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          axi_read(counter_register(p, c), data);
+          values[p][c] = int'(data);
+        end
+    endtask
+
+    static task automatic read_counter(int p, int c, output int value);
+      logic [31:0] data;
+      axi_read(counter_register(p, c), data);
+      value = int'(data);
+    endtask
+
+    // counters against what the device saw since they were last cleared, with traffic idle
+    static task automatic check_counters(bit devload = 1);
+      int values [PORTS][COUNTERS];
+      read_counters(values);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("port %0d counters: wr_issued %0d rd_issued %0d wr_done %0d rd_pass %0d rd_unchecked %0d",
+                 p, values[p][WR_ISSUED], values[p][RD_ISSUED], values[p][WR_DONE], values[p][RD_PASS],
+                 values[p][RD_UNCHECKED]);
+        $display("port %0d counters: failures %0d retries %0d skips %0d table_full %0d devload %0d dropped %0d", p,
+                 values[p][FAILURES], values[p][RETRIES], values[p][SKIPS], values[p][TABLE_FULL], values[p][DEVLOAD],
+                 values[p][DROPPED]);
+        expect_equal($sformatf("port %0d WR_ISSUED", p), values[p][WR_ISSUED], headers[p][EV_WRITE]);
+        expect_equal($sformatf("port %0d RD_ISSUED", p), values[p][RD_ISSUED], headers[p][EV_READ]);
+        expect_equal($sformatf("port %0d WR_DONE", p), values[p][WR_DONE], headers[p][EV_NDR]);
+        expect_equal($sformatf("port %0d RD_PASS + RD_UNCHECKED", p), values[p][RD_PASS] + values[p][RD_UNCHECKED],
+                     headers[p][EV_DRS] - failed_reads[p]);
+        expect_equal($sformatf("port %0d DROPPED", p), values[p][DROPPED], drained[p]);
+        if (devload)
+          expect_equal($sformatf("port %0d DEVLOAD", p), values[p][DEVLOAD], devload_count[p]);
+      end
+    endtask
+
+    static task automatic check_clean(string when);
+      int failures;
+      logic [31:0] data;
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, FAILURES, failures);
+        if (failures != 0)
+          fail($sformatf("%s: port %0d FAILURES %0d with a correct device", when, p, failures));
+      end
+      axi_read(REG_FAIL_STATUS, data);
+      if (data[0])
+        fail($sformatf("%s: failure logged with a correct device: code %0d port %0d host %0d tag %0d", when,
+                       data[4:1], data[5], data[8:6], data[15:9]));
+    endtask
+
+    static task automatic check_failures(int wanted0, int wanted1, string when);
+      int failures;
+      read_counter(0, FAILURES, failures);
+      expect_equal($sformatf("%s: port 0 FAILURES", when), failures, wanted0);
+      read_counter(1, FAILURES, failures);
+      expect_equal($sformatf("%s: port 1 FAILURES", when), failures, wanted1);
+    endtask
+
+    // first-failure log, where -1 leaves a field unchecked
+    static task automatic expect_log(string what, int code, int port, int host, int tag, logic [40:0] line,
+                                     int seen, int lo, int hi, int other_code = -1);
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [39:0] logged_line;
+      axi_read(REG_FAIL_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("%s: nothing logged", what));
+        return;
+      end
+      $display("%s: logged code %0d port %0d host %0d tag %0d", what, status[4:1], status[5], status[8:6],
+               status[15:9]);
+      if (status[4:1] != other_code)
+        expect_equal($sformatf("%s: code", what), status[4:1], code);
+      if (port >= 0)
+        expect_equal($sformatf("%s: port", what), status[5], port);
+      if (host >= 0)
+        expect_equal($sformatf("%s: host", what), status[8:6], host);
+      if (tag >= 0)
+        expect_equal($sformatf("%s: tag", what), status[15:9], tag);
+      if (!line[40]) begin
+        axi_read(REG_FAIL_LINE_LO, data);
+        logged_line[31:0] = data;
+        axi_read(REG_FAIL_LINE_HI, data);
+        logged_line[39:32] = data[7:0];
+        expect_equal($sformatf("%s: line", what), logged_line, line[39:0]);
+      end
+      if (seen >= 0) begin
+        axi_read(REG_FAIL_SEEN, data);
+        expect_equal($sformatf("%s: seen version", what), data[20:0], seen);
+      end
+      if (lo >= 0) begin
+        axi_read(REG_FAIL_LO, data);
+        expect_equal($sformatf("%s: lo", what), data[20:0], lo);
+      end
+      if (hi >= 0) begin
+        axi_read(REG_FAIL_HI, data);
+        expect_equal($sformatf("%s: hi", what), data[20:0], hi);
+      end
+    endtask
+
+    static task automatic wait_logged(string what, int limit);
+      logic [31:0] status;
+      longint start;
+      start = cycle;
+      do begin
+        axi_read(REG_FAIL_STATUS, status);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: nothing logged after %0d cycles", what, limit));
+          break;
+        end
+      end while (!status[0]);
+    endtask
+
+    static task automatic wait_fault(int count, int limit, string what);
+      longint start;
+      start = cycle;
+      while (fault_log.size() < count) begin
+        cycles(4);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: the device found no request to fault", what));
+          break;
+        end
+      end
+    endtask
+
+    static task automatic arm(int port, fault_t kind, int want_write, int want_shared = -1, int host = -1,
+                              int delay = 0, int want_checked = -1);
+      fault_queue[port].push_back('{kind: kind, want_write: want_write, want_shared: want_shared, host: host,
+                                    delay: delay, want_checked: want_checked});
+    endtask
+
+    // lines per 1,000 cycles from the first to the last event inside the window
+    static function automatic real rate(int p, int kind);
+      if (event_count[p][kind] < 2)
+        return 0.0;
+      return 1000.0 * real'(event_count[p][kind] - 1) / real'(event_last[p][kind] - event_first[p][kind]);
+    endfunction
+
+    static task automatic measure(int warm, int window, string label, output real lowest);
+      cycles(warm);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 4; k++)
+          event_count[p][k] = 0;
+        s2m_stalls[p] = 0;
+        m2s_dry[p] = 0;
+      end
+      measuring = 1;
+      cycles(window);
+      measuring = 0;
+      lowest = 1.0e9;
+      for (int p = 0; p < PORTS; p++) begin
+        $display("%s port %0d lines per 1000 cycles: write %0.1f read request %0.1f read data %0.1f completion %0.1f",
+                 label, p, rate(p, EV_WRITE), rate(p, EV_READ), rate(p, EV_DRS), rate(p, EV_NDR));
+        $display("%s port %0d cycles with responses waiting for S2M credits %0d, with M2S credits short %0d",
+                 label, p, s2m_stalls[p], m2s_dry[p]);
+        if (rate(p, EV_WRITE) < lowest)
+          lowest = rate(p, EV_WRITE);
+        if (rate(p, EV_DRS) < lowest)
+          lowest = rate(p, EV_DRS);
+      end
+    endtask
+
+    // all eight hosts on private windows: sequential, strided, LFSR and sequential again
+    static function automatic void mixed_streams();
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = (h % 4 == 3) ? 0 : h % 4;
+        host_config[h].stride = 3;
+        host_config[h].alternation = 1;
+        host_config[h].shared_weight = 0;
+      end
+
+      // mode 3 is the LFSR as well, and a zero seed runs as 1
+      host_config[7].mode = 3;
+      host_config[6].seed = 0;
+    endfunction
+
+    // first let the block spend its header credits, then hold every response and top the credits up to 128 tags
+    static task automatic wait_outstanding_full(string what, int limit = 2000);
+      longint start;
+      start = cycle;
+      for (int p = 0; p < PORTS; p++)
+        starve_headers[p] = 1;
+      while (block_header_credits[0] != 0 || block_header_credits[1] != 0) begin
+        cycles(1);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: header credits %0d/%0d never used up", what, block_header_credits[0],
+                         block_header_credits[1]));
+          break;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        freeze[p] = 1;
+        starve_headers[p] = 0;
+      end
+      while (!(outstanding[0] == TAGS && outstanding[1] == TAGS && block_header_credits[0] == 0
+               && block_header_credits[1] == 0)) begin
+        cycles(1);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: outstanding %0d/%0d with %0d/%0d header credits left, expected %0d tags and no credit",
+                         what, outstanding[0], outstanding[1], block_header_credits[0], block_header_credits[1], TAGS));
+          break;
+        end
+      end
+    endtask
+
+    // credits the bench returned must all be usable by the block
+    static task automatic check_credit_accounting(string what);
+      wait_outstanding_full(what);
+      for (int p = 0; p < PORTS; p++) begin
+        freeze[p] = 0;
+        starve_beats[p] = 1;
+      end
+      cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        if (block_beat_credits[p] >= 2)
+          fail($sformatf("%s: port %0d stopped writing with %0d beat credits", what, p, block_beat_credits[p]));
+        starve_beats[p] = 0;
+      end
+    endtask
+
+    // tests
+    static task automatic test_workload();
+      real lowest;
+      int values [PORTS][COUNTERS];
+      watchdog_limit = 30000;
+      power_up();
+      mixed_streams();
+      program_all();
+      initialize();
+      clear_observations();
+      set_run(1);
+      measure(800, 8000, "workload", lowest);
+      $display("FIGURE lines_per_kcycle %0d", int'($floor(lowest)));
+      if (lowest < 500.0)
+        $display("workload: %0.1f lines per 1000 cycles is below the target of 500", lowest);
+      stop_and_drain();
+      check_counters();
+      check_clean("workload");
+      read_counters(values);
+      if (values[0][RD_PASS] == 0 || values[1][RD_PASS] == 0)
+        fail("workload: no checked read passed");
+    endtask
+
+    static task automatic test_strides();
+      real lowest;
+      string name;
+      watchdog_limit = 30000;
+      power_up();
+      for (int phase = 0; phase < 3; phase++) begin
+        if (phase > 0)
+          stop_and_drain();
+        name = phase == 0 ? "aligned" : phase == 1 ? "stride16" : "stride64";
+        for (int h = 0; h < HOSTS; h++) begin
+          host_config[h].alternation = 1;
+          case (phase)
+            0: begin
+              // host h and host h + 4 walk the same banks in the same cycles, four banks apart from their neighbours
+              host_config[h].mode = 0;
+              host_config[h].priv.size_log2 = 4;
+              host_config[h].priv.index_base = (h % 4) * 'h40 + (h / 4) * 'h110;
+            end
+            1: begin
+              host_config[h].mode = 1;
+              host_config[h].stride = 16;
+              host_config[h].priv.size_log2 = 8;
+              host_config[h].priv.index_base = h * 384;
+            end
+            default: begin
+              host_config[h].mode = 1;
+              host_config[h].stride = 64;
+              host_config[h].priv.size_log2 = 8;
+              host_config[h].priv.index_base = h * 384;
+            end
+          endcase
+        end
+        program_all();
+        initialize();
+        clear_counters();
+        set_run(1);
+        measure(600, 3000, name, lowest);
+        $display("strides %s lines_per_kcycle %0d", name, int'($floor(lowest)));
+        if (lowest < 500.0)
+          fail($sformatf("strides %s: %0.1f lines per 1000 cycles, below 500", name, lowest));
+      end
+      stop_and_drain();
+      check_counters();
+      check_clean("strides");
+    endtask
+
+    static task automatic test_latency120();
+      real lowest;
+      watchdog_limit = 30000;
+      power_up();
+      mixed_streams();
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 120;
+      program_all();
+      initialize();
+      clear_observations();
+      set_run(1);
+      peak_outstanding = '{0, 0};
+      measure(800, 4000, "latency120", lowest);
+      $display("latency120 lines_per_kcycle %0d with round trip 120, peak tags %0d/%0d of %0d", int'($floor(lowest)),
+               peak_outstanding[0], peak_outstanding[1], TAGS);
+      // 128 tags held for the round trip plus a few cycles of the block cover about 120 cycles
+      if (lowest < 475.0)
+        fail($sformatf("latency120: %0.1f lines per 1000 cycles, below 95%% of the target", lowest));
+      stop_and_drain();
+      check_counters();
+      check_clean("latency120");
+    endtask
+
+    static task automatic shared_writers(logic [7:0] writers, logic [7:0] private_writers, int count);
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = writers[h] ? 16 : 0;
+        host_config[h].count = count;
+        program_stream(h);
+      end
+      host_enable = writers | private_writers;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+    endtask
+
+    static task automatic wait_hosts_done(int wanted [HOSTS], int limit, string what);
+      longint start;
+      bit done;
+      start = cycle;
+      do begin
+        cycles(8);
+        done = 1;
+        for (int h = 0; h < HOSTS; h++)
+          if (header_host[h] < wanted[h])
+            done = 0;
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: hosts did not finish: %0d %0d %0d %0d %0d %0d %0d %0d", what, header_host[0],
+                         header_host[1], header_host[2], header_host[3], header_host[4], header_host[5], header_host[6],
+                         header_host[7]));
+          break;
+        end
+      end while (!done);
+    endtask
+
+    static task automatic test_conflict();
+      int values [PORTS][COUNTERS];
+      int wanted [HOSTS];
+      int retries;
+      logic [39:0] line;
+      real measured;
+      real bound;
+      int window;
+      int writes;
+      watchdog_limit = 40000;
+      power_up();
+
+      // one shared line
+      shared_window.size_log2 = 0;
+      program_all();
+      initialize();
+      clear_observations();
+      line = shared_window.base;
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 40;
+        jitter[p] = 6;
+      end
+
+      // host 0 and host 4 start in the same cycle: picks zero cycles apart
+      shared_writers(8'h11, 8'h00, 8);
+      set_run(1);
+      wanted = '{8, 0, 0, 0, 8, 0, 0, 0};
+      wait_hosts_done(wanted, 4000, "conflict zero apart");
+      stop_and_drain();
+
+      // host 4's private writes share port 1 with host 5, so host 5 picks one cycle after host 0
+      shared_writers(8'h21, 8'h10, 8);
+      set_run(1);
+      wanted = '{16, 0, 0, 0, 16, 8, 0, 0};
+      wait_hosts_done(wanted, 4000, "conflict one apart");
+      stop_and_drain();
+
+      // two hosts of one port back to back
+      shared_writers(8'h03, 8'h00, 8);
+      set_run(1);
+      wanted = '{24, 8, 0, 0, 16, 8, 0, 0};
+      wait_hosts_done(wanted, 4000, "conflict back to back");
+      stop_and_drain();
+
+      if (!write_lines.exists(line) || write_lines[line] != 48)
+        fail($sformatf("conflict: %0d writes of the shared line reached the device, expected 48",
+                       write_lines.exists(line) ? write_lines[line] : 0));
+      read_counters(values);
+      retries = values[0][RETRIES] + values[1][RETRIES];
+      $display("conflict: retries %0d/%0d", values[0][RETRIES], values[1][RETRIES]);
+      if (retries == 0)
+        fail("conflict: no retry with colliding shared writes");
+
+      // every host reads the line back at version 48
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].write_weight = 0;
+        host_config[h].shared_weight = 16;
+        host_config[h].count = 4;
+        program_stream(h);
+      end
+      host_enable = 8'hFF;
+      register_write(REG_HOST_ENABLE, 32'hFF);
+      set_run(1);
+      wanted = '{28, 12, 4, 4, 20, 12, 4, 4};
+      wait_hosts_done(wanted, 4000, "conflict reads");
+      stop_and_drain();
+      check_counters();
+      check_clean("conflict");
+      read_counters(values);
+      if (values[0][RD_PASS] + values[1][RD_PASS] != 32)
+        fail($sformatf("conflict: %0d shared reads passed, expected 32", values[0][RD_PASS] + values[1][RD_PASS]));
+
+      // sustained shared writes on distinct lines, limited by the table
+      shared_window.size_log2 = 10;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 2;
+        host_config[h].count = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = 16;
+        host_config[h].alternation = 0;
+      end
+      for (int p = 0; p < PORTS; p++)
+        jitter[p] = 0;
+      program_all();
+      initialize();
+      clear_observations();
+      set_run(1);
+      cycles(600);
+      writes = shared_writes;
+      window = 3000;
+      cycles(window);
+      writes = shared_writes - writes;
+      measured = real'(writes) / real'(window);
+      bound = 32.0 / real'(round_trip[0] + 20);
+      $display("conflict shared_writes_per_cycle %0.3f bound %0.3f (depth 32, round trip %0d)", measured, bound,
+               round_trip[0]);
+      if (measured > 32.0 / real'(round_trip[0]))
+        fail("conflict: more shared writes in flight than the table holds");
+      if (measured < 0.8 * bound)
+        fail($sformatf("conflict: shared writes %0.3f per cycle, below 80%% of the bound", measured));
+      stop_and_drain();
+      read_counters(values);
+      if (values[0][TABLE_FULL] + values[1][TABLE_FULL] == 0)
+        fail("conflict: TABLE_FULL stayed at zero while the table limited shared writes");
+      check_clean("conflict throughput");
+    endtask
+
+    static task automatic clear_log();
+      command(4);
+      cycles(8);
+    endtask
+
+    static task automatic test_faults();
+      logic [39:0] line;
+      fault_record_t record;
+      int failures0;
+      int failures1;
+      int first;
+      fault_t read_faults [10] = '{FAULT_CORRUPT, FAULT_VERSION, FAULT_WRITER, FAULT_ADDRESS, FAULT_POISON,
+                                   FAULT_FIELD, FAULT_META, FAULT_LD_ID, FAULT_LINE_ECHO, FAULT_OPCODE};
+      fault_t write_faults [2] = '{FAULT_LD_ID, FAULT_POISON};
+      fault_t unchecked_faults [2] = '{FAULT_CORRUPT, FAULT_POISON};
+      int unchecked;
+      int code;
+      int port;
+      logic [31:0] data;
+      watchdog_limit = 40000;
+      timeout_cycles = 256;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 60;
+      power_up();
+
+      // out-of-order write completions, then a stale read
+      host_config[0].priv.size_log2 = 0;
+      host_enable = 8'h01;
+      host_config[0].alternation = 0;
+      host_config[0].write_weight = 16;
+      host_config[0].count = 2;
+      program_all();
+      initialize();
+      clear_observations();
+      line = host_config[0].priv.base;
+      arm(0, FAULT_DELAY, 1, 0, 0, 500);
+      set_run(1);
+      while (headers[0][EV_NDR] < 1)
+        cycles(4);
+      cycles(40);
+      set_run(0);
+      host_config[0].write_weight = 0;
+      host_config[0].count = 1;
+      program_stream(0);
+      arm(0, FAULT_STALE, 0);
+      first = fault_log.size();
+      set_run(1);
+      wait_fault(first + 1, 1000, "stale read");
+      record = fault_log[first];
+      cycles(round_trip[0] + 60);
+      expect_log("stale read after out-of-order completions", CODE_STALE, 0, 0, record.tag_index, {1'b0, line}, 1, 2,
+                 2);
+      wait_idle();
+      check_failures(1, 0, "stale read");
+
+      // faults on reads of a line at rest at version 2
+      for (int i = 0; i < 10; i++) begin
+        clear_log();
+        set_run(0);
+        arm(0, read_faults[i], 0);
+        first = fault_log.size();
+        set_run(1);
+        wait_fault(first + 1, 1000, read_faults[i].name());
+        record = fault_log[first];
+        cycles(round_trip[0] + 60);
+        code = fault_code(read_faults[i]);
+        if (code == CODE_KIND)
+          expect_log(read_faults[i].name(), code, 0, -1, record.tag_index, {1'b1, line}, -1, -1, -1);
+        else if (code == CODE_FIELD)
+          expect_log(read_faults[i].name(), code, 0, 0, record.tag_index, {1'b0, line}, -1, -1, -1);
+        else
+          expect_log(read_faults[i].name(), code, 0, 0, record.tag_index, {code == CODE_ADDRESS, line}, record.seen,
+                     2, 2);
+        check_failures(2 + i, 0, read_faults[i].name());
+      end
+
+      // faults on write completions
+      host_config[0].write_weight = 16;
+      program_stream(0);
+      for (int i = 0; i < 2; i++) begin
+        clear_log();
+        set_run(0);
+        arm(0, write_faults[i], 1);
+        first = fault_log.size();
+        set_run(1);
+        wait_fault(first + 1, 1000, write_faults[i].name());
+        record = fault_log[first];
+        cycles(round_trip[0] + 60);
+        // a poisoned completion is a protocol failure, which the code table leaves as poison or field mismatch
+        expect_log($sformatf("write completion %s", write_faults[i].name()), fault_code(write_faults[i]), 0, 0,
+                   record.tag_index, {1'b0, line}, -1, -1, -1, CODE_FIELD);
+        check_failures(12 + i, 0, write_faults[i].name());
+      end
+      stop_and_drain();
+
+      // after an initialization the line is unchecked, so bad data is counted and not failed
+      initialize();
+      host_config[0].write_weight = 0;
+      program_stream(0);
+      for (int i = 0; i < 2; i++) begin
+        read_counter(0, RD_UNCHECKED, unchecked);
+        set_run(0);
+        arm(0, unchecked_faults[i], 0, -1, -1, 0, 0);
+        first = fault_log.size();
+        set_run(1);
+        wait_fault(first + 1, 1000, unchecked_faults[i].name());
+        cycles(round_trip[0] + 60);
+        check_failures(13, 0, $sformatf("unchecked read with %s", unchecked_faults[i].name()));
+        read_counter(0, RD_UNCHECKED, code);
+        expect_equal($sformatf("RD_UNCHECKED after an unchecked read with %s", unchecked_faults[i].name()), code,
+                     unchecked + 1);
+      end
+      stop_and_drain();
+
+      // protocol faults under traffic, with reordering
+      default_config();
+      timeout_cycles = 256;
+      host_config[4].shared_weight = 6;
+      host_config[5].shared_weight = 6;
+      host_config[0].shared_weight = 4;
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 60;
+        jitter[p] = 10;
+      end
+      program_all();
+      initialize();
+      set_run(1);
+      cycles(400);
+      failures0 = 13;
+      failures1 = 0;
+
+      clear_log();
+      first = fault_log.size();
+      arm(1, FAULT_DUPLICATE, 1, 1);
+      wait_fault(first + 1, 3000, "duplicate shared completion");
+      record = fault_log[first];
+      cycles(round_trip[1] + 80);
+      expect_log("duplicate shared completion", CODE_UNKNOWN_TAG, 1, -1, record.tag_index, {1'b1, 40'd0}, -1, -1, -1);
+      failures1++;
+      check_failures(failures0, failures1, "duplicate shared completion");
+
+      clear_log();
+      first = fault_log.size();
+      arm(0, FAULT_EPOCH, -1);
+      wait_fault(first + 1, 1000, "wrong epoch");
+      record = fault_log[first];
+      cycles(80);
+      expect_log("wrong epoch", CODE_UNKNOWN_TAG, 0, -1, record.tag_index, {1'b1, 40'd0}, -1, -1, -1);
+      failures0++;
+      check_failures(failures0, failures1, "wrong epoch");
+
+      clear_log();
+      first = fault_log.size();
+      arm(1, FAULT_KIND, 0);
+      wait_fault(first + 1, 1000, "completion for a read");
+      record = fault_log[first];
+      cycles(80);
+      expect_log("completion for a read", CODE_KIND, 1, -1, record.tag_index, {1'b1, 40'd0}, -1, -1, -1);
+      failures1++;
+      check_failures(failures0, failures1, "completion for a read");
+
+      clear_log();
+      first = fault_log.size();
+      arm(0, FAULT_KIND, 1);
+      wait_fault(first + 1, 1000, "read data for a write");
+      record = fault_log[first];
+      cycles(80);
+      expect_log("read data for a write", CODE_KIND, 0, -1, record.tag_index, {1'b1, 40'd0}, -1, -1, -1);
+      failures0++;
+      check_failures(failures0, failures1, "read data for a write");
+
+      clear_log();
+      first = fault_log.size();
+      arm(1, FAULT_DROP, 1, 0);
+      wait_fault(first + 1, 1000, "dropped completion");
+      record = fault_log[first];
+      wait_logged("dropped completion", 1500);
+      expect_log("dropped completion", CODE_TIMEOUT, 1, record.host, record.tag_index, {1'b0, record.line}, -1, -1, -1);
+      failures1++;
+      check_failures(failures0, failures1, "dropped completion");
+
+      // a completion that comes after its time-out is an unknown tag
+      clear_log();
+      first = fault_log.size();
+      arm(0, FAULT_DROP, 0, -1, -1, 1300);
+      wait_fault(first + 1, 1000, "late read data");
+      record = fault_log[first];
+      wait_logged("late read data", 1500);
+      expect_log("late read data, time-out", CODE_TIMEOUT, 0, record.host, record.tag_index, {1'b0, record.line}, -1,
+                 -1, -1);
+      clear_log();
+      while (cycle < record.cycle + round_trip[0] + 1320)
+        cycles(8);
+      cycles(60);
+      expect_log("late read data, arrival", CODE_UNKNOWN_TAG, 0, -1, record.tag_index, {1'b1, 40'd0}, -1, -1, -1);
+      failures0 += 2;
+      check_failures(failures0, failures1, "late read data");
+
+      cycles(600);
+      stop_and_drain();
+      check_failures(failures0, failures1, "faults under traffic");
+
+      // unallocated tags with nothing outstanding, and read data whose beats must be dropped
+      clear_log();
+      extra_header[0].push_back({40'h12_3456_7890, 2'd0, 4'd0, 1'b0, 9'd100, 2'd0, 2'd0, 3'd0, 1'b0});
+      cycles(60);
+      expect_log("unallocated tag", CODE_UNKNOWN_TAG, 0, -1, 100, {1'b1, 40'd0}, -1, -1, -1);
+      clear_log();
+      extra_header[1].push_back({40'h12_3456_7891, 2'd0, 4'd0, 1'b0, 9'd101, 2'd0, 2'd0, 3'd0, 1'b1});
+      cycles(60);
+      expect_log("unallocated tag with data", CODE_UNKNOWN_TAG, 1, -1, 101, {1'b1, 40'd0}, -1, -1, -1);
+      failures0++;
+      failures1++;
+      check_failures(failures0, failures1, "unallocated tags");
+
+      // traffic goes on with no false failure
+      set_run(1);
+      cycles(1000);
+      stop_and_drain();
+      check_failures(failures0, failures1, "after the faults");
+
+      // the same failure on both ports in one cycle logs port 0
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].priv.size_log2 = 0;
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = 0;
+        host_config[h].count = 1;
+      end
+      host_enable = 8'h11;
+      for (int p = 0; p < PORTS; p++)
+        jitter[p] = 0;
+      program_all();
+      initialize();
+      set_run(1);
+      cycles(round_trip[0] + 60);
+      set_run(0);
+      host_config[0].write_weight = 0;
+      host_config[4].write_weight = 0;
+      program_stream(0);
+      program_stream(4);
+      clear_log();
+      first = fault_log.size();
+      arm(0, FAULT_CORRUPT, 0);
+      arm(1, FAULT_CORRUPT, 0);
+      set_run(1);
+      wait_fault(first + 2, 1000, "failures on both ports");
+      cycles(round_trip[0] + 60);
+      read_status(data);
+      if (!data[ST_FAIL_VALID])
+        fail("STATUS.fail_valid clear with a failure logged");
+      port = fault_log[first].cycle == fault_log[first + 1].cycle ? 0
+           : fault_log[first].cycle < fault_log[first + 1].cycle ? fault_log[first].port : fault_log[first + 1].port;
+      $display("faults: read data with bad beats sent on both ports %0d cycles apart",
+               fault_log[first + 1].cycle - fault_log[first].cycle);
+      expect_log("failures on both ports", CODE_DATA, port, port * 4, -1, {1'b1, 40'd0}, -1, -1, -1);
+      check_failures(failures0 + 1, failures1 + 1, "failures on both ports");
+      stop_and_drain();
+    endtask
+
+    static task automatic test_core_reset();
+      real lowest;
+      real baseline;
+      int values [PORTS][COUNTERS];
+      watchdog_limit = 30000;
+      drain_cycles = 512;
+      for (int p = 0; p < PORTS; p++) begin
+        reset_stages[p] = 2;
+        jitter[p] = 8;
+      end
+      power_up();
+      set_run(1);
+      measure(600, 2000, "core_reset before", baseline);
+
+      // 128 tags outstanding per port and no M2S credit left
+      wait_outstanding_full("before the core reset");
+      key = 64'hFEDC_BA98_7654_3210;
+      write_key();
+      core_reset();
+      wait_until_ready();
+      for (int p = 0; p < PORTS; p++)
+        if (drained[p] < TAGS)
+          fail($sformatf("core_reset: port %0d sent only %0d old responses during the drain", p, drained[p]));
+      read_counters(values);
+      for (int p = 0; p < PORTS; p++)
+        expect_equal($sformatf("port %0d DROPPED after the core reset", p), values[p][DROPPED], drained[p]);
+      check_clean("core_reset drain");
+
+      // streams restart by themselves, since run stays set and the key is fresh
+      expect_running("after the core reset");
+      measure(600, 2000, "core_reset after", lowest);
+      $display("core_reset lines_per_kcycle %0d before the reset and %0d after it", int'($floor(baseline)),
+               int'($floor(lowest)));
+      if (lowest < baseline - 2.0 || lowest < 400.0)
+        fail($sformatf("core_reset: %0.1f lines per 1000 cycles after the reset, %0.1f before", lowest, baseline));
+      check_credit_accounting("after the core reset");
+      cycles(400);
+      stop_and_drain();
+      check_counters();
+      check_clean("core_reset");
+    endtask
+
+    static task automatic test_axi_reset();
+      logic [31:0] data;
+      logic [31:0] log_before [6];
+      longint released;
+      watchdog_limit = 30000;
+      // few link credits, and weighted streams, so that the block waits on credits and on its own mix
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 80;
+        jitter[p] = 16;
+        header_depth[p] = 6;
+        beat_depth[p] = 9;
+      end
+      power_up();
+      host_config[0].shared_weight = 4;
+      host_config[4].shared_weight = 4;
+      host_config[1].alternation = 0;
+      host_config[1].write_weight = 10;
+      host_config[5].alternation = 0;
+      host_config[5].write_weight = 5;
+      host_config[6].mode = 2;
+      host_config[6].alternation = 0;
+      program_all();
+      initialize();
+      clear_observations();
+      set_run(1);
+      cycles(600);
+      arm(1, FAULT_POISON, 0, -1, -1, 0, 1);
+      wait_fault(1, 3000, "poison before the AXI reset");
+      wait_logged("poison before the AXI reset", 600);
+      for (int i = 0; i < 6; i++)
+        axi_read(12'(REG_FAIL_STATUS + 4 * i), log_before[i]);
+      cycles(200);
+
+      axi_reset();
+      released = cycle;
+      axi_read(REG_CONTROL, data);
+      expect_equal("CONTROL after the AXI reset", data, 0);
+      wait_idle();
+      read_status(data);
+      if (data[ST_RUNNING])
+        fail("hosts still running after the AXI reset");
+
+      // only requests already on their way may still go out
+      for (int p = 0; p < PORTS; p++)
+        if (last_header_cycle[p] > released + 300)
+          fail($sformatf("port %0d request %0d cycles after the AXI reset", p, last_header_cycle[p] - released));
+
+      // counters and the log keep their values and the registers are back at their defaults
+      check_counters();
+      check_failures(0, 1, "after the AXI reset");
+      for (int i = 0; i < 6; i++)
+        expect_register(12'(REG_FAIL_STATUS + 4 * i), log_before[i], 32'hFFFF_FFFF, "failure log after the AXI reset");
+      expect_register(REG_KEY_LO, 0, 32'hFFFF_FFFF, "KEY_LO default");
+      expect_register(REG_TIMEOUT, 4096, 32'hFF_FFFF, "TIMEOUT default");
+      expect_register(REG_DRAIN, 1024, 32'hFFFF, "DRAIN default");
+      expect_register(host_register(0, HOST_STREAM), 32'h0810, 32'h001F_1F13, "STREAM default");
+      expect_register(host_register(5, HOST_PRIV_BASE_LO), 32'h0005_0000, 32'hFFFF_FFFF, "PRIV_BASE_LO default");
+
+      // the in-use copies survive: the same registers again, no initialization
+      program_all();
+      set_run(1);
+      cycles(1200);
+      stop_and_drain();
+      check_counters();
+      check_failures(0, 1, "traffic after the AXI reset");
+    endtask
+
+    static task automatic snapshot(output logic [31:0] values [$]);
+      logic [31:0] data;
+      values.delete();
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          axi_read(counter_register(p, c), data);
+          values.push_back(data);
+        end
+      for (int i = 0; i < 6; i++) begin
+        axi_read(12'(REG_FAIL_STATUS + 4 * i), data);
+        values.push_back(data);
+      end
+    endtask
+
+    // initializations seen while STATUS is polled for a window
+    static task automatic watch_initializations(int window, output int started);
+      logic [31:0] status;
+      bit busy;
+      longint start;
+      started = 0;
+      busy = 0;
+      start = cycle;
+      while (cycle - start < window) begin
+        read_status(status);
+        if (status[ST_INIT_BUSY] && !busy)
+          started++;
+        busy = status[ST_INIT_BUSY];
+      end
+    endtask
+
+    static task automatic log_poison(int port);
+      int first;
+      first = fault_log.size();
+      arm(port, FAULT_POISON, 0, -1, -1, 0, 1);
+      wait_fault(first + 1, 3000, "poison");
+      wait_logged("poison", 600);
+    endtask
+
+    static task automatic test_commands();
+      logic [31:0] saved [$];
+      logic [31:0] restored [$];
+      logic [31:0] data;
+      int started;
+      watchdog_limit = 40000;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 60;
+      drain_cycles = 256;
+      power_up();
+
+      // each command an odd number of times, then a logged failure
+      set_run(1);
+      cycles(600);
+      stop_and_drain();
+      for (int i = 0; i < 3; i++)
+        command(2);
+      command(4);
+      clear_observations();
+      set_run(1);
+      log_poison(0);
+      cycles(300);
+      stop_and_drain();
+      snapshot(saved);
+
+      // AXI reset alone
+      axi_reset();
+      watch_initializations(600, started);
+      if (started != 0)
+        fail("an AXI reset started an initialization");
+      snapshot(restored);
+      for (int i = 0; i < saved.size(); i++)
+        if (restored[i] != saved[i])
+          fail($sformatf("register %0d changed across the AXI reset: %h to %h", i, saved[i], restored[i]));
+      check_counters();
+      program_all();
+      set_run(1);
+      cycles(800);
+      stop_and_drain();
+      check_counters();
+
+      // the commands once more, then a core reset in mid-traffic
+      initialize();
+      command(2);
+      command(4);
+      clear_observations();
+      set_run(1);
+      log_poison(1);
+      cycles(200);
+      write_key();
+      core_reset();
+      watch_initializations(1200, started);
+      if (started != 1)
+        fail($sformatf("%0d initializations after one core reset", started));
+      axi_read(REG_CYCLES, data);
+      if (longint'(data) > cycle - reset_release || longint'(data) + 20 < cycle - reset_release)
+        fail($sformatf("CYCLES %0d, %0d cycles after the core reset", data, cycle - reset_release));
+      check_clean("after the core reset");
+      expect_running("commands");
+      log_poison(0);
+      cycles(200);
+      stop_and_drain();
+      check_counters();
+      check_failures(1, 0, "after the core reset");
+      expect_log("poison after the core reset", CODE_POISON, 0, -1, -1, {1'b1, 40'd0}, -1, -1, -1);
+    endtask
+
+    static task automatic test_regs();
+      logic [31:0] data;
+      logic [31:0] cycles_before;
+      logic [11:0] unmapped [13] = '{12'h030, 12'h034, 12'h0FC, 12'h124, 12'h13C, 12'h300, 12'h42C, 12'h47C, 12'h484,
+                                     12'h4FC, 12'h518, 12'h600, 12'hFFC};
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] pattern;
+      watchdog_limit = 30000;
+      power_up(0);
+      wait_until_ready();
+
+      // defaults
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_register(REG_CONTROL, 0, 32'h1, "CONTROL");
+      expect_register(REG_COMMAND, 0, 32'hFFFF_FFFF, "COMMAND");
+      expect_register(REG_STATUS, 32'h08, 32'h3F7F, "STATUS after reset");
+      expect_register(REG_KEY_LO, 0, 32'hFFFF_FFFF, "KEY_LO");
+      expect_register(REG_KEY_HI, 0, 32'hFFFF_FFFF, "KEY_HI");
+      expect_register(REG_TIMEOUT, 4096, 32'hFF_FFFF, "TIMEOUT");
+      expect_register(REG_DRAIN, 1024, 32'hFFFF, "DRAIN");
+      expect_register(REG_HOST_ENABLE, 32'hFF, 32'hFF, "HOST_ENABLE");
+      expect_register(REG_SHARED_CFG, 32'h0C00_000A, 32'h0FFF_000F, "SHARED_CFG");
+      for (int h = 0; h < HOSTS; h++) begin
+        expect_register(host_register(h, HOST_PRIV_BASE_LO), 32'(h << 16), 32'hFFFF_FFFF, "PRIV_BASE_LO");
+        expect_register(host_register(h, HOST_PRIV_CFG), {4'd0, 12'(h * 384), 12'd0, 4'd8}, 32'h0FFF_000F, "PRIV_CFG");
+        expect_register(host_register(h, HOST_STREAM), 32'h0810, 32'h001F_1F13, "STREAM");
+        expect_register(host_register(h, HOST_STRIDE), 1, 32'hFFF, "STRIDE");
+        expect_register(host_register(h, HOST_PRIV_OPS), 32'h11, 32'hFF, "PRIV_OPS opcodes");
+        expect_register(host_register(h, HOST_SHARED_OPS), 32'h11, 32'hFF, "SHARED_OPS opcodes");
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < COUNTERS; c++)
+          expect_register(counter_register(p, c), 0, 32'hFFFF_FFFF, counter_name(c));
+      for (int i = 0; i < 6; i++)
+        expect_register(12'(REG_FAIL_STATUS + 4 * i), 0, 32'hFFFF_FFFF, "failure log");
+      axi_read(REG_CYCLES, cycles_before);
+      if (cycles_before == 0 || longint'(cycles_before) > cycle - reset_release)
+        fail($sformatf("CYCLES %0d, %0d cycles after reset", cycles_before, cycle - reset_release));
+
+      // read and write, with two patterns
+      for (int round = 0; round < 2; round++) begin
+        pattern = round == 0 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3;
+        for (int r = 0; r < 9 + 9 * HOSTS; r++) begin
+          if (r < 9) begin
+            logic [11:0] addresses [9] = '{REG_CONTROL, REG_KEY_LO, REG_KEY_HI, REG_TIMEOUT, REG_DRAIN, REG_HOST_ENABLE,
+                                           REG_SHARED_BASE_LO, REG_SHARED_BASE_HI, REG_SHARED_CFG};
+            logic [31:0] masks [9] = '{32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFF_FFFF, 32'hFFFF, 32'hFF,
+                                       32'hFFFF_FFFF, 32'hFF, 32'h0FFF_000F};
+            address = addresses[r];
+            mask = masks[r];
+          end else begin
+            int offsets [9] = '{HOST_PRIV_BASE_LO, HOST_PRIV_BASE_HI, HOST_PRIV_CFG, HOST_STREAM, HOST_COUNT, HOST_SEED,
+                                HOST_PRIV_OPS, HOST_SHARED_OPS, HOST_STRIDE};
+            logic [31:0] masks [9] = '{32'hFFFF_FFFF, 32'hFF, 32'h0FFF_000F, 32'h001F_1F13, 32'hFFFF_FFFF, 32'hFFFF,
+                                       32'h000F_F7FF, 32'h0000_F7FF, 32'hFFF};
+            address = host_register((r - 9) / 9, offsets[(r - 9) % 9]);
+            mask = masks[(r - 9) % 9];
+          end
+          if (mask == 0)
+            continue;
+          axi_write(address, pattern ^ 32'(r));
+          expect_register(address, pattern ^ 32'(r), mask, "read back");
+        end
+      end
+
+      // CONTROL alone, since run must not start hosts with a stale key
+      register_write(REG_CONTROL, 1);
+      expect_register(REG_CONTROL, 1, 32'h1, "CONTROL.run");
+      read_status(data);
+      if (data[ST_RUNNING] || !data[ST_KEY_STALE])
+        fail($sformatf("hosts running with a stale key, status %h", data));
+      register_write(REG_CONTROL, 0);
+      expect_register(REG_CONTROL, 0, 32'h1, "CONTROL.run cleared");
+
+      // byte strobes
+      register_write(REG_KEY_LO, 32'h1122_3344);
+      register_write(REG_KEY_LO, 32'hAABB_CCDD, 4'b0101);
+      expect_register(REG_KEY_LO, 32'h11BB_33DD, 32'hFFFF_FFFF, "KEY_LO strobes 0101");
+      register_write(REG_KEY_LO, 32'hEEFF_0099, 4'b1010);
+      expect_register(REG_KEY_LO, 32'hEEBB_00DD, 32'hFFFF_FFFF, "KEY_LO strobes 1010");
+      register_write(REG_TIMEOUT, 32'h0012_3456);
+      register_write(REG_TIMEOUT, 32'h0000_7800, 4'b0010);
+      expect_register(REG_TIMEOUT, 32'h0012_7856, 32'hFF_FFFF, "TIMEOUT strobe 0010");
+      register_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'b0000);
+      expect_register(REG_TIMEOUT, 32'h0012_7856, 32'hFF_FFFF, "TIMEOUT strobe 0000");
+
+      // responses held back by the master
+      axi_write(REG_KEY_HI, 32'hCAFE_0003, 4'hF, 3'd0, 0, 3);
+      axi_read(REG_KEY_HI, data, 3'd0, 4);
+      expect_equal("KEY_HI read with rready late", data, 32'hCAFE_0003);
+
+      // address and data phases apart, in both orders, and a read beside a write
+      axi_write(REG_KEY_HI, 32'hCAFE_0001, 4'hF, 3'd0, 3);
+      expect_register(REG_KEY_HI, 32'hCAFE_0001, 32'hFFFF_FFFF, "KEY_HI, data after address");
+      axi_write(REG_KEY_HI, 32'hCAFE_0002, 4'hF, 3'd0, -3);
+      expect_register(REG_KEY_HI, 32'hCAFE_0002, 32'hFFFF_FFFF, "KEY_HI, address after data");
+      fork
+        axi_write(host_register(7, HOST_SEED), 32'h0000_BEEF);
+        begin
+          logic [31:0] id;
+          axi_read(REG_ID, id);
+          expect_equal("ID beside a write", id, ID_VALUE);
+        end
+      join
+      expect_register(host_register(7, HOST_SEED), 32'h0000_BEEF, 32'hFFFF, "SEED written beside a read");
+
+      // unmapped addresses read 0 and take no write
+      for (int i = 0; i < 13; i++) begin
+        axi_write(unmapped[i], 32'hFFFF_FFFF);
+        expect_register(unmapped[i], 0, 32'hFFFF_FFFF, "unmapped address");
+      end
+      expect_register(REG_KEY_LO, 32'hEEBB_00DD, 32'hFFFF_FFFF, "KEY_LO after unmapped writes");
+
+      // read-only registers ignore writes
+      axi_write(REG_ID, 0);
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      axi_write(counter_register(1, WR_ISSUED), 32'h1234);
+      expect_register(counter_register(1, WR_ISSUED), 0, 32'hFFFF_FFFF, "WR_ISSUED after a write");
+      axi_write(REG_FAIL_STATUS, 32'hFFFF);
+      expect_register(REG_FAIL_STATUS, 0, 32'hFFFF_FFFF, "FAIL_STATUS after a write");
+      axi_write(REG_CYCLES, 0);
+      axi_read(REG_CYCLES, data);
+      if (data <= cycles_before)
+        fail($sformatf("CYCLES %0d after a write, was %0d", data, cycles_before));
+      command(6);
+      expect_register(REG_COMMAND, 0, 32'hFFFF_FFFF, "COMMAND after a write");
+
+      // protection bits of the last write and read
+      axi_write(REG_KEY_HI, 32'h1, 4'hF, 3'd5);
+      axi_read(REG_STATUS, data, 3'd3);
+      axi_read(REG_STATUS, data, 3'd3);
+      expect_equal("STATUS last awprot", data[10:8], 5);
+      expect_equal("STATUS last arprot", data[13:11], 3);
+      axi_write(REG_KEY_HI, 32'h1, 4'hF, 3'd2);
+      axi_read(REG_STATUS, data, 3'd6);
+      axi_read(REG_STATUS, data, 3'd6);
+      expect_equal("STATUS last awprot", data[10:8], 2);
+      expect_equal("STATUS last arprot", data[13:11], 6);
+
+      // a core reset keeps the configuration
+      register_write(REG_DRAIN, 64);
+      core_reset();
+      wait_until_ready();
+      expect_register(REG_KEY_LO, 32'hEEBB_00DD, 32'hFFFF_FFFF, "KEY_LO after a core reset");
+      expect_register(REG_TIMEOUT, 32'h0012_7856, 32'hFF_FFFF, "TIMEOUT after a core reset");
+      expect_register(REG_KEY_HI, 32'h1, 32'hFFFF_FFFF, "KEY_HI after a core reset");
+
+      // an AXI reset restores the defaults
+      axi_reset();
+      expect_register(REG_KEY_LO, 0, 32'hFFFF_FFFF, "KEY_LO after an AXI reset");
+      expect_register(REG_TIMEOUT, 4096, 32'hFF_FFFF, "TIMEOUT after an AXI reset");
+      expect_register(host_register(7, HOST_SEED), 0, 32'h0, "SEED after an AXI reset");
+      expect_register(host_register(2, HOST_PRIV_CFG), {4'd0, 12'(2 * 384), 12'd0, 4'd8}, 32'h0FFF_000F,
+                      "PRIV_CFG after an AXI reset");
+      expect_register(REG_STATUS, 32'h08, 32'h3F7F, "STATUS after an AXI reset");
+    endtask
+
+    static task automatic test_timeout_shared();
+      int values [PORTS][COUNTERS];
+      int dropped [PORTS];
+      int writes;
+      int skips;
+      int private_headers;
+      longint start;
+      int wanted [HOSTS];
+      logic [39:0] line;
+      logic [31:0] status;
+      fault_record_t record;
+      watchdog_limit = 30000;
+      timeout_cycles = 128;
+      check_streams = 0;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 60;
+      power_up();
+      shared_window.size_log2 = 0;
+      line = shared_window.base;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].count = 200;
+      end
+      host_config[0].alternation = 0;
+      host_config[0].write_weight = 16;
+      host_config[0].shared_weight = 16;
+      host_config[0].count = 20;
+      host_config[4].alternation = 0;
+      host_config[4].write_weight = 16;
+      host_config[4].shared_weight = 16;
+      host_config[4].count = 10;
+      host_enable = 8'h77;
+      program_all();
+      initialize();
+      clear_observations();
+
+      arm(0, FAULT_DROP, 1, 1, 0);
+      set_run(1);
+      wait_fault(1, 1000, "lost shared completion");
+      record = fault_log[0];
+      wait_logged("lost shared completion", 1500);
+      expect_log("lost shared completion", CODE_TIMEOUT, 0, 0, record.tag_index, {1'b0, line}, -1, -1, -1);
+
+      wanted = '{1, 200, 200, 0, 0, 200, 200, 0};
+      wait_hosts_done(wanted, 8000, "private hosts beside a failed shared line");
+      stop_and_drain();
+      read_counters(values);
+      $display("timeout_shared: skips %0d/%0d retries %0d/%0d, host 0 sent %0d and host 4 sent %0d shared writes",
+               values[0][SKIPS], values[1][SKIPS], values[0][RETRIES], values[1][RETRIES], header_host[0],
+               header_host[4] - 0);
+      expect_equal("port 0 SKIPS", values[0][SKIPS], 20 - header_host[0]);
+      expect_equal("port 1 SKIPS", values[1][SKIPS], 10 - header_host[4]);
+      expect_equal("host 0 shared writes sent", header_host[0], 1);
+      if (values[0][RETRIES] + values[1][RETRIES] == 0)
+        fail("timeout_shared: no retry while the line's write was outstanding");
+      check_failures(1, 0, "timeout_shared");
+      read_status(status);
+      if (status[ST_CT_DEAD])
+        fail("ct_dead set with one failed entry");
+
+      // every shared completion lost: once all entries have failed the table is dead and shared writes are skipped
+      shared_window.size_log2 = 6;
+      for (int h = 0; h < HOSTS; h++)
+        host_config[h].count = 0;
+      host_config[0].mode = 2;
+      host_config[4].mode = 2;
+      program_all();
+      initialize();
+      for (int p = 0; p < PORTS; p++)
+        repeat (40)
+          arm(p, FAULT_DROP, 1, 1);
+      set_run(1);
+      start = cycle;
+      do begin
+        cycles(32);
+        read_status(status);
+      end while (!status[ST_CT_DEAD] && cycle - start < 4000);
+      if (!status[ST_CT_DEAD])
+        fail("ct_dead not set with every shared completion lost");
+      writes = shared_writes;
+      read_counter(0, SKIPS, skips);
+      private_headers = header_host[1] + header_host[5];
+      cycles(400);
+      read_counter(0, SKIPS, values[0][SKIPS]);
+      if (shared_writes != writes)
+        fail($sformatf("%0d shared writes sent with the conflict table dead", shared_writes - writes));
+      if (values[0][SKIPS] <= skips)
+        fail("shared writes not skipped with the conflict table dead");
+      if (header_host[1] + header_host[5] <= private_headers + 50)
+        fail("private hosts stalled with the conflict table dead");
+      for (int p = 0; p < PORTS; p++)
+        fault_queue[p].delete();
+      stop_and_drain();
+      dropped = '{1, 0};
+      for (int i = 1; i < fault_log.size(); i++)
+        dropped[fault_log[i].port]++;
+      $display("timeout_shared: %0d/%0d shared completions lost in all", dropped[0], dropped[1]);
+      check_failures(dropped[0], dropped[1], "conflict table dead");
+    endtask
+
+    static task automatic test_windows_key();
+      logic [31:0] status;
+      int seen;
+      watchdog_limit = 40000;
+      drain_cycles = 512;
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 60;
+        jitter[p] = 4;
+      end
+      power_up();
+      set_run(1);
+      cycles(800);
+      stop_and_drain();
+
+      // moved windows stay out of use until an initialization
+      for (int h = 0; h < HOSTS; h++)
+        host_config[h].priv.base = host_config[h].priv.base + 40'h1000;
+      shared_window.base = shared_window.base + 40'h2_0000;
+      program_all();
+      set_run(1);
+      cycles(800);
+      stop_and_drain();
+      check_clean("moved windows before initialization");
+
+      // an initialization without a key write refuses the run
+      set_run(0);
+      initialize(0);
+      set_run(1);
+      seen = headers[0][EV_WRITE] + headers[1][EV_WRITE];
+      cycles(300);
+      read_status(status);
+      if (!status[ST_KEY_STALE] || status[ST_RUNNING])
+        fail($sformatf("run not refused with a stale key, status %h", status));
+      key = 64'h5555_AAAA_0F0F_F0F0;
+      write_key();
+      cycles(200);
+      read_status(status);
+      if (!status[ST_KEY_STALE] || status[ST_RUNNING])
+        fail($sformatf("a key write alone released the run, status %h", status));
+      if (headers[0][EV_WRITE] + headers[1][EV_WRITE] != seen)
+        fail("requests issued with a stale key");
+
+      // an initialization with the new key takes the moved windows into use
+      set_run(0);
+      initialize();
+      set_run(1);
+      cycles(800);
+
+      // initialization held pending while running, done once idle
+      write_key();
+      command(1);
+      cycles(40);
+      read_status(status);
+      if (!status[ST_INIT_PENDING] || status[ST_RUNNING])
+        fail($sformatf("initialization not pending, or hosts still running, status %h", status));
+      stop_and_drain();
+      take_into_use();
+      wait_until_ready();
+      read_status(status);
+      if (status[ST_KEY_STALE])
+        fail("key stale after a pending initialization");
+      check_clean("moved windows after initialization");
+
+      // with a fresh key, a device that loses writes after a core reset is caught
+      set_run(1);
+      cycles(600);
+      for (int h = 0; h < HOSTS; h++)
+        host_config[h].priv.size_log2 = 4;
+      program_all();
+      key = 64'h0BAD_F00D_1234_5678;
+      write_key();
+      lose_writes = 1;
+      core_reset();
+      wait_until_ready();
+      expect_running("windows_key");
+      wait_logged("lost writes after a core reset", 3000);
+      expect_log("lost writes after a core reset", CODE_DATA, -1, -1, -1, {1'b1, 40'd0}, -1, -1, -1);
+      stop_and_drain();
+      lose_writes = 0;
+    endtask
+
+    static task automatic test_credit_skew();
+      real lowest;
+      real baseline;
+      int stages [2] = '{2, 16};
+      watchdog_limit = 40000;
+      drain_cycles = 512;
+      for (int p = 0; p < PORTS; p++)
+        reset_stages[p] = 2;
+      power_up();
+      set_run(1);
+      measure(600, 2000, "credit_skew", baseline);
+      $display("credit_skew lines_per_kcycle %0d before any core reset", int'($floor(baseline)));
+      check_credit_accounting("after power-up");
+      for (int i = 0; i < 2; i++) begin
+        for (int p = 0; p < PORTS; p++)
+          reset_stages[p] = stages[i];
+        cycles(300);
+        write_key();
+
+        // the controller sees the same reset, delayed by its own synchronizer, so the pulse outlasts the skew
+        core_reset(stages[i] + 8);
+        wait_until_ready();
+        expect_running("credit_skew");
+        measure(600, 2000, "credit_skew", lowest);
+        $display("credit_skew controller %0d cycles out of reset: lines_per_kcycle %0d", stages[i],
+                 int'($floor(lowest)));
+        if (lowest < baseline - 2.0 || lowest < 400.0)
+          fail($sformatf("credit_skew: %0.1f lines per 1000 cycles with the controller %0d cycles late, %0.1f before",
+                         lowest, stages[i], baseline));
+        check_credit_accounting($sformatf("controller %0d cycles out of reset", stages[i]));
+      end
+      stop_and_drain();
+      check_counters();
+      check_clean("credit_skew");
+    endtask
+
+    static task automatic run(string name);
+      case (name)
+        "workload": test_workload();
+        "strides": test_strides();
+        "latency120": test_latency120();
+        "conflict": test_conflict();
+        "faults": test_faults();
+        "core_reset": test_core_reset();
+        "axi_reset": test_axi_reset();
+        "commands": test_commands();
+        "regs": test_regs();
+        "timeout_shared": test_timeout_shared();
+        "windows_key": test_windows_key();
+        "credit_skew": test_credit_skew();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
