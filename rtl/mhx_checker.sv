@@ -31,7 +31,7 @@ module mhx_checker
   input  logic [TAG_W-1:0] timeout_tag,
   output logic timeout_take,
 
-  // golden completion lanes, 0 write and 1 read, four credits each after reset
+  // golden completion lanes, 0 write and 1 read, six credits each after reset
   output logic [1:0] lk_valid,
   output mhx_lookup_t [1:0] lk,
   input  logic [1:0] lk_pop,
@@ -61,7 +61,7 @@ module mhx_checker
   localparam int LINE_PTR_W = 2;
   localparam int CONTEXT_DEPTH = 10;
   localparam int CONTEXT_PTR_W = 4;
-  localparam int LANE_CREDITS = 4;
+  localparam int LANE_CREDITS = 6;
 
   // response fields carried from the screen to the record check
   typedef struct packed {
@@ -90,11 +90,29 @@ module mhx_checker
     return (slot == CONTEXT_PTR_W'(CONTEXT_DEPTH - 1)) ? '0 : slot + CONTEXT_PTR_W'(1);
   endfunction
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   // reservations
   // Lane credits are taken at the screen and come back with lk_pop. A read also holds a context slot
   // from the screen to its verdict.
-  logic [2:0] write_credits;
-  logic [2:0] read_credits;
+  logic [3:0] write_credits;
+  logic [3:0] read_credits;
   logic [CONTEXT_PTR_W-1:0] read_count;
   logic [3:0] write_lookups;
 
@@ -441,8 +459,8 @@ module mhx_checker
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_credits <= 3'(LANE_CREDITS);
-      read_credits <= 3'(LANE_CREDITS);
+      write_credits <= 4'(LANE_CREDITS);
+      read_credits <= 4'(LANE_CREDITS);
       read_count <= '0;
       write_lookups <= '0;
       context_write_ptr <= '0;
@@ -450,8 +468,8 @@ module mhx_checker
       context_read_ptr <= '0;
       returned <= '0;
     end else begin
-      write_credits <= write_credits - 3'(a_reserve && !a_drs) + 3'(b_unreserve_write) + 3'(lk_pop[0]);
-      read_credits <= read_credits - 3'(a_reserve && a_drs) + 3'(b_unreserve_read) + 3'(lk_pop[1]);
+      write_credits <= write_credits - 4'(a_reserve && !a_drs) + 4'(b_unreserve_write) + 4'(lk_pop[0]);
+      read_credits <= read_credits - 4'(a_reserve && a_drs) + 4'(b_unreserve_read) + 4'(lk_pop[1]);
       read_count <= read_count + CONTEXT_PTR_W'(a_reserve && a_drs) - CONTEXT_PTR_W'(b_unreserve_read)
                     - CONTEXT_PTR_W'(head_take);
       write_lookups <= write_lookups + 4'(lk_valid[0]) - 4'(rt_valid[0]);
@@ -565,10 +583,10 @@ module mhx_checker
   end
 
   // the controller keeps to its beat credits, and the read lane returns only what was looked up
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!checking)
     !(data_valid && !line_half) || (line_count != (LINE_PTR_W + 1)'(LINES)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (!checking)
     !(rt_valid[1]) || (returned != CONTEXT_PTR_W'(CONTEXT_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) read_count <= CONTEXT_PTR_W'(CONTEXT_DEPTH));
+  assert property (@(posedge clk) disable iff (!checking) read_count <= CONTEXT_PTR_W'(CONTEXT_DEPTH));
 
 endmodule

@@ -7,7 +7,7 @@ module mhx_golden
   input  logic init_start,
   output logic init_busy,
 
-  // lane 4*port + 2*completion + read; each lane holds four credits after reset
+  // lane 4*port + 2*completion + read; each lane holds six credits after reset
   input  logic [LANES-1:0] lk_valid,
   input  mhx_lookup_t [LANES-1:0] lk,
   output logic [LANES-1:0] lk_pop,

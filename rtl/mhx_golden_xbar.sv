@@ -28,7 +28,11 @@ module mhx_golden_xbar
   input  mhx_entry_t [15:0] result_entry
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   typedef struct packed {
     logic [1:0] op;
@@ -36,10 +40,28 @@ module mhx_golden_xbar
     logic [VER_W-1:0] operand;
   } payload_t;
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   payload_t [LANES-1:0][DEPTH-1:0] queue;
   logic [LANES-1:0][DEPTH-1:0][3:0] queue_bank;
-  logic [LANES-1:0][1:0] head;
-  logic [LANES-1:0][1:0] tail;
+  logic [LANES-1:0][2:0] head;
+  logic [LANES-1:0][2:0] tail;
   logic [LANES-1:0][2:0] count;
   logic [LANES-1:0] occupied;
   logic [LANES-1:0][15:0] head_request;
@@ -54,7 +76,7 @@ module mhx_golden_xbar
     payload_t incoming;
     logic [3:0] incoming_bank;
     logic [15:0] incoming_onehot;
-    logic [1:0] second;
+    logic [2:0] second;
     logic [15:0] head_onehot;
     logic [15:0] second_onehot;
     logic occupied_win;
@@ -76,7 +98,7 @@ module mhx_golden_xbar
       end
     end
 
-    assign second = head[lane] + 2'd1;
+    assign second = next_slot(head[lane]);
     assign head_onehot = occupied[lane] ? (16'd1 << queue_bank[lane][head[lane]]) : incoming_onehot;
     assign second_onehot = (count[lane] > 3'd1) ? (16'd1 << queue_bank[lane][second]) : incoming_onehot;
     assign occupied_win = lk_valid[lane] || (count[lane] > 3'd1);
@@ -86,14 +108,18 @@ module mhx_golden_xbar
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        head[lane] <= 2'd0;
-        tail[lane] <= 2'd0;
+        head[lane] <= 3'd0;
+        tail[lane] <= 3'd0;
         count[lane] <= 3'd0;
         occupied[lane] <= 1'b0;
         head_request[lane] <= '0;
       end else begin
-        head[lane] <= head[lane] + 2'(won[lane]);
-        tail[lane] <= tail[lane] + 2'(lk_valid[lane]);
+        if (won[lane]) begin
+          head[lane] <= next_slot(head[lane]);
+        end
+        if (lk_valid[lane]) begin
+          tail[lane] <= next_slot(tail[lane]);
+        end
         count[lane] <= count[lane] + 3'(lk_valid[lane]) - 3'(won[lane]);
         occupied[lane] <= won[lane] ? occupied_win : occupied_stay;
         head_request[lane] <= won[lane] ? request_win : request_stay;
@@ -118,11 +144,11 @@ module mhx_golden_xbar
       end
     end
 
-    assert property (@(posedge clk) rst || !lk_valid[lane] || count[lane] != 3'(DEPTH));
+    assert property (@(posedge clk) !checking || !lk_valid[lane] || count[lane] != 3'(DEPTH));
 
     // immediate, so that it samples init_start as the registers do
     always_ff @(posedge clk) begin
-      assert (rst || !(init_start || init_busy) || !won[lane]);
+      assert (!checking || !(init_start || init_busy) || !won[lane]);
     end
   end
 
@@ -182,7 +208,7 @@ module mhx_golden_xbar
       bank_operand[bank] = chosen.operand;
     end
 
-    assert property (@(posedge clk) rst || (grant[bank] & (grant[bank] - LANES'(1))) == '0);
+    assert property (@(posedge clk) !checking || (grant[bank] & (grant[bank] - LANES'(1))) == '0);
   end
 
   // results back to the lanes
@@ -225,8 +251,8 @@ module mhx_golden_xbar
       end
     end
 
-    assert property (@(posedge clk) rst || (returning & (returning - 16'd1)) == '0);
-    assert property (@(posedge clk) rst || rt_valid[lane] == pop_history[3]);
+    assert property (@(posedge clk) !checking || (returning & (returning - 16'd1)) == '0);
+    assert property (@(posedge clk) !checking || rt_valid[lane] == pop_history[3]);
   end
 
 endmodule

@@ -20,7 +20,7 @@ module mhx_issue_arb
   input  logic [CT_ID_W-1:0] ct_entry,
   input  logic ct_full,
 
-  // golden issue lanes, 0 write and 1 read, four credits each after reset
+  // golden issue lanes, 0 write and 1 read, six credits each after reset
   output logic [1:0] lk_valid,
   output mhx_lookup_t [1:0] lk,
   input  logic [1:0] lk_pop,
@@ -41,7 +41,7 @@ module mhx_issue_arb
   output logic ev_full
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 6;
   localparam int BUFFER_DEPTH = 8;
   localparam int SLOT_W = $clog2(BUFFER_DEPTH);
   localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
@@ -54,10 +54,28 @@ module mhx_issue_arb
     return pointer + 1'b1;
   endfunction
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   // lane credits and buffer room, checked at the pick
-  logic [1:0][2:0] credit;
+  logic [1:0][3:0] credit;
   logic [1:0][COUNT_W-1:0] reserved;
-  logic [1:0][2:0] credit_next;
+  logic [1:0][3:0] credit_next;
   logic [1:0][COUNT_W-1:0] reserved_next;
   logic [1:0] lane_open;
 
@@ -93,9 +111,32 @@ module mhx_issue_arb
     assign request[h] = host_valid[h] & !busy[h] & lane_open[host_req[h].is_write ? 0 : 1];
   end
 
-  // round robin pick
+  // kind balance
+  // The link port sends one write per two cycles and a header every cycle, so the pick favours the kind
+  // that has fewer entries in the lane buffers and falls back to the other kind when no host offers it.
+  logic prefer_read;
+  logic [3:0] offer_write;
+  logic [3:0] offer_read;
+  logic [3:0] preferred;
+  logic [3:0] candidates;
+  logic pick_read;
+
+  for (genvar h = 0; h < 4; h++) begin : g_offer
+    assign offer_write[h] = request[h] & host_req[h].is_write;
+    assign offer_read[h] = request[h] & !host_req[h].is_write;
+  end
+
+  assign preferred = prefer_read ? offer_read : offer_write;
+  assign candidates = (preferred != '0) ? preferred : request;
+  assign pick_read = prefer_read ? (offer_read != '0) : (offer_write == '0);
+
+  // round robin within each kind
+  logic [1:0] last_writer;
+  logic [1:0] last_reader;
   logic [1:0] last_host;
   logic [3:0] grant;
+
+  assign last_host = pick_read ? last_reader : last_writer;
 
   always_comb begin
     logic [1:0] candidate;
@@ -104,7 +145,7 @@ module mhx_issue_arb
     found = 1'b0;
     for (int i = 1; i <= 4; i++) begin
       candidate = last_host + 2'(i);
-      if (!found && request[candidate]) begin
+      if (!found && candidates[candidate]) begin
         grant[candidate] = 1'b1;
         found = 1'b1;
       end
@@ -131,18 +172,22 @@ module mhx_issue_arb
   assign picked = |grant;
 
   // a host presents its own id, so the buffer keeps only the low two bits
-  assert property (@(posedge clk) disable iff (rst) !picked || (picked_req.host == {PORT[0], picked_host}));
+  assert property (@(posedge clk) disable iff (!checking) !picked || (picked_req.host == {PORT[0], picked_host}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_host <= 2'd3;
+      last_writer <= 2'd3;
+      last_reader <= 2'd3;
       p1_valid <= 1'b0;
       p1_shared_write <= 1'b0;
       p2_valid <= 1'b0;
       p2_shared_write <= 1'b0;
     end else begin
-      if (picked) begin
-        last_host <= picked_host;
+      if (picked && picked_req.is_write) begin
+        last_writer <= picked_host;
+      end
+      if (picked && !picked_req.is_write) begin
+        last_reader <= picked_host;
       end
       p1_valid <= picked;
       p1_shared_write <= picked & picked_req.is_write & picked_req.shared;
@@ -257,7 +302,7 @@ module mhx_issue_arb
     assign head_version[lane] = version_store[pop_pointer[lane][SLOT_W-1:0]];
 
     // credit and room
-    assign credit_next[lane] = credit[lane] - 3'(take[lane]) + 3'(lk_pop[lane]) + 3'(give_back[lane]);
+    assign credit_next[lane] = credit[lane] - 4'(take[lane]) + 4'(lk_pop[lane]) + 4'(give_back[lane]);
     assign reserved_next[lane] = reserved[lane] + COUNT_W'(take[lane]) - COUNT_W'(leave[lane]) - COUNT_W'(give_back[lane]);
 
     always_ff @(posedge clk) begin
@@ -265,7 +310,7 @@ module mhx_issue_arb
         push_pointer[lane] <= '0;
         return_pointer[lane] <= '0;
         pop_pointer[lane] <= '0;
-        credit[lane] <= 3'(CREDITS);
+        credit[lane] <= 4'(CREDITS);
         reserved[lane] <= '0;
         lane_open[lane] <= 1'b1;
       end else begin
@@ -283,11 +328,11 @@ module mhx_issue_arb
     end
 
     // golden returns never outrun the lookups, and the room count keeps the buffer from overflowing
-    assert property (@(posedge clk) disable iff (rst) !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
-    assert property (@(posedge clk) disable iff (rst) !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
-    assert property (@(posedge clk) disable iff (rst) !fill[lane] || (fill_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
-    assert property (@(posedge clk) disable iff (rst) credit[lane] <= 3'(CREDITS));
-    assert property (@(posedge clk) disable iff (rst) !take[lane] || (credit[lane] != '0));
+    assert property (@(posedge clk) disable iff (!checking) !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
+    assert property (@(posedge clk) disable iff (!checking) !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) disable iff (!checking) !fill[lane] || (fill_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) disable iff (!checking) credit[lane] <= 4'(CREDITS));
+    assert property (@(posedge clk) disable iff (!checking) !take[lane] || (credit[lane] != '0));
   end
 
   // conflict entries of buffered writes
@@ -328,6 +373,17 @@ module mhx_issue_arb
   assign wr = head[0];
   assign rd_valid = ready[1];
   assign rd = head[1];
+
+  // on a tie the kind not picked last goes first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_read <= 1'b0;
+    end else if (reserved_next[0] != reserved_next[1]) begin
+      prefer_read <= reserved_next[0] > reserved_next[1];
+    end else if (picked) begin
+      prefer_read <= picked_req.is_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
