@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/derrick_mhx/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin, so registers map to DFFHQN and are swapped for SDFH after the floorplan.
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=8 \
+  OPENROAD_EXE=$(shell command -v openroad) \
+  YOSYS_EXE=$(shell command -v yosys) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-timing flow-check flow-pin-order flow-clean
+
+# the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
+stale = @for script in $(2); do \
+	  if [ -f $(FLOW_RESULTS)/$(1) ] && [ $(FLOW_ROOT)/flow/$$script -nt $(FLOW_RESULTS)/$(1) ]; then \
+	    rm -f $(FLOW_RESULTS)/$(1); fi; done
+
+flow-synth:
+	$(call stale,1_2_yosys.v,synth.tcl)
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(call stale,2_1_floorplan.odb,scan_swap.tcl pins.tcl link_pin_order.txt)
+	$(call stale,2_2_floorplan_macro.odb,floorplan.tcl)
+	$(call stale,2_4_floorplan_pdn.odb,pdn.tcl)
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(call stale,3_3_place_gp.odb,port_registers.tcl global_place_post.tcl scan_stitch.tcl)
+	$(call stale,3_5_place_dp.odb,place_repair.tcl)
+	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+# placed timing at the slow corner, in both modes
+flow-timing: flow-place
+	cd $(FLOW_ROOT) && for mode in func shift; do \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) MODE=$$mode openroad -exit -no_init -threads 8 flow/report_timing.tcl \
+	    > $(FLOW_WORK)/timing_$(FLOW_VARIANT)_$$mode.log 2>&1 || exit 1; \
+	  tail -5 $(FLOW_WORK)/timing_$(FLOW_VARIANT)_$$mode.log; done
+
+# floorplan and scan targets held on the placed database
+flow-check: flow-place
+	cd $(FLOW_ROOT) && FLOW_VARIANT=$(FLOW_VARIANT) openroad -exit -no_init -threads 8 flow/check_floorplan.tcl
+
+flow-pin-order:
+	cd $(FLOW_ROOT) && tclsh flow/pin_order.tcl > flow/link_pin_order.txt
+
+flow-clean:
+	$(ORFS) clean_all
