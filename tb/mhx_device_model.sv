@@ -164,6 +164,7 @@ module mhx_device_model
     int sequence_number;
     window_t window;
     ops_t ops;
+    logic [3:0] ld_id;
     string where;
 
     header = m2s_hdr;
@@ -219,13 +220,21 @@ module mhx_device_model
       fail($sformatf("%s outside the private and shared windows in use", where));
 
     ops = shared ? host_config[host].shared_ops : host_config[host].priv_ops;
+    ld_id = host_config[host].ld_id;
+
+    // an AXI reset under traffic acts as a write of the reset values, which may reach the last requests before
+    // the hosts stop
+    if (default_ops_allowed && header[11:1] == 11'h001 && request.ld_id == 0) begin
+      ops = '{read_opcode: 4'h1, write_opcode: 4'h1, snp_type: 3'd0, meta_field: 2'd0, meta_value: 2'd0};
+      ld_id = 4'd0;
+    end
     if (header[4:1] != (request.is_write ? ops.write_opcode : ops.read_opcode))
       fail($sformatf("%s opcode %h", where, header[4:1]));
     if (header[7:5] != ops.snp_type || request.meta_field != ops.meta_field || request.meta_value != ops.meta_value)
       fail($sformatf("%s snp %h meta %h/%h, expected %h %h/%h", where, header[7:5], request.meta_field,
                      request.meta_value, ops.snp_type, ops.meta_field, ops.meta_value));
-    if (request.ld_id != host_config[host].ld_id)
-      fail($sformatf("%s ld_id %h, expected %h", where, request.ld_id, host_config[host].ld_id));
+    if (request.ld_id != ld_id)
+      fail($sformatf("%s ld_id %h, expected %h", where, request.ld_id, ld_id));
 
     // tag and epoch
     if (tag_quarantined[index])
@@ -425,12 +434,13 @@ module mhx_device_model
     end
 
     if (request.is_write) begin
-      if (request.generation == generation && !request.copy) begin
-        count_event(EV_NDR);
-        headers[PORT][EV_NDR]++;
-      end
+      // a poisoned or mismatched completion fails and is not counted in WR_DONE
       if (request.fault inside {FAULT_FIELD, FAULT_META, FAULT_LD_ID, FAULT_LINE_ECHO, FAULT_POISON})
         record_fault(request, 0);
+      else if (request.generation == generation && !request.copy)
+        headers[PORT][EV_NDR]++;
+      if (request.generation == generation && !request.copy)
+        count_event(EV_NDR);
     end else begin
       data = memory.exists(request.line) ? memory[request.line] : unwritten_line(request.line);
       case (request.fault)
@@ -567,13 +577,13 @@ module mhx_device_model
   function automatic void take_s2m_credits();
     if (s2m_hdr_credit) begin
       s2m_credits_held[PORT][0]++;
-      if (s2m_credits_held[PORT][0] > 16)
-        fail($sformatf("port %0d returned more than 16 S2M header credits", PORT));
+      if (s2m_credits_held[PORT][0] > S2M_DEPTH)
+        fail($sformatf("port %0d returned more than %0d S2M header credits", PORT, S2M_DEPTH));
     end
     if (s2m_data_credit) begin
       s2m_credits_held[PORT][1]++;
-      if (s2m_credits_held[PORT][1] > 32)
-        fail($sformatf("port %0d returned more than 32 S2M beat credits", PORT));
+      if (s2m_credits_held[PORT][1] > S2M_DEPTH)
+        fail($sformatf("port %0d returned more than %0d S2M beat credits", PORT, S2M_DEPTH));
     end
   endfunction
 

@@ -7,6 +7,9 @@ package mhx_tb_pkg;
   localparam int WHEEL = 4096;
   localparam logic [63:0] GOLDEN_RATIO = 64'h9E3779B97F4A7C15;
 
+  // S2M buffers of the block, in headers and in beats
+  localparam int S2M_DEPTH = 8;
+
   // failure codes
   localparam int CODE_DATA = 1;
   localparam int CODE_STALE = 2;
@@ -216,6 +219,7 @@ package mhx_tb_pkg;
   bit starve_beats [PORTS];
   bit starve_headers [PORTS];
   bit lose_writes;
+  bit default_ops_allowed;
   bit random_devload;
   fault_request_t fault_queue [PORTS][$];
   fault_record_t fault_log [$];
@@ -375,6 +379,7 @@ package mhx_tb_pkg;
     axi_reads_done = 0;
     axi_accesses = 0;
     host_enable_changed = 0;
+    default_ops_allowed = 0;
     for (int p = 0; p < PORTS; p++) begin
       outstanding[p] = 0;
       pending_responses[p] = 0;

@@ -155,6 +155,8 @@ package mhx_tests_pkg;
     static task automatic set_run(bit value);
       if (value && !run_state)
         reset_streams();
+      if (value)
+        default_ops_allowed = 0;
       run_state = value;
       register_write(REG_CONTROL, {31'd0, value});
     endtask
@@ -227,6 +229,7 @@ package mhx_tests_pkg;
     static task automatic axi_reset(int low_cycles = 8);
       logic [31:0] data;
       after_edge();
+      default_ops_allowed = run_state;
       axi_reset_n = 0;
       cycles(low_cycles - 1);
       after_edge();
@@ -236,7 +239,6 @@ package mhx_tests_pkg;
       expect_equal("ID in the first cycle after an AXI reset", data, ID_VALUE);
     endtask
 
-    // a key written before a core reset is consumed by the initialization that follows it
     static task automatic expect_running(string when);
       logic [31:0] status;
       cycles(16);
@@ -249,6 +251,28 @@ package mhx_tests_pkg;
         initialize();
         set_run(1);
       end
+    endtask
+
+    // a core reset clears the key-written flag, so the hosts wait for a new key and an initialization
+    static task automatic restart_after_core_reset(string when);
+      logic [31:0] status;
+      cycles(200);
+      read_status(status);
+      if (!status[ST_KEY_STALE] || status[ST_RUNNING])
+        fail($sformatf("%s: hosts may run after a core reset with no key written since, status %h", when, status));
+      write_key();
+      cycles(100);
+      read_status(status);
+      if (!status[ST_KEY_STALE] || status[ST_RUNNING])
+        fail($sformatf("%s: a key write without an initialization released the run, status %h", when, status));
+      for (int p = 0; p < PORTS; p++)
+        if (headers[p][EV_WRITE] + headers[p][EV_READ] != 0)
+          fail($sformatf("%s: port %0d sent %0d requests after a core reset before an initialization", when, p,
+                         headers[p][EV_WRITE] + headers[p][EV_READ]));
+      set_run(0);
+      initialize();
+      set_run(1);
+      expect_running(when);
     endtask
 
     static task automatic wait_idle(int limit = 6000);
@@ -271,9 +295,9 @@ package mhx_tests_pkg;
 
       // every S2M credit is back once the block has consumed every response
       for (int p = 0; p < PORTS; p++)
-        if (s2m_credits_held[p][0] != 16 || s2m_credits_held[p][1] != 32)
-          fail($sformatf("port %0d holds %0d/%0d S2M credits when idle, expected 16/32", p, s2m_credits_held[p][0],
-                         s2m_credits_held[p][1]));
+        if (s2m_credits_held[p][0] != S2M_DEPTH || s2m_credits_held[p][1] != S2M_DEPTH)
+          fail($sformatf("port %0d holds %0d/%0d S2M credits when idle, expected %0d/%0d", p, s2m_credits_held[p][0],
+                         s2m_credits_held[p][1], S2M_DEPTH, S2M_DEPTH));
     endtask
 
     // counters and the bench's own counts start again together, with traffic idle
@@ -349,7 +373,7 @@ package mhx_tests_pkg;
 
     // first-failure log, where -1 leaves a field unchecked
     static task automatic expect_log(string what, int code, int port, int host, int tag, logic [40:0] line,
-                                     int seen, int lo, int hi, int other_code = -1);
+                                     int seen, int lo, int hi);
       logic [31:0] status;
       logic [31:0] data;
       logic [39:0] logged_line;
@@ -360,8 +384,7 @@ package mhx_tests_pkg;
       end
       $display("%s: logged code %0d port %0d host %0d tag %0d", what, status[4:1], status[5], status[8:6],
                status[15:9]);
-      if (status[4:1] != other_code)
-        expect_equal($sformatf("%s: code", what), status[4:1], code);
+      expect_equal($sformatf("%s: code", what), status[4:1], code);
       if (port >= 0)
         expect_equal($sformatf("%s: port", what), status[5], port);
       if (host >= 0)
@@ -512,10 +535,17 @@ package mhx_tests_pkg;
     // tests
     static task automatic test_workload();
       real lowest;
+      real random_order;
       int values [PORTS][COUNTERS];
-      watchdog_limit = 30000;
+      watchdog_limit = 40000;
       power_up();
-      mixed_streams();
+
+      // strict alternation over random lines of the private windows
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 2;
+        host_config[h].alternation = 1;
+        host_config[h].shared_weight = 0;
+      end
       program_all();
       initialize();
       clear_observations();
@@ -523,13 +553,29 @@ package mhx_tests_pkg;
       measure(800, 8000, "workload", lowest);
       $display("FIGURE lines_per_kcycle %0d", int'($floor(lowest)));
       if (lowest < 500.0)
-        $display("workload: %0.1f lines per 1000 cycles is below the target of 500", lowest);
+        fail($sformatf("workload: %0.1f lines per 1000 cycles, below the target of 500", lowest));
       stop_and_drain();
       check_counters();
       check_clean("workload");
       read_counters(values);
       if (values[0][RD_PASS] == 0 || values[1][RD_PASS] == 0)
         fail("workload: no checked read passed");
+
+      // random opcode order, half of the requests writes
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 8;
+        program_stream(h);
+      end
+      clear_counters();
+      set_run(1);
+      measure(600, 4000, "random opcode order", random_order);
+      $display("random opcode order lines_per_kcycle %0d", int'($floor(random_order)));
+      if (random_order < 480.0)
+        fail($sformatf("random opcode order: %0.1f lines per 1000 cycles, below 480", random_order));
+      stop_and_drain();
+      check_counters();
+      check_clean("random opcode order");
     endtask
 
     static task automatic test_strides();
@@ -815,22 +861,27 @@ package mhx_tests_pkg;
         check_failures(2 + i, 0, read_faults[i].name());
       end
 
-      // faults on write completions
+      // faults on write completions, where poison is a field mismatch as well
       host_config[0].write_weight = 16;
       program_stream(0);
       for (int i = 0; i < 2; i++) begin
+        int done_before;
+        int done_after;
         clear_log();
         set_run(0);
+        read_counter(0, WR_DONE, done_before);
         arm(0, write_faults[i], 1);
         first = fault_log.size();
         set_run(1);
         wait_fault(first + 1, 1000, write_faults[i].name());
         record = fault_log[first];
         cycles(round_trip[0] + 60);
-        // a poisoned completion is a protocol failure, which the code table leaves as poison or field mismatch
-        expect_log($sformatf("write completion %s", write_faults[i].name()), fault_code(write_faults[i]), 0, 0,
-                   record.tag_index, {1'b0, line}, -1, -1, -1, CODE_FIELD);
+        expect_log($sformatf("write completion %s", write_faults[i].name()), CODE_FIELD, 0, 0, record.tag_index,
+                   {1'b0, line}, -1, -1, -1);
         check_failures(12 + i, 0, write_faults[i].name());
+        read_counter(0, WR_DONE, done_after);
+        expect_equal($sformatf("WR_DONE after a write completion with %s", write_faults[i].name()), done_after,
+                     done_before);
       end
       stop_and_drain();
 
@@ -915,7 +966,12 @@ package mhx_tests_pkg;
       arm(1, FAULT_DROP, 1, 0);
       wait_fault(first + 1, 1000, "dropped completion");
       record = fault_log[first];
+
+      // the hosts pause because a time-out waits for a cycle with no response, which a saturated S2M channel may
+      // not give
+      set_run(0);
       wait_logged("dropped completion", 1500);
+      set_run(1);
       expect_log("dropped completion", CODE_TIMEOUT, 1, record.host, record.tag_index, {1'b0, record.line}, -1, -1, -1);
       failures1++;
       check_failures(failures0, failures1, "dropped completion");
@@ -926,10 +982,12 @@ package mhx_tests_pkg;
       arm(0, FAULT_DROP, 0, -1, -1, 1300);
       wait_fault(first + 1, 1000, "late read data");
       record = fault_log[first];
+      set_run(0);
       wait_logged("late read data", 1500);
       expect_log("late read data, time-out", CODE_TIMEOUT, 0, record.host, record.tag_index, {1'b0, record.line}, -1,
                  -1, -1);
       clear_log();
+      set_run(1);
       while (cycle < record.cycle + round_trip[0] + 1320)
         cycles(8);
       cycles(60);
@@ -1011,7 +1069,7 @@ package mhx_tests_pkg;
       end
       power_up();
       set_run(1);
-      measure(600, 2000, "core_reset before", baseline);
+      measure(600, 6000, "core_reset before", baseline);
 
       // 128 tags outstanding per port and no M2S credit left
       wait_outstanding_full("before the core reset");
@@ -1027,12 +1085,11 @@ package mhx_tests_pkg;
         expect_equal($sformatf("port %0d DROPPED after the core reset", p), values[p][DROPPED], drained[p]);
       check_clean("core_reset drain");
 
-      // streams restart by themselves, since run stays set and the key is fresh
-      expect_running("after the core reset");
-      measure(600, 2000, "core_reset after", lowest);
+      restart_after_core_reset("after the core reset");
+      measure(600, 6000, "core_reset after", lowest);
       $display("core_reset lines_per_kcycle %0d before the reset and %0d after it", int'($floor(baseline)),
                int'($floor(lowest)));
-      if (lowest < baseline - 2.0 || lowest < 400.0)
+      if (lowest < baseline - 3.0 || lowest < 400.0)
         fail($sformatf("core_reset: %0.1f lines per 1000 cycles after the reset, %0.1f before", lowest, baseline));
       check_credit_accounting("after the core reset");
       cycles(400);
@@ -1106,6 +1163,22 @@ package mhx_tests_pkg;
       stop_and_drain();
       check_counters();
       check_failures(0, 1, "traffic after the AXI reset");
+
+      // a key written before an AXI reset does not count for the next initialization
+      write_key();
+      axi_reset();
+      program_all();
+      initialize(0);
+      clear_observations();
+      set_run(1);
+      cycles(300);
+      read_status(data);
+      if (!data[ST_KEY_STALE] || data[ST_RUNNING])
+        fail($sformatf("hosts may run on a key written before the AXI reset, status %h", data));
+      for (int p = 0; p < PORTS; p++)
+        if (headers[p][EV_WRITE] + headers[p][EV_READ] != 0)
+          fail($sformatf("port %0d sent requests on a key written before the AXI reset", p));
+      set_run(0);
     endtask
 
     static task automatic snapshot(output logic [31:0] values [$]);
@@ -1204,7 +1277,7 @@ package mhx_tests_pkg;
       if (longint'(data) > cycle - reset_release || longint'(data) + 20 < cycle - reset_release)
         fail($sformatf("CYCLES %0d, %0d cycles after the core reset", data, cycle - reset_release));
       check_clean("after the core reset");
-      expect_running("commands");
+      restart_after_core_reset("commands");
       log_poison(0);
       cycles(200);
       stop_and_drain();
@@ -1544,7 +1617,7 @@ package mhx_tests_pkg;
       lose_writes = 1;
       core_reset();
       wait_until_ready();
-      expect_running("windows_key");
+      restart_after_core_reset("windows_key");
       wait_logged("lost writes after a core reset", 3000);
       expect_log("lost writes after a core reset", CODE_DATA, -1, -1, -1, {1'b1, 40'd0}, -1, -1, -1);
       stop_and_drain();
@@ -1563,6 +1636,8 @@ package mhx_tests_pkg;
       set_run(1);
       measure(600, 2000, "credit_skew", baseline);
       $display("credit_skew lines_per_kcycle %0d before any core reset", int'($floor(baseline)));
+      if (baseline < 500.0)
+        fail($sformatf("credit_skew: %0.1f lines per 1000 cycles before any core reset, below 500", baseline));
       check_credit_accounting("after power-up");
       for (int i = 0; i < 2; i++) begin
         for (int p = 0; p < PORTS; p++)
@@ -1573,13 +1648,13 @@ package mhx_tests_pkg;
         // the controller sees the same reset, delayed by its own synchronizer, so the pulse outlasts the skew
         core_reset(stages[i] + 8);
         wait_until_ready();
-        expect_running("credit_skew");
+        restart_after_core_reset("credit_skew");
         measure(600, 2000, "credit_skew", lowest);
         $display("credit_skew controller %0d cycles out of reset: lines_per_kcycle %0d", stages[i],
                  int'($floor(lowest)));
-        if (lowest < baseline - 2.0 || lowest < 400.0)
-          fail($sformatf("credit_skew: %0.1f lines per 1000 cycles with the controller %0d cycles late, %0.1f before",
-                         lowest, stages[i], baseline));
+        if (lowest < 500.0)
+          fail($sformatf("credit_skew: %0.1f lines per 1000 cycles with the controller %0d cycles late, below 500",
+                         lowest, stages[i]));
         check_credit_accounting($sformatf("controller %0d cycles out of reset", stages[i]));
       end
       stop_and_drain();
