@@ -24,6 +24,24 @@ module mhx_conflict_table
 
   localparam int DEPTH = CONFLICT_DEPTH;
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   // entries
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] failed;
@@ -179,17 +197,17 @@ module mhx_conflict_table
   // no two valid entries hold one line
   for (genvar i = 0; i < DEPTH; i++) begin : g_unique
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst) !(valid[i] && valid[j] && (line[i] == line[j])));
+      assert property (@(posedge clk) !checking || !(valid[i] && valid[j] && (line[i] == line[j])));
     end
   end
 
   // completions name a valid entry
   for (genvar p = 0; p < 2; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) !release_valid[p] || (((valid >> release_entry[p]) & DEPTH'(1)) != '0));
-    assert property (@(posedge clk) disable iff (rst) !fail_valid[p] || (((valid >> fail_entry[p]) & DEPTH'(1)) != '0));
+    assert property (@(posedge clk) !checking || !release_valid[p] || (((valid >> release_entry[p]) & DEPTH'(1)) != '0));
+    assert property (@(posedge clk) !checking || !fail_valid[p] || (((valid >> fail_entry[p]) & DEPTH'(1)) != '0));
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(release_valid[0] && release_valid[1] && (release_entry[0] == release_entry[1])));
-  assert property (@(posedge clk) disable iff (rst) (write_first & write_second) == '0);
+  assert property (@(posedge clk) !checking || !(release_valid[0] && release_valid[1] && (release_entry[0] == release_entry[1])));
+  assert property (@(posedge clk) !checking || (write_first & write_second) == '0);
 
 endmodule

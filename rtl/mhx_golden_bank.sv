@@ -21,6 +21,24 @@ module mhx_golden_bank
   output mhx_entry_t result_entry
 );
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   logic read_valid;
   logic [1:0] read_op;
   logic [7:0] read_slot;
@@ -216,6 +234,6 @@ module mhx_golden_bank
   end
 
   // the crossbar holds every lane while the image is cleared
-  assert property (@(posedge clk) rst || !clear || !lookup_valid);
+  assert property (@(posedge clk) !checking || !clear || !lookup_valid);
 
 endmodule

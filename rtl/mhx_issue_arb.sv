@@ -42,7 +42,13 @@ module mhx_issue_arb
 );
 
   localparam int CREDITS = 6;
-  localparam int BUFFER_DEPTH = 8;
+
+  // release delay and buffer depth
+  // An entry is offered RELEASE cycles after its pick, which is the uncontended lookup latency of 9 cycles
+  // plus 6 cycles for bank conflicts. A late lookup then leaves the offers in pick order and timing, so it
+  // costs no header cycle. A lane holds about RELEASE / 2 entries at full rate, and the rest is backlog.
+  localparam int RELEASE = 15;
+  localparam int BUFFER_DEPTH = 12;
   localparam int SLOT_W = $clog2(BUFFER_DEPTH);
   localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
 
@@ -172,7 +178,7 @@ module mhx_issue_arb
   assign picked = |grant;
 
   // a host presents its own id, so the buffer keeps only the low two bits
-  assert property (@(posedge clk) disable iff (!checking) !picked || (picked_req.host == {PORT[0], picked_host}));
+  assert property (@(posedge clk) !checking || !picked || (picked_req.host == {PORT[0], picked_host}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -261,6 +267,7 @@ module mhx_issue_arb
   logic [1:0][SLOT_W:0] return_pointer;
   logic [1:0][SLOT_W:0] pop_pointer;
   logic [1:0] ready;
+  logic [1:0][COUNT_W-1:0] released;
   entry_t [1:0] head_entry;
   logic [1:0][VER_W-1:0] head_version;
 
@@ -297,7 +304,23 @@ module mhx_issue_arb
       end
     end
 
-    assign ready[lane] = pop_pointer[lane] != return_pointer[lane];
+    // release delay, counted from the push in P2
+    logic [RELEASE-4:0] push_delay;
+    logic release_now;
+
+    assign release_now = push_delay[RELEASE-4];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        push_delay <= '0;
+        released[lane] <= '0;
+      end else begin
+        push_delay <= {push_delay[RELEASE-5:0], lk_valid[lane]};
+        released[lane] <= released[lane] + COUNT_W'(release_now) - COUNT_W'(leave[lane]);
+      end
+    end
+
+    assign ready[lane] = (released[lane] != '0) && (pop_pointer[lane] != return_pointer[lane]);
     assign head_entry[lane] = entry_store[pop_pointer[lane][SLOT_W-1:0]];
     assign head_version[lane] = version_store[pop_pointer[lane][SLOT_W-1:0]];
 
@@ -328,11 +351,12 @@ module mhx_issue_arb
     end
 
     // golden returns never outrun the lookups, and the room count keeps the buffer from overflowing
-    assert property (@(posedge clk) disable iff (!checking) !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
-    assert property (@(posedge clk) disable iff (!checking) !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
-    assert property (@(posedge clk) disable iff (!checking) !fill[lane] || (fill_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
-    assert property (@(posedge clk) disable iff (!checking) credit[lane] <= 4'(CREDITS));
-    assert property (@(posedge clk) disable iff (!checking) !take[lane] || (credit[lane] != '0));
+    assert property (@(posedge clk) !checking || !rt_valid[lane] || (return_pointer[lane] != push_pointer[lane]));
+    assert property (@(posedge clk) !checking || !lk_valid[lane] || (push_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) !checking || !fill[lane] || (fill_pointer[lane] != {!pop_pointer[lane][SLOT_W], pop_pointer[lane][SLOT_W-1:0]}));
+    assert property (@(posedge clk) !checking || credit[lane] <= 4'(CREDITS));
+    assert property (@(posedge clk) !checking || !take[lane] || (credit[lane] != '0));
+    assert property (@(posedge clk) !checking || (released[lane] <= reserved[lane]));
   end
 
   // conflict entries of buffered writes

@@ -68,6 +68,24 @@ module mhx_link_port
   localparam int HDR_PTR_W = 3;
   localparam int BEAT_PTR_W = 3;
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   // M2S credits
   logic [CREDIT_W-1:0] hdr_credits;
   logic [CREDIT_W-1:0] data_credits;
@@ -278,13 +296,13 @@ module mhx_link_port
   end
 
   // the controller keeps to its credits, and the checker pops only what is there
-  assert property (@(posedge clk) disable iff (rst)
-    !(in_hdr_valid && !hdr_bypass) || (hdr_write_ptr - hdr_read_ptr != (HDR_PTR_W + 1)'(HDR_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) !(hdr_pop) || (hdr_valid));
-  assert property (@(posedge clk) disable iff (rst_link) beat_return <= (BEAT_PTR_W + 1)'(BEAT_CREDITS));
+  assert property (@(posedge clk) !checking
+    || !(in_hdr_valid && !hdr_bypass) || (hdr_write_ptr - hdr_read_ptr != (HDR_PTR_W + 1)'(HDR_DEPTH)));
+  assert property (@(posedge clk) !checking || !hdr_pop || hdr_valid);
+  assert property (@(posedge clk) !checking || rst_link || beat_return <= (BEAT_PTR_W + 1)'(BEAT_CREDITS));
 
   // the expander is a fixed pipe, so beat 0 always leaves with its header
-  assert property (@(posedge clk) disable iff (rst)
-    !(expanded_valid && !expanded_beat) || (m2s_hdr_valid && m2s_hdr[0]));
+  assert property (@(posedge clk) !checking
+    || !(expanded_valid && !expanded_beat) || (m2s_hdr_valid && m2s_hdr[0]));
 
 endmodule

@@ -143,9 +143,11 @@ module mhx_run_control (
   end
 
   // host run gate
+  // The host registers return to their defaults one aclk edge after the AXI reset is seen here, so
+  // host_run falls on that edge and no host takes a request with the default fields.
   logic run_allowed;
 
-  assign run_allowed = run & open & key_fresh & !init_start & !initializing & !init_pending & !drain;
+  assign run_allowed = run & open & key_fresh & !init_start & !initializing & !init_pending & !drain & !axi_resetting;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -38,6 +38,24 @@ module mhx_tag_tracker
 
   localparam int TAGS = 1 << TAG_W;
 
+  // assertion window
+  // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
+  // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
+  logic [7:0] reset_mark;
+  logic [3:0] settle;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= '1;
+      settle <= '0;
+    end else if (settle != 4'd15) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign checking = (&reset_mark) && settle == 4'd15 && !rst;
+
   // record bits 91:64 go to the upper macro
   localparam int HIGH_W = 28;
 
@@ -209,10 +227,8 @@ module mhx_tag_tracker
   end
 
   // an allocation never names a busy tag, and a release or time-out never names an idle one
-  assert property (@(posedge clk) disable iff (rst) !(alloc) || (free_valid && !outstanding[free_tag]));
-  assert property (@(posedge clk) disable iff (rst)
-    !(read_valid) || (outstanding[read_tag] && !timeout_take));
-  assert property (@(posedge clk) disable iff (rst)
-    !(timeout_take) || (timeout_valid && outstanding[timeout_tag]));
+  assert property (@(posedge clk) !checking || !alloc || (free_valid && !outstanding[free_tag]));
+  assert property (@(posedge clk) !checking || !read_valid || (outstanding[read_tag] && !timeout_take));
+  assert property (@(posedge clk) !checking || !timeout_take || (timeout_valid && outstanding[timeout_tag]));
 
 endmodule
