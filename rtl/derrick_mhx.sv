@@ -1,7 +1,7 @@
 module derrick_mhx
   import mhx_pkg::*;
 #(
-  parameter int CONFLICT_DEPTH = 32
+  parameter int CONFLICT_DEPTH = 16
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -9,6 +9,7 @@ package mhx_tb_pkg;
 
   // S2M buffers of the block, in headers and in beats
   localparam int S2M_DEPTH = 8;
+  localparam int CONFLICT_DEPTH = 16;
 
   // failure codes
   localparam int CODE_DATA = 1;

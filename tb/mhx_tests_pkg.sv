@@ -771,10 +771,10 @@ package mhx_tests_pkg;
       cycles(window);
       writes = shared_writes - writes;
       measured = real'(writes) / real'(window);
-      bound = 32.0 / real'(round_trip[0] + 20);
-      $display("conflict shared_writes_per_cycle %0.3f bound %0.3f (depth 32, round trip %0d)", measured, bound,
+      bound = real'(CONFLICT_DEPTH) / real'(round_trip[0] + 20);
+      $display("conflict shared_writes_per_cycle %0.3f bound %0.3f (depth %0d, round trip %0d)", measured, bound, CONFLICT_DEPTH,
                round_trip[0]);
-      if (measured > 32.0 / real'(round_trip[0]))
+      if (measured > real'(CONFLICT_DEPTH) / real'(round_trip[0]))
         fail("conflict: more shared writes in flight than the table holds");
       if (measured < 0.8 * bound)
         fail($sformatf("conflict: shared writes %0.3f per cycle, below 80%% of the bound", measured));
