@@ -119,7 +119,8 @@ module mhx_issue_arb
 
   // kind balance
   // The link port sends one write per two cycles and a header every cycle, so the pick favours the kind
-  // that has fewer entries in the lane buffers and falls back to the other kind when no host offers it.
+  // picked less often over the last release window, then the kind with fewer entries in the lane buffers,
+  // and falls back to the other kind when no host offers it.
   logic prefer_read;
   logic [3:0] offer_write;
   logic [3:0] offer_read;
@@ -398,10 +399,38 @@ module mhx_issue_arb
   assign rd_valid = ready[1];
   assign rd = head[1];
 
+  // kinds picked over the last release window
+  // Entries still in flight are not yet offered to the link, and the buffer counts alone let runs of one kind
+  // through while the other lane runs dry.
+  localparam int WINDOW = RELEASE + 2;
+  localparam int BALANCE_W = $clog2(WINDOW + 1) + 1;
+
+  logic [WINDOW-1:0] recent_write;
+  logic [WINDOW-1:0] recent_read;
+  logic signed [BALANCE_W-1:0] balance;
+  logic signed [BALANCE_W-1:0] balance_next;
+
+  assign balance_next = balance + BALANCE_W'(take[0]) - BALANCE_W'(take[1])
+                        - BALANCE_W'(recent_write[WINDOW-1]) + BALANCE_W'(recent_read[WINDOW-1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_write <= '0;
+      recent_read <= '0;
+      balance <= '0;
+    end else begin
+      recent_write <= {recent_write[WINDOW-2:0], take[0]};
+      recent_read <= {recent_read[WINDOW-2:0], take[1]};
+      balance <= balance_next;
+    end
+  end
+
   // on a tie the kind not picked last goes first
   always_ff @(posedge clk) begin
     if (rst) begin
       prefer_read <= 1'b0;
+    end else if (balance_next != '0) begin
+      prefer_read <= balance_next > 0;
     end else if (reserved_next[0] != reserved_next[1]) begin
       prefer_read <= reserved_next[0] > reserved_next[1];
     end else if (picked) begin
