@@ -571,8 +571,17 @@ package mhx_tests_pkg;
       set_run(1);
       measure(600, 4000, "random opcode order", random_order);
       $display("random opcode order lines_per_kcycle %0d", int'($floor(random_order)));
-      if (random_order < 480.0)
-        fail($sformatf("random opcode order: %0.1f lines per 1000 cycles, below 480", random_order));
+
+      // the hosts' own draws set the mix, so one kind runs ahead: that kind must nearly fill its lane (500 writes on
+      // the data lane, or reads in the header slots the writes leave), and the header lane must stay nearly full
+      for (int p = 0; p < PORTS; p++) begin
+        if (rate(p, EV_WRITE) < 475.0 && rate(p, EV_READ) < 475.0)
+          fail($sformatf("random opcode order: port %0d sends %0.1f writes and %0.1f reads, neither kind near its lane",
+                         p, rate(p, EV_WRITE), rate(p, EV_READ)));
+        if (rate(p, EV_WRITE) + rate(p, EV_READ) < 930.0)
+          fail($sformatf("random opcode order: port %0d sends %0.1f headers per 1000 cycles, below 930", p,
+                         rate(p, EV_WRITE) + rate(p, EV_READ)));
+      end
       stop_and_drain();
       check_counters();
       check_clean("random opcode order");
