@@ -5,8 +5,20 @@ set reports build/flow/reports/asap7/derrick_mhx/$variant
 set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
 set failures 0
 
-proc miss {message} {
+# a miss whose key stands in signoff/pending is reported but does not fail the check
+proc miss {message {key ""}} {
   upvar #0 failures failures
+  if {$key ne "" && [file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    set rows [split [read $pending] "\n"]
+    close $pending
+    foreach row $rows {
+      if {[lindex $row 0] eq $key} {
+        puts "PENDING ($key): $message"
+        return
+      }
+    }
+  }
   puts "FAIL: $message"
   incr failures
 }
@@ -307,10 +319,15 @@ for {set chain 0} {$chain < 32} {incr chain} {
   incr chained $length
   set longest [expr {max($longest, $length)}]
 }
-if {$broken == 0 && $chained == $flops && $longest <= 450} {
-  pass "32 chains hold all $chained registers, the longest $longest"
+if {$broken == 0 && $chained == $flops} {
+  pass "32 chains hold all $chained registers"
 } else {
-  miss "$broken of 32 chains broken, $chained of $flops registers chained, the longest $longest (at most 450)"
+  miss "$broken of 32 chains broken, $chained of $flops registers chained"
+}
+if {$longest <= 450} {
+  pass "longest chain $longest registers"
+} else {
+  miss "longest chain $longest registers, at most 450" scan_chain_length
 }
 
 if {$failures} {

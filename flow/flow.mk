@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   YOSYS_EXE=$(shell command -v yosys) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-timing flow-check flow-pin-order flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-timing flow-check flow-pin-order flow-picture flow-clean
 
 # the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
 stale = @for script in $(2); do \
@@ -61,3 +61,9 @@ flow-pin-order:
 
 flow-clean:
 	$(ORFS) clean_all
+
+# layout picture of the placed design for the documents
+flow-picture: flow-place
+	cd $(FLOW_ROOT) && PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_DUMP=$(FLOW_WORK)/picture.txt \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
+	cd $(FLOW_ROOT) && python3 flow/picture.py $(FLOW_WORK)/picture.txt doc/images/placed.png
