@@ -4,7 +4,8 @@ Derrick-MHX design review
 The plan was reviewed before design work began. Concrete cases were worked through it step by step: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below is a fault shown by its failing case. The plan was changed for every
-finding except R10. Bench runs are named by their ``+test`` argument.
+finding except R10. Bench runs are named by their ``+test`` argument, as listed in the bench's run list of the
+design description, and the Murphi models by their file names.
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -28,9 +29,10 @@ finding except R10. Bench runs are named by their ``+test`` argument.
      - A lane that holds one lookup loses its slot at every bank collision. The target equals the link's ceiling,
        so the slot is never made up and the rate stays below 500 lines per 1,000 cycles.
      - high
-     - A four-entry queue on each of the eight lanes, with only its head competing, and an elastic issue path
-       after P1.
-     - ``+test=workload`` with random and with aligned sequential streams
+     - A six-entry queue with six credits on each of the eight lanes, with only its head competing, an elastic
+       issue path after P2, and a pick that keeps the port's writes and reads level.
+     - ``+test=workload`` (strict alternation over random lines, then random opcode order against its bound of
+       480), ``+test=strides`` (aligned sequential streams)
    * - R3
      - With the bank taken from the low four index bits, every stride that is a multiple of 16 lines sends all of a
        port's lookups to one bank, which serves one per cycle against the two the port needs.
@@ -51,8 +53,8 @@ finding except R10. Bench runs are named by their ``+test`` argument.
      - medium
      - Allocate the tag at send and release it at the tracker read. Both bounds are stated, the target is defined
        for private writes and any reads at ``R`` up to 100, and ``TABLE_FULL`` counts lost cycles.
-     - ``+test=latency120`` (``R`` = 100 and 120), ``+test=conflict`` (shared writes at ``R`` = 40 against the
-       bound)
+     - ``+test=workload`` (``R`` = 100), ``+test=latency120`` (``R`` = 120), ``+test=conflict`` (shared writes
+       at ``R`` = 40 against the bound)
    * - R6
      - Closing the link ports through a core reset loses the credits that the controller returns meanwhile, or
        overflows it from a preset counter, and a late response matches a reissued tag. Closing them during an AXI
@@ -81,8 +83,8 @@ finding except R10. Bench runs are named by their ``+test`` argument.
      - A mirrored port 1 band puts its M2S logic under its S2M pins, and about 660 nets cross inside the 30 µm band.
      - high
      - Port 1's band is a translated copy of port 0's. Only the macro area is mirrored.
-     - global route of the first placed run (overflow in the east half of the band), CI floorplan check (port
-       register x against its pin)
+     - the floorplan check of every placed run (each port register within 30 µm of its pin in x), global route
+       of the first routed run (overflow in the east half of the band)
    * - R10
      - The link output budget seems to leave out the clock insertion delay of about 306 ps to the port registers.
      - medium
@@ -106,9 +108,10 @@ and found five more faults.
      - After a core reset alone every version starts at 0 again, and data left in the device by the previous run
        passes as new data.
      - high
-     - Key freshness rule. Each initialization consumes a key-written flag, and the hosts run only with a fresh key
-       (``STATUS.key_stale``).
-     - ``+test=windows_key``
+     - Key freshness rule. Each initialization consumes a key-written flag, which a core reset and an AXI reset
+       clear, and the hosts run only with a fresh key (``STATUS.key_stale``). After every core reset software
+       writes the key and issues ``COMMAND.init``.
+     - ``+test=windows_key``, ``+test=core_reset``
    * - S2
      - Responses to requests sent before a core reset arrive after it and complete new requests that reuse their
        tags.
@@ -135,3 +138,36 @@ and found five more faults.
      - An integration rule makes the controller wait 16 core cycles before its first credit and bounds the
        ``rst_n`` skew.
      - ``+test=credit_skew``
+
+The design work itself found three more faults, one in the models and two in the first synthesis and testbench
+runs.
+
+.. list-table:: Findings during design
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A write completion is held back while its line's version comes round again. Its distance update gives
+       ``d`` = 0, and a correct read of older data that the device still holds fails as stale.
+     - high
+     - ``TIMEOUT`` is bounded to 698,965 cycles, so that no tag lives across 2\ :sup:`21` - 256 writes to its
+       line.
+     - ``mhx_protocol``, which assumes the bound. The register does not enforce it.
+   * - D2
+     - A 32-entry beat FIFO of 256 bits on each S2M port is the largest store of the block and pushes the cell
+       count far above the plan.
+     - medium
+     - 8 header and 8 beat credits. Each beat is compared with its rebuilt pattern as it arrives, and the checker
+       keeps only word 0 and a match bit per line.
+     - ``+test=workload``, ``+test=faults`` (beats of screened-out read responses)
+   * - D3
+     - A saturated S2M header lane gives the completion path no free cycle, so time-outs wait until the lane
+       leaves a gap.
+     - low
+     - None. The time-out only has to fire eventually, and the delay is stated.
+     - ``+test=faults`` (time-outs under a saturated S2M channel)

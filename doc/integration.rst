@@ -11,8 +11,9 @@ Placement and pins
 ------------------
 
 The outline is a rectangle about twice as wide as it is tall. The 1,360 link pins follow the order given in the
-interface document, port 0 M2S, port 0 S2M, port 1 M2S and port 1 S2M from west to east, at a pitch of about
-0.17 µm. The controller's pins must follow the same order so that every link net runs straight across the
+interface document, port 0 M2S, port 0 S2M, port 1 M2S and port 1 S2M from west to east, on M5 at a pitch of four
+M5 tracks (0.192 µm in the trial placement run). Port 1's pins repeat port 0's pattern, translated by half the die
+width. The controller's pins must follow the same order so that every link net runs straight across the
 abutment. The 181 north-edge pins carry AXI, ``clk``, ``rst_n``, ``aclk_en``, ``axi_aresetn`` and scan.
 
 
@@ -55,7 +56,12 @@ After ``rst_n`` rises the block initializes its golden image for 128 cycles and 
 (1,024 by default). During the drain it returns its initial S2M credits and discards every response, which removes
 responses to requests sent before the reset, because the memory device behind the controller is not reset by
 ``rst_n``. ``DRAIN`` must exceed the device's longest round trip, and 2 x ``TIMEOUT`` must exceed it as well, or a
-slow response is reported as a time-out.
+slow response is reported as a time-out. ``TIMEOUT`` must not exceed 698,965 cycles, the bound of the read check.
+
+A core reset clears the key-written flag, so the initialization at its end never has a fresh key. After every core
+reset the management processor must write the key, issue ``COMMAND.init`` and wait for it to finish before the run
+starts. The memory device keeps data of the run before the reset, and only a new key keeps that data from passing
+as new.
 
 
 Credits and round trip
@@ -68,11 +74,12 @@ Credits and round trip
    * - Item
      - Rule
    * - S2M credits of the block, per port
-     - 16 header credits and 32 beat credits, returned one pulse per cycle from the end of the initialization
+     - 8 header credits and 8 beat credits, returned one pulse per cycle from the end of the initialization
    * - S2M credit loop
-     - the block returns a credit about four cycles after the header or beat reaches its pins, so for full rate the
-       controller's part of the loop (from a credit pulse at the pin to the transfer that uses it) must stay within
-       about 12 cycles for headers and 28 cycles for beats
+     - when its checker is not stalled, the block returns a header credit two cycles after the header reaches its
+       pins and a beat credit about three cycles after the beat. For full rate the controller's part of the loop
+       (from a credit pulse at the pin to the transfer that uses it) must stay within about 6 cycles for headers
+       and 5 cycles for beats.
    * - M2S credits of the controller, per port
      - at most 255 header credits and 255 beat credits outstanding. Full rate (one header and one beat per cycle)
        needs at least as many of each as there are cycles in the controller's credit loop.
@@ -119,8 +126,8 @@ The hold margin at every port uses a minimum delay outside of 0 ps.
 Power
 -----
 
-The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at the slow corner) and ``VSS``. The grid uses the ASAP7 M1 and
-M2 rails with M5 and M6 straps, and M7 straps over the south band and the banks. The block's static IR drop is
+The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at the slow corner) and ``VSS``, on the M7 straps at 10.8 µm
+pitch. The grid uses the ASAP7 M1 and M2 rails with M5 and M6 straps at 5.4 µm pitch. The block's static IR drop is
 held to 3% per rail from its own pins, with 1.2 mW for each macro. The device's grid adds its own drop ahead of
 those pins, so the device must hold the drop at the block's pins within its own share of the device's limit.
 
@@ -128,9 +135,11 @@ those pins, so the device must hold the drop at the block's pins within its own 
 Scan
 ----
 
-The block has 32 scan chains of at most 450 flops each, balanced, between ``scan_in[i]`` and ``scan_out[i]``.
-``scan_en`` high selects shift and opens every clock gate. The chains are stitched after synthesis, so the RTL ties
-``scan_out`` low, and the delivered netlist holds the stitched chains.
+The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
+every clock gate. The chains are stitched by location after global placement, with the ``clk`` and ``aclk``
+registers on chains of their own, so the RTL ties ``scan_out`` low, and the delivered netlist holds the stitched
+chains. The chain length follows from the register count. The trial placement run had 23,567 registers, about 740
+a chain, against the 450 planned, so one load takes about 7.4 µs at 100 MHz.
 
 
 Hand-off views

@@ -233,9 +233,11 @@ while it holds a header credit of that lane, and a beat only while it holds a be
 credit input returns one credit. Both sides start with no credit after reset, and each receiver returns its initial
 credits as pulses, at most one per cycle and lane, once its own reset has ended.
 
-* The block returns 16 S2M header credits and 32 S2M beat credits per port, one pulse per cycle, from the first
-  cycle after the golden initialization. After that it returns one credit for every header or beat that leaves its
-  FIFOs. No valid or credit output of the block is high before the initialization ends.
+* The block returns 8 S2M header credits and 8 S2M beat credits per port, one pulse per cycle, from the first
+  cycle after the golden initialization. After that it returns one header credit for every header that leaves its
+  header FIFO for the response screen, and one beat credit for every beat slot it frees. A read response frees its
+  two beat slots, one a cycle, when its header leaves the screen's first stage, which needs both beats to have
+  arrived. No valid or credit output of the block is high before the initialization ends.
 * The block counts M2S credits from the cycle after its reset synchronizer releases, and holds up to 255 header
   credits and 255 beat credits per port. A credit received in one cycle can be used in a later cycle (the exact
   delay is not specified).
@@ -472,7 +474,8 @@ before it reaches the tracker, the golden image or the conflict table, and its t
 response's two beats are taken from the data lane and discarded. A header that passes the screen releases its tag
 and is checked against the tag's record and, for a read, against the golden image as the specification's read
 check states. A write completion that passes the screen updates the golden distance and releases its conflict-table
-entry even when a field check fails, because the tag identifies the write.
+entry even when a field check fails or it is poisoned, because the tag identifies the write. It is then reported
+with code 8 and not counted in ``WR_DONE``.
 
 .. list-table:: Failure codes
    :header-rows: 1
@@ -526,9 +529,8 @@ both. It holds at most one write and one read at a time, so ``awready`` and ``wr
 of a write until its response has been taken, and ``arready`` from the acceptance of a read until its data has been
 taken. ``bresp`` and ``rresp`` are always OKAY. ``axi_wstrb`` is honoured per byte. A read of an unmapped address
 returns 0, a write to one is ignored, and both complete normally. Register bits not listed read 0, and writes to
-them are ignored. The protection bits of the last accepted write are kept in ``STATUS[10:8]``. Those of the last
-accepted read are kept in ``STATUS[13:11]`` after that read has returned its data, so a read of ``STATUS`` shows
-the previous read's protection.
+them are ignored. The protection bits of the last write performed are kept in ``STATUS[10:8]``, and a read of
+``STATUS`` returns its own protection bits in ``STATUS[13:11]``.
 
 
 Register map
@@ -587,7 +589,7 @@ written value takes effect: at once (live), when a host's run rises (start), or 
      - ``TIMEOUT``
      - RW
      - 0x00001000
-     - [23:0] epoch length in core cycles, 0 stops the epoch tick
+     - [23:0] epoch length in core cycles, at most 698,965 (see the specification, Time-out), 0 acts as 1
      - live
    * - 0x01C
      - ``DRAIN``
@@ -629,8 +631,8 @@ written value takes effect: at once (live), when a host's run rises (start), or 
      - Meaning
    * - 0
      - ``running``
-     - at least one host has its run condition: ``CONTROL.run``, its ``HOST_ENABLE`` bit, no initialization, drain
-       or pending initialization, and a fresh key
+     - at least one host that has not finished its ``COUNT`` has its run condition: ``CONTROL.run``, its
+       ``HOST_ENABLE`` bit, no initialization, drain, pending initialization or AXI reset, and a fresh key
    * - 1
      - ``init_busy``
      - golden initialization in progress
@@ -639,7 +641,8 @@ written value takes effect: at once (live), when a host's run rises (start), or 
      - drain in progress
    * - 3
      - ``key_stale``
-     - the initialization in use did not consume a key write, so the hosts do not run
+     - the initialization in use did not consume a key write, so the hosts do not run. Set after every core
+       reset.
    * - 4
      - ``ct_dead``
      - every conflict-table entry has failed, every shared write is skipped
@@ -654,7 +657,7 @@ written value takes effect: at once (live), when a host's run rises (start), or 
      - protection of the last write
    * - 13:11
      - ``arprot``
-     - protection of the read before this one
+     - protection of this read
 
 Each host ``h`` (0 to 7) has a block of registers at 0x100 + 0x40 x ``h``.
 
@@ -755,7 +758,7 @@ All counters are 32 bits, wrap at 2\ :sup:`32`, and are cleared by a core reset 
      - failures of any code
    * - 0x18
      - ``RETRIES``
-     - shared writes returned to their host in P1
+     - shared writes sent back to their host for a retry
    * - 0x1C
      - ``SKIPS``
      - shared writes skipped because their line or the whole table has failed
@@ -764,7 +767,7 @@ All counters are 32 bits, wrap at 2\ :sup:`32`, and are cleared by a core reset 
      - cycles in which a shared write found no free entry
    * - 0x24
      - ``DEVLOAD``
-     - S2M headers that passed the screen with ``dev_load`` of 2 or 3
+     - S2M headers outside the drain with ``dev_load`` of 2 or 3, whether or not they pass the screen
    * - 0x28
      - ``DROPPED``
      - responses discarded during the drain
@@ -824,8 +827,9 @@ stepped as ``s = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0)``. The address LFSR starts
 ``SEED ^ 16'hACE1``, and a start value of 0 is replaced by 1. A request uses the current offset and LFSR values,
 which then step once. A request returned for a retry is presented again unchanged, and nothing steps.
 
-The host counts a private request or a read when it is picked, and a shared write when it is accepted or skipped. After ``COUNT`` requests it stops until its run condition rises again. After a shared
-write the host presents nothing new until that write's P1 result is known.
+The host counts a private request or a read when it is picked, and a shared write when it is accepted or
+skipped. After ``COUNT`` requests it stops until its run condition rises again. After a shared write the host
+presents nothing new until that write's result has come back, two cycles after its pick.
 
 Software must keep the golden index ranges of all windows apart, and the line ranges of all windows apart. Overlap
 is not detected, and a line tracked by two golden entries fails reads.
@@ -842,9 +846,11 @@ Where requests meet
      - Outcome
    * - both ports write one shared line in the same P1 cycle
      - The port holding the tie priority is accepted and the other retries, unless the line's entry is live or
-       failed or the table is full. The priority starts at port 0 and passes to the other port after each tie.
+       failed or the table is full. The priority starts at port 0 and passes to the other port after each such
+       cycle.
    * - both ports insert different lines and one entry is free
-     - One is accepted, and the other retries and counts a full cycle. Which port is accepted is free.
+     - The port holding the tie priority gets the entry, and the other retries and counts a full cycle. The
+       priority then passes to the other port.
    * - a shared write compares in the cycle its line's entry is released
      - Retry or accept, the order is free.
    * - a read and a write to one line in flight together
@@ -860,12 +866,13 @@ Where requests meet
    * - failures on both ports in one cycle
      - Port 0's is logged if the log is empty. Both are counted.
    * - a failure in the cycle the log clear takes effect
-     - Whether it is logged is free. It is counted.
+     - It is logged and counted.
    * - a counter event in the cycle the counter clear takes effect
-     - Whether it is counted is free.
+     - It is not counted.
    * - a response and the time-out of its tag
      - A response that reaches the screen before the time-out is processed completes normally. Otherwise the tag
-       times out (code 9) and the response is an unknown tag (code 6).
+       times out (code 9) and the response is an unknown tag (code 6). A time-out waits for a cycle in which the
+       port's screen holds no response, so a saturated S2M header lane delays it.
    * - a second response with the same tag
      - the first completes, the second is an unknown tag (code 6)
    * - the S2M beats of a screened-out read response
@@ -880,6 +887,11 @@ Where requests meet
      - held pending (``STATUS.init_pending``), then carried out
    * - a ``KEY_LO`` or ``KEY_HI`` write during an initialization
      - takes effect at the next initialization, whose flag it sets
+   * - a core reset
+     - clears the key-written flag and leaves the key stale, so the run needs a key write and ``COMMAND.init``
+   * - an AXI reset
+     - clears the key-written flag, so an earlier key write does not count for the next initialization. The
+       initialization in use keeps its key.
    * - a window, size or index base write under traffic
      - takes effect at the next initialization
    * - a ``STREAM``, ``STRIDE`` or ``*_OPS`` write while the host runs

@@ -4,8 +4,8 @@ Derrick-MHX specification
 Derrick-MHX is the multi-host exerciser and checker of a CXL memory-pool validation device. It emulates eight
 hosts that drive the pooled memory device under test through the device's two-port CXL controller, and it checks
 every line that comes back against a golden image of the writes it has issued. The block abuts the controller along
-its south edge. It is one flat ASAP7 block at 1.125 GHz (888.9 ps) with about 50,000 standard cells and 20 SRAM
-macros of 128 words by 64 bits (``fakeregfile_128x64``, one read port, one write port, bit write mask).
+its south edge. It is one flat ASAP7 block at 1.125 GHz (888.9 ps) with 20 SRAM macros of 128 words by 64 bits
+(``fakeregfile_128x64``, one read port, one write port, bit write mask).
 
 Hosts 0 to 3 issue on port 0 and hosts 4 to 7 on port 1. Each port drives an M2S channel (96-bit header, 256-bit
 data beat) and receives an S2M channel (64-bit header, 256-bit beat). Every channel has separate header and data
@@ -39,7 +39,7 @@ version issued when the response arrives, and when the rest of the line matches 
    * - issue arbiter
      - ``mhx_issue_arb``, ``g_port[p].u_arb``
      - 2
-     - round robin over the port's four hosts, one request per cycle, issue-side golden lookups
+     - pick of one request per cycle from the port's four hosts, issue-side golden lookups, lane buffers
    * - conflict table
      - ``mhx_conflict_table``, ``u_conflict``
      - 1
@@ -51,7 +51,7 @@ version issued when the response arrives, and when the rest of the line matches 
    * - tag tracker
      - ``mhx_tag_tracker``, ``g_port[p].u_tracker``
      - 2
-     - 128 tags of 128 bits in two macros, free-tag list, response screen state, tag ages
+     - 128 records of 92 bits in two macros, free-tag list, response screen state, tag ages
    * - pattern expander
      - ``mhx_expander``, ``g_port[p].u_expander``
      - 2
@@ -59,11 +59,11 @@ version issued when the response arrives, and when the rest of the line matches 
    * - checker
      - ``mhx_checker``, ``g_port[p].u_checker``
      - 2
-     - response screen, beat rebuild and compare, completion lookups, verdict
+     - beat compare on arrival, response screen, completion lookups, verdict
    * - link port
      - ``mhx_link_port``, ``g_port[p].u_link``
      - 2
-     - port registers, credit counters, tag allocation, S2M FIFOs
+     - port registers, credit counters, tag allocation, S2M header FIFO
    * - register block
      - ``mhx_axil_slave`` and ``mhx_regs``, ``u_axil`` and ``u_regs``
      - 1
@@ -78,10 +78,10 @@ per cycle. A write to the shared window is checked against the conflict table in
 returned to the host for a retry, or skipped. The arbiter then sends a lookup to the golden image, which assigns a
 write its version and gives a read its snapshot. When the lookup returns, the link port allocates a tag, writes the
 tag's record into the tracker, and sends the header. For a write, the expander turns the first word into the two
-beats, which leave with and after the header. On the way back the link port registers the S2M lanes into FIFOs.
-The checker screens each response against the tags it expects, reads the tag's record, rebuilds the expected
-pattern from the returned first word, looks up the golden entry once more and gives the verdict. Counters and the
-first failure go to the register block.
+beats, which leave with and after the header. On the way back the link port registers the S2M lanes and queues the
+headers. The checker compares each beat with the pattern rebuilt from its line's first word as the beat arrives. It
+screens each response against the tags it expects, reads the tag's record, looks up the golden entry once more and
+gives the verdict. Counters and the first failure go to the register block.
 
 
 Clocking
@@ -100,8 +100,10 @@ launched on ``aclk`` is seen by ``clk`` for two core cycles, and a one-cycle pul
 events from the core to the register block are counts or flags held until read or cleared.
 
 The block has two modes. In ``func`` ``scan_en`` is held low. In ``shift`` ``scan_en`` forces every clock gate
-open, so ``aclk`` equals ``clk``, and 32 balanced chains of at most 450 flops shift at 100 MHz. Chains are stitched
-by location, never end on a synchronizer's first stage, and get a lockup latch where they change clock branch.
+open, so ``aclk`` equals ``clk``, and 32 scan chains shift at 100 MHz. The chains are stitched by location after
+global placement. Registers on ``clk`` and on ``aclk`` go on chains of their own, in proportion to their numbers,
+so no chain changes clock branch at the root and none needs a lockup latch there. No chain ends on a
+synchronizer's first stage.
 
 
 Resets
@@ -109,9 +111,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Both are active low. Each enters a two-stage
 synchronizer in its own domain (``u_core_reset_sync`` on ``clk``, ``u_axi_reset_sync`` on ``aclk``), and the core
-reset then fans out through one register per floorplan region. Every flop has a synchronous reset, because the
-ASAP7 scan flops have no other, so ``clk`` must run while ``rst_n`` is low and ``aclk_en`` must keep toggling while
-``axi_aresetn`` is low.
+reset then fans out through one register per floorplan region. Every flop has a synchronous reset or none, because
+the ASAP7 scan flops have no asynchronous one, so ``clk`` must run while ``rst_n`` is low and ``aclk_en`` must keep
+toggling while ``axi_aresetn`` is low.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -122,11 +124,11 @@ ASAP7 scan flops have no other, so ``clk`` must run while ``rst_n`` is low and `
      - AXI reset (``axi_aresetn``)
    * - cleared
      - hosts, arbiters, conflict table, golden image, trackers, quarantine, expanders, checkers, link ports,
-       counters, ``CYCLES``, first-failure log, in-use copies of key and windows
+       counters, ``CYCLES``, first-failure log, key-written flag
      - AXI slave and every configuration register (``CONTROL.run`` clears, so the hosts stop issuing), command
        toggles, key-written flag
    * - kept
-     - configuration registers and the key-written flag
+     - configuration registers, and the in-use copies of key and windows are taken again from them
      - golden image, in-use copies, counters, first-failure log, traffic in flight
    * - link ports
      - all valid and credit outputs low until the initialization ends
@@ -135,7 +137,8 @@ ASAP7 scan flops have no other, so ``clk`` must run while ``rst_n`` is low and `
      - accepts transfers, a ``COMMAND`` write is ignored, core registers read their reset values
      - ``awready``, ``wready`` and ``arready`` low, ``bvalid`` and ``rvalid`` low
    * - afterwards
-     - golden initialization (128 cycles), then drain (``DRAIN`` cycles), then hosts may run
+     - golden initialization (128 cycles), then drain (``DRAIN`` cycles), then the hosts wait for a key write and
+       ``COMMAND.init``
      - software sets the configuration again, the in-use copies still apply
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset the link valid and credit
@@ -162,18 +165,20 @@ drain. The sequence after ``rst_n`` rises is as follows.
      - region resets fall, the register block issues ``init_start`` in its first cycle out of reset
    * - next 128 cycles
      - golden initialization (``STATUS.init_busy``), which sets every entry to writer 0, distance 0 and version 0
-       in all 16 banks in parallel, after the key, windows, sizes and index bases are copied into use
+       in all 16 banks in parallel
    * - next ``DRAIN`` cycles
-     - drain (``STATUS.drain_busy``), in which the initial S2M credits (16 header, 32 beat) are returned one pulse
+     - drain (``STATUS.drain_busy``), in which the initial S2M credits (8 header, 8 beat) are returned one pulse
        per cycle and every response is consumed, counted in ``DROPPED`` and discarded without a check or a log
        entry
    * - afterwards
-     - hosts run when ``CONTROL.run`` is set and the key is fresh
+     - the hosts stay stopped with ``STATUS.key_stale`` set until software writes the key and issues
+       ``COMMAND.init``
 
-With the default ``DRAIN`` of 1,024 the first request can leave about 1,160 cycles (1.03 µs) after ``rst_n``
-rises. ``DRAIN`` must exceed the device's longest round trip. Each tag also carries a two-bit epoch in the header,
-which advances whenever the tag is released, so that a late response that arrives after the drain is caught as an
-unknown tag rather than matched to a new request.
+``DRAIN`` must exceed the device's longest round trip. Each tag also carries a two-bit epoch in the header, which
+advances whenever the tag is released, so that a late response that arrives after the drain is caught as an
+unknown tag rather than matched to a new request. With the default ``DRAIN`` of 1,024 the block is idle about
+1,160 cycles (1.03 µs) after ``rst_n`` rises. A ``COMMAND.init`` written during the drain is held pending until
+then, and its own initialization and drain take another 1,152 cycles before the first request can be picked.
 
 A software initialization (``COMMAND.init``) runs the same 128 cycles and drain without a reset. It starts only
 when ``CONTROL.run`` is clear, the issue and completion pipelines are empty and no tag is outstanding
@@ -208,9 +213,13 @@ A line's golden entry is 32 bits.
 
 The 12-bit golden index of a request is the window's index base plus the request's offset, modulo 4,096. The bank
 is ``idx[3:0] ^ idx[7:4] ^ idx[11:8]``, the SRAM word is ``idx[11:5]`` and ``idx[4]`` selects the half (0 for bits
-31:0, 1 for bits 63:32). The mapping is one-to-one, since the bank, word and half give back every index bit. Each
-bank does its read-modify-write in its own pipeline. It reads, modifies, and writes two cycles later, and forwards
-each half-word from both write stages to a new read of the same word.
+31:0, 1 for bits 63:32). The mapping is one-to-one, since the bank, word and half give back every index bit.
+
+Each bank does its read-modify-write in its own pipeline. It registers the lookup, reads the SRAM, registers the
+SRAM output, modifies the entry and writes it from its output register, three cycles after the read. Only write
+lookups write the SRAM, each under the mask of its half. The three lookups ahead of a read are still to be written
+or being written, so the bank forwards each half-word from them, the nearest first. A read of the word written on
+the same edge returns the old contents.
 
 .. list-table:: Golden operations
    :header-rows: 1
@@ -253,13 +262,16 @@ Version 0 means that no write to the line has completed since the initialization
 counted as unchecked, not passed, because the device may still hold data from before the initialization. Only the
 protocol checks (failure codes 6 to 8) apply to it.
 
-All version arithmetic is serial arithmetic modulo 2\ :sup:`21`. The check stays correct when the version wraps
-from 2,097,151 to 0, as long as ``hi - lo`` is below 2\ :sup:`21`, which the tag count guarantees by a wide margin.
-After a wrap the version passes through 0 again, and a read whose ``lo`` happens to be 0 at that moment is counted
-as unchecked. ``d`` saturates at 255 as a guard only. Every write to a line whose completion has not returned is
-either between its golden lookup and its tag allocation (a few requests) or holds one of the 128 tags of the one
-port that writes the line, outstanding or quarantined, so ``d`` stays well below 255 while index ranges are kept
-apart. A saturated ``d`` would make ``lo`` newer than the oldest version that the device may hold.
+All version arithmetic is serial arithmetic modulo 2\ :sup:`21`. The check stays exact across the wrap from
+2,097,151 to 0 only while no tag lives across 2\ :sup:`21` - 256 writes to its line. A write completion that is
+held back longer finds its version come round again, sets ``d`` to 0, and a correct read of older data fails as
+stale. The time-out bounds the life of a tag (see Time-out). After a wrap the version passes through 0 again, and a
+read whose ``lo`` happens to be 0 at that moment is counted as unchecked.
+
+``d`` saturates at 255 as a guard only. Every write to a line whose completion has not returned is either between
+its golden lookup and its tag allocation (a few requests) or holds one of the 128 tags of the one port that writes
+the line, outstanding or quarantined, so ``d`` stays well below 255 while index ranges are kept apart. A saturated
+``d`` would make ``lo`` newer than the oldest version that the device may hold.
 
 
 Pattern key and configuration in use
@@ -270,14 +282,16 @@ initialization and do not change until the next one. Completions read only these
 record, never live configuration, so moving a window or changing the key under traffic cannot fail a good device.
 Writes to those registers take effect at the next initialization.
 
-Any write to ``KEY_LO`` or ``KEY_HI`` sets a key-written flag. Each initialization consumes the flag at its start.
-The hosts run only if the initialization in use consumed a set flag, and ``STATUS.key_stale`` shows that they may
-not. A write during an initialization sets the flag for the next one. The flag survives a core reset, so a key
-written before a core reset is consumed by the initialization that follows it, and an AXI reset clears it.
+A core reset sets every version back to 0. Data left in the device by the previous run carries versions that the
+new run will issue again, so without a new key an old line can pass as a new one. The hosts therefore run only with
+a fresh key. Any write to ``KEY_LO`` or ``KEY_HI`` sets a key-written flag, and each initialization consumes the
+flag at its start. The hosts run only if the initialization in use consumed a set flag, and ``STATUS.key_stale``
+shows that they may not. A write during an initialization sets the flag for the next one.
 
-The rule exists because a core reset sets every version back to 0. Data left in the device by the previous run
-carries versions that the new run will issue again, so without a new key an old line can pass as a new one. Software
-must write a key that differs from every key used since the device's memory was last overwritten.
+A key write is an event, and like a command no reset may create or keep one. The flag is therefore cleared by a
+core reset and by an AXI reset. The initialization at the end of a core reset always finds the key stale, so after
+every core reset software must write the key and issue ``COMMAND.init`` before the run starts. Software must write
+a key that differs from every key used since the device's memory was last overwritten.
 
 
 Ordering the device must keep
@@ -311,36 +325,50 @@ Issue pipeline
      - Work
    * - P0 pick
      - 1
-     - round robin over the port's four hosts, masking those whose shared write is in P1
+     - one request from the port's four hosts, of the kind (write or read) that has fewer entries in the lane
+       buffers, or of the other kind when no host offers it, round robin within each kind, masking hosts whose
+       shared write is in P1 or P2 and kinds whose lane has no credit or no buffer room
    * - P1 conflict check
      - 1
      - a shared-window write is compared with every valid entry and with the other port's P1 shared write, decided
-       and, if accepted, inserted, and the result goes back to the host in the same cycle
+       and, if accepted, inserted, and the result is registered
+   * - P2 result and lookup
+     - 1
+     - the result reaches the host, a retried or skipped write gives back its lane reservation, and every other
+       request sends its golden lookup
    * - golden lookup
      - 6 or more
-     - requester register, register beside the bank, SRAM read, bank output register, return register beside the
-       requester, and requester, with more cycles for a lane queue or a lost bank arbitration
-   * - issue queue
-     - 0 or more
-     - the request waits for the link port
+     - lane queue and bank arbitration, bank input register and SRAM read, SRAM output register, modify, bank
+       output register, return register beside the requester, with more cycles for a lost bank arbitration
+   * - lane buffer
+     - until pick + 15
+     - the request waits in its kind's 12-entry buffer and is offered to the link port 15 cycles after its pick
+       (9 cycles of uncontended lookup and 6 for bank conflicts), or later when the port is busy
    * - send
      - 1
      - the link port takes a write or a read (alternating when both wait) when it holds a header credit, a free tag
        and, for a write, two beat credits, then allocates the tag, writes the tracker row and passes the first word
        to the expander
-   * - expand
-     - 2
-     - mix words of beat 0, then beat 1 one cycle later (``MIX_LATENCY``)
    * - M2S registers
-     - 1
-     - header and beat 0 leave together, beat 1 in the next data-lane transfer
+     - 2
+     - the header passes two registers while the expander registers the first word and makes beat 0
+       (``MIX_LATENCY``), so header and beat 0 leave together, and beat 1 follows in the next data-lane transfer
 
 A request is sent only after its golden lookup returns, because a write's data carries its version and a read's
 snapshot must be taken before the device can see the read. Each requester (issue and completion of each port) has
-two lanes into the golden image, one for writes and one for reads, each with a four-entry queue and four credits.
+two lanes into the golden image, one for writes and one for reads, each with a six-entry queue and six credits.
 The crossbar gives each bank one lookup per cycle in round robin over the eight lanes, and a head that loses waits.
 Lookups of one lane return in order, lookups of different lanes may return out of order, and the issue path after
-P1 is elastic. A lookup returns the golden entry after its operation.
+P2 is elastic. A lookup returns the golden entry after its operation. Because every entry is offered at a fixed
+delay after its pick, a lookup delayed by bank conflicts for up to six cycles leaves the offers in pick order and
+timing.
+
+The link port can send a header every cycle but a write only every second cycle, since each write takes the data
+lane for two beats. The pick therefore keeps the two kinds level. On a tie it takes the kind not picked last.
+
+The arbiter reserves room in its lane and a lane credit at the pick, so a golden return never finds the requester
+full. The lane buffer's room comes back when the link port takes the request, or in P2 when the write is retried
+or skipped.
 
 
 Completion pipeline
@@ -355,27 +383,52 @@ Completion pipeline
      - Work
    * - S2M registers
      - 1
-     - inputs registered, headers into a 16-entry FIFO, beats into a 32-entry FIFO
-   * - screen
+     - headers and beats registered at the pins, each header into an 8-entry FIFO, or straight to the header stage
+       when the FIFO is empty
+   * - beat compare
      - 1
-     - the header is popped and its tag checked against the screen flops (outstanding, epoch, kind), and a read
-       response takes its two beats in order, which a screened-out one discards
-   * - tracker read and rebuild
+     - each beat, in the cycle after its input register, is compared with the mix words rebuilt from its line's
+       first word and the key in use, and the checker keeps only word 0 and one match bit per line
+   * - header stage
+     - 1 or more
+     - the screen checks the tag against the tracker's per-tag flops (outstanding, epoch, kind), a read response
+       waits for its two beats, a read-lane credit and a context slot, and a write completion waits for a
+       write-lane credit
+   * - screen result
+     - 1
+     - an accepted response releases its tag (epoch + 1) and reads its tracker row, a screened-out one is carried
+       on to be reported without a record
+   * - record read
      - 2
-     - the tracker row is read by tag and the tag released (epoch + 1), while the mix words are rebuilt from the
-       returned first word with the key in use
-   * - golden lookup
-     - 6 or more
-     - lane 0 for a write completion (updates ``d``), lane 1 for a read completion (reads ``hi`` and ``gw``)
-   * - verdict
+     - the tracker macro and the flop beside it
+   * - record check
      - 1
-     - pass or failure, counters, failure report, release of the conflict-table entry
+     - header fields, line and poison checked against the record, the completion lookup sent on lane 0 for a
+       write (updates ``d``) or lane 1 for a read (reads ``hi`` and ``gw``), a shared write's conflict entry
+       released in the next cycle
+   * - golden return
+     - 6 or more, reads only
+     - a read waits in a 10-entry context FIFO, and the read lane's returns are written beside the contexts in
+       lookup order
+   * - verdict
+     - 2
+     - stale and writer checks, pass or failure, counters, failure report
+
+A read response leaves the header stage only when its two beats are in, and it frees their two beat slots, one a
+cycle, which returns one beat credit each. The four lines that the checker keeps cover the eight beat credits. A
+screened-out read response takes its two beats in order and discards them.
+
+Write completions do not wait for their golden return, since the return carries nothing they check. Only reads keep
+a completion context. A write completion, a time-out or a screened-out response reaches the verdict in the cycle
+after its record check, and the head of the read FIFO waits for that cycle.
 
 The screen holds in flops which tags are outstanding, with their epoch and kind. A response whose tag is not
 outstanding, carries the wrong epoch, or is of the wrong kind, and a duplicate, is logged as a protocol failure and
-dropped before it reaches the tracker record, the golden image, the conflict table or the free list. Responses
-that pass the screen release their tag at the tracker read, since the pipeline carries what it read. Time-outs use
-the tracker read port in a cycle with no response.
+dropped before it reaches the tracker record, the golden image, the conflict table or the free list. Its tag stays
+as it was. Responses that pass the screen release their tag at the tracker read, since the pipeline carries what it
+read. A response whose header fields differ from the record, and a poisoned write completion, are taken as the
+tag's response and reported with code 8 unless a lower code applies. During the drain every header leaves the
+header stage at once and is counted in ``DROPPED``, with no tracker or golden access.
 
 
 Conflict table
@@ -401,21 +454,29 @@ every valid entry and with the other port's P1 shared write. The first case in t
    * - both ports on one line this cycle, the other port holds the tie
      - RETRY
      - ``RETRIES``
-   * - no free entry
+   * - no free entry, or one free entry that goes to the other port
      - RETRY
      - ``RETRIES`` and ``TABLE_FULL``
    * - otherwise
      - ACCEPT, inserted into a free entry in P1
      - 
 
-The tie priority starts with port 0 after a core reset and passes to the other port after every cycle in which it
-decided a tie. A RETRY returns the request to its host, which presents the same request again later, while the
-arbiter moves on. ACCEPT and SKIP advance the host's stream, and a skipped write sends nothing. Because compare,
-decision and insertion all happen in P1, no two valid entries ever hold one line.
+Port 0 takes the lowest free entry and port 1 the highest. When both ports present a shared write and only one
+entry is free, it goes to the port that holds the tie. The tie starts with port 0 after a core reset and passes to
+the other port after every cycle in which both ports present a shared write and either their lines are equal or
+only one entry is free.
 
-An entry is released when its write's completion passes the screen. If the write times out instead, the entry is
-marked failed and stays valid until the next core reset. Later writes to that line are skipped and counted rather
-than retried for ever. When every entry has failed, ``STATUS.ct_dead`` is set and every shared write is skipped.
+The result is registered and reaches the host in P2, two cycles after the pick. A RETRY returns the request to its
+host, which presents the same request again later, while the arbiter moves on. ACCEPT and SKIP advance the host's
+stream, and a skipped write sends nothing. The arbiter masks a host while its shared write is in P1 or P2, so a host
+that issues only shared writes gets one pick every three cycles. Because compare, decision and insertion all happen
+in P1, no two valid entries ever hold one line.
+
+An entry is released in the cycle after its write's completion has been checked against the record and its golden
+lookup sent. The order of that lookup and the next writer's issue lookup at the bank does not matter, because the
+distance update takes a minimum. If the write times out instead, the entry is marked failed and stays valid until
+the next core reset. Later writes to that line are skipped and counted rather than retried for ever. When every
+entry has failed, ``STATUS.ct_dead`` is set and every shared write is skipped.
 
 
 Time-out
@@ -426,10 +487,21 @@ outstanding tag has a two-bit age that is cleared at allocation and counts ticks
 has timed out. It is logged (code 9) with the record's fields, no longer outstanding, its epoch advanced, and it is
 quarantined until the next core reset. A late response to it is then an unknown-tag failure.
 
-A tag therefore times out at the third tick after its allocation, between 2 x ``TIMEOUT`` + 1 and 3 x ``TIMEOUT``
-cycles after it (8,193 to 12,288 cycles with the default, 7.3 to 10.9 µs), and later if responses keep the
-completion path busy. A response never times out when it reaches the screen within 2 x ``TIMEOUT`` cycles of the
-tag's allocation. ``TIMEOUT`` must be set so that 2 x ``TIMEOUT`` exceeds the device's longest round trip.
+A time-out is processed through the completion path, in a cycle in which the screen-result stage holds no response
+and the drain is over, and the lowest timed-out tag goes first. A tag therefore times out at the third tick after
+its allocation, between 2 x ``TIMEOUT`` + 1 and 3 x ``TIMEOUT`` cycles after it (8,193 to 12,288 cycles with the
+default, 7.3 to 10.9 µs), or later. A response never times out when it reaches the screen within 2 x ``TIMEOUT``
+cycles of the tag's allocation. ``TIMEOUT`` must be set so that 2 x ``TIMEOUT`` exceeds the device's longest round
+trip.
+
+This is a known weakness. A saturated S2M header lane, with a header at the screen in every cycle, delays every
+time-out until the lane leaves a gap. At the target rate a port receives one header per cycle, so its time-outs
+wait until the traffic eases.
+
+The read check is exact only while no tag lives across 2\ :sup:`21` - 256 writes to its line. A tag lives less
+than three epochs and a line takes at most one write per cycle, so ``TIMEOUT`` must be at most 698,965 cycles
+((2\ :sup:`21` - 256) / 3). A port sends at most one write every two cycles, which leaves a factor of two for
+time-outs delayed by a busy header lane.
 
 
 Throughput
@@ -447,17 +519,20 @@ The bounds below set that range.
 
 * Golden lanes. Each requester makes one lookup per cycle at the target rate, alternating write and read, so each
   lane runs at half its capacity and four requesters load the 16 banks to a quarter on average.
-* Tags. A tag is held from its allocation at send to the completion's tracker read, ``R`` plus about five cycles
-  (three before the header reaches the pins, two from the S2M pins to the tracker read). A port allocates one tag
-  per cycle, so 128 tags sustain the rate while ``R`` + 5 <= 128, that is ``R`` up to about 120 cycles (107 ns).
-  Each quarantined tag lowers the bound by one cycle.
-* Conflict table. A shared write holds its entry from P1 to its completion, about ``R`` + 20 cycles, so both ports
-  together can sustain at most ``CONFLICT_DEPTH`` / (``R`` + 20) shared writes per cycle, whatever the lines. At
-  ``R`` = 100 and 32 entries that is 0.27 writes per cycle, against the 1.0 write per cycle of both ports at the
+* Tags. A tag is held from its allocation at send to the release at the screen, ``R`` plus five cycles (two before
+  the header reaches the pins, three from the S2M pins to the screen result), and the free list offers it again two
+  cycles later. A port allocates one tag per cycle, so 128 tags sustain the rate while ``R`` + 7 <= 128, that is
+  ``R`` up to about 120 cycles (107 ns). Each quarantined tag lowers the bound by one cycle.
+* Conflict table. A shared write holds its entry from P1 to its completion, about ``R`` + 22 cycles, so both ports
+  together can sustain at most ``CONFLICT_DEPTH`` / (``R`` + 22) shared writes per cycle, whatever the lines. At
+  ``R`` = 100 and 32 entries that is 0.26 writes per cycle, against the 1.0 write per cycle of both ports at the
   target. ``TABLE_FULL`` counts the cycles lost to a full table.
 
-The sustained workload of the testbench reports the lowest rate over both ports and both directions as
-``FIGURE lines_per_kcycle N``. The target is 500 or more.
+The workload figure is measured with strict write and read alternation in every host, over random (LFSR) lines of
+the private windows, because the target is defined for one write and one read every two cycles per port. The
+testbench reports the lowest rate over both ports and both directions as ``FIGURE lines_per_kcycle N``, and the
+target is 500 or more. Random opcode order (write weight 8) is measured as well and reported as
+``random opcode order lines_per_kcycle N``, with a bound of 480.
 
 
 Bank mapping and strides
@@ -504,37 +579,55 @@ or lengthen these runs, so the list is exact only for aligned bases.
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is tall, at 52% starting utilization. Its area comes from the
-first synthesis:
+The outline is a rectangle twice as wide as it is tall, at 52% starting utilization of the synthesized netlist,
+inside a 2 µm margin. Its core area follows from the synthesized cell area:
 
    A = (A\ :sub:`cells` + 20 x 280.9 µm²) / 0.52,   W = sqrt(2 A),   H = W / 2
 
-where 280.9 µm² is one macro (8.36 x 33.6 µm). The estimated 50,000 cells at about 0.163 µm² each give
-A\ :sub:`cells` of about 8,130 µm², A of about 26,440 µm² and an outline of about 230 x 115 µm. The measured cell
-area replaces this estimate.
+where 280.9 µm² is one macro (8.36 x 33.6 µm). In the trial placement run the netlist of 113,121 cells gave a
+core of 284.4 x 142.0 µm.
 
-Port 0 occupies the west half and port 1 the east half. The regions from south to north are:
+The flow fixes the macros and the port registers and leaves the other cells to the timing- and routability-driven
+global placer. Port 0 occupies the west half and port 1 the east half. The regions from south to north are:
 
-* South band, about 30 µm deep: port registers, credit logic, S2M FIFOs, expanders and checkers, each port's logic
-  under its own pins. Port 1's band is a translated copy of port 0's, not a mirror, because the pin order repeats
+* South band, free of macros, max(30 µm, H / 4) deep (35.5 µm in the trial placement run): port registers, credit
+  logic, the S2M header FIFOs, expanders and checkers, each port's logic under its own pins. Each link pin's
+  register is held right above its pin during global placement, eight rows deep, and may move only in
+  legalization. Port 1's band is then a translated copy of port 0's, not a mirror, because the pin order repeats
   port by port. Mirroring it would put port 1's M2S logic under its S2M pins and cross about 660 nets in the band.
-* Above the band: the golden crossbar in the centre and the 16 banks in eight columns of two, four columns on each
-  side. Each macro faces its pin edge towards the crossbar, with its bank logic in the channel on that side. Only
-  this macro area is mirrored about the vertical centre line. The farthest bank sets the wire length in the
-  six-cycle lookup loop, which has a register at each end of every long wire.
-* West and east ends: each port's two tracker macros in a column, flush with the core edge.
-* Centre, just above the band: the conflict table between the two issue arbiters, which keeps the two 40-bit
-  broadcasts to all entries short.
-* North, in the strip above the banks (115 - 30 - 2 x 33.6 = about 18 µm): hosts 0 to 3 to the west, hosts 4 to 7
-  to the east, and the register block in the centre under the AXI pins.
+* Two rows of macros directly above the band. The 16 banks stand in eight columns of two, banks 0 to 7 west of the
+  crossbar and 8 to 15 east of it, each with its pin edge towards the crossbar and its bank logic in the channel on
+  that side. Each port's two tracker macros stand in the same rows at the west (port 0) or east (port 1) core edge,
+  flush with it and facing inwards. Only this macro area is mirrored about the vertical centre line. The farthest
+  bank sets the wire length in the six-cycle lookup loop, which has a register at each end of every long wire.
+* North, in the strip above the macros (H minus the band minus 2 x 33.6 µm, about 39 µm in the trial placement
+  run): hosts 0 to 3 to the west, hosts 4 to 7 to the east, and the register block in the centre under the AXI
+  pins.
 
-Macros keep R0 or MY orientation, since their pins on M4 must stay horizontal, and keep a channel wide enough for
-pin escape and hold buffers. Soft blockages keep standard cells out of narrow channels between macros.
+Across each half lie a tracker, the tracker channel, four bank columns with three bank channels, and half the
+crossbar. The bank channels and the crossbar half share the width left by the five macros, and the tracker channel
+takes 1.5 shares:
 
-The south edge carries the 1,360 link pins (680 per port, 356 for M2S and 324 for S2M). Over an edge of about
-230 µm that is a pitch of 230 / 1,360 = 0.169 µm, about 3.5 tracks of M5 (48 nm pitch), and each port's channels
-span about 115 µm (60 µm for M2S, 55 µm for S2M). The north edge carries 181 pins (112 AXI, 4 clock, reset and
-phase, 65 scan) at about 1.27 µm.
+   c = floor((W / 2 - 5 x 8.36 µm) / 5.5),   crossbar width 2 c
+
+In the trial placement run c was 18 µm, the crossbar 36 µm and the tracker channel 28.4 µm.
+
+Macros keep R0 or MY orientation, since their pins on M4 must stay horizontal. A soft keep-out of 3 µm along each
+macro's pin edge leaves its tracks to pin escape and its rows to the hold buffers of the macro inputs, and every
+gap narrower than 6 µm between macros gets a soft blockage.
+
+The south edge carries the 1,360 link pins on M5 (680 per port, 356 for M2S and 324 for S2M). Each port's pins are
+centred in its half of the die at the pitch
+
+   p = floor((W\ :sub:`die` / 2) / 680 / 0.048 µm) x 0.048 µm
+
+which was 0.192 µm (four M5 tracks) in the trial placement run. Port 1's pins are port 0's translated by half the
+die width rounded to the M5 track, 144.24 µm in the trial placement run. The north edge carries 181 pins (112 AXI,
+4 clock, reset and phase, 65 scan). The AXI, clock and reset pins sit in the middle at a pitch of four M5 tracks,
+and the 32 pairs of scan input and output are spread over the rest of the edge, 16 on each side.
+
+The supply grid uses the M1 and M2 rails, M5 and M6 straps at 5.4 µm pitch, and M7 straps at 10.8 µm, which are the
+supply pins. The macros take their M4 supply pins from the M5 straps above them.
 
 
 Timing budget
@@ -575,9 +668,10 @@ which must stay within 30 ps of their mean.
      - 
 
 A core stage holds roughly 12 to 15 gate levels at SS. The conflict check (40-bit compare, ``CONFLICT_DEPTH``-way
-OR, decision and insert) must fit in P1, and the mix function is pipelined over ``MIX_LATENCY`` cycles. Each bank
-and tracker input needs about 50 ps of hold, so the SRAM clock pins are planned to arrive ahead of the flops that
-drive them.
+OR, decision and insert) must fit in P1. The expander registers the first word and makes a whole beat in its second
+cycle, and the checker rebuilds and compares a beat's four words in one cycle, from the beat's input register to a
+match flop. Each bank and tracker input needs about 50 ps of hold, so the SRAM clock pins are planned to arrive
+ahead of the flops that drive them.
 
 .. list-table:: Port groups
    :header-rows: 1
@@ -636,10 +730,14 @@ drive them.
      - the device's test access, at the 100 MHz shift clock
 
 
-Cell budget
------------
+Cell count
+----------
 
-.. list-table:: Cell budget (estimate)
+The plan estimated about 53,000 cells, as below. The first synthesis of the full RTL gave 130,035 cells, 29,364 of
+them flops, and a later synthesis 113,121 cells. Both are far above the estimate. The specification's cell limit
+plans 100,000 cells and accepts up to 1.5 times that.
+
+.. list-table:: Cell estimate of the plan
    :header-rows: 1
    :widths: 70 30
 
@@ -666,9 +764,12 @@ Cell budget
    * - total
      - about 53,000
 
-``CONFLICT_DEPTH`` is the sizing parameter, at about 200 cells an entry, so 16 to 48 entries move the total by
-3,200 cells either way. It is set within that range after the first synthesis to come nearest 50,000 cells. Every
-cell serves the function, and no logic is added to reach a size.
+Most of the difference is storage. ASAP7 has no flop with a load enable, so a stored bit that must hold its value
+costs a flop and a multiplexer unless its register is clock gated. The largest stores are the pipeline registers of
+the 16 golden banks, the configuration registers of the eight hosts, the link ports' header FIFOs and port
+registers, the lane queues of the crossbar, the arbiters' lane buffers, the checkers' read contexts and the
+trackers' per-tag state. ``CONFLICT_DEPTH`` was to be set between 16 and 48 to bring the count near the estimate,
+and it stays at its default of 32. Every cell serves the function, and no logic is added to reach a size.
 
 
 Open items
@@ -676,32 +777,41 @@ Open items
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 32 24
+   :widths: 36 32 32
 
    * - Figure
-     - Derivation
+     - Derivation or bound
      - Value
-   * - standard-cell count and area, chosen ``CONFLICT_DEPTH``
-     - cell budget above
-     - to be measured
+   * - standard-cell count and area
+     - Cell count, at most 1.5 x 100,000 cells
+     - 130,035 and later 113,121 cells, final count to be measured at the first synthesis after RTL freeze
+   * - ``CONFLICT_DEPTH``
+     - 16 to 48
+     - 32, to be confirmed at the first synthesis after RTL freeze
    * - outline W x H
      - Floorplan formula
-     - to be measured
+     - 284.4 x 142.0 µm core in the trial placement run, final to be measured
    * - placed worst slack at SS
      - at least -44 ps
-     - to be measured
+     - -2.7 ps in the trial placement run, final to be measured
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
      - to be measured
    * - port register skew and insertion delay
      - within 30 ps of the mean
      - to be measured
+   * - longest scan chain
+     - registers / 32, at most 450 planned
+     - 23,567 registers in the trial placement run, about 740 a chain, to be measured
    * - ``FIGURE lines_per_kcycle``
      - 500 or more
+     - to be measured
+   * - ``random opcode order lines_per_kcycle``
+     - 480 or more
      - to be measured
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
      - to be measured
    * - results of the Murphi models ``mhx_protocol`` and ``mhx_pipeline``
      - ordering and pipeline rules above
-     - to be measured
+     - no error in the four model runs, every fault variant stopped on its error
