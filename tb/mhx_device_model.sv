@@ -49,6 +49,7 @@ module mhx_device_model
   bit tag_busy [TAGS];
   bit tag_quarantined [TAGS];
   int tag_epoch [TAGS];
+  longint tag_sent [TAGS];
   bit new_header_seen;
 
   // responses, kept by the memory side across a controller reset
@@ -94,7 +95,9 @@ module mhx_device_model
       tag_busy[i] = 0;
       tag_quarantined[i] = 0;
       tag_epoch[i] = 3;
+      tag_sent[i] = 0;
     end
+    quarantined_tags[PORT] = 0;
     block_header_credits[PORT] = 0;
     block_beat_credits[PORT] = 0;
     s2m_credits_held[PORT][0] = 0;
@@ -151,6 +154,19 @@ module mhx_device_model
   function automatic void leave_reset();
     initial_header_credits = header_depth[PORT];
     initial_beat_credits = beat_depth[PORT];
+  endfunction
+
+  function automatic void quarantine(int index);
+    if (!tag_quarantined[index])
+      quarantined_tags[PORT]++;
+    tag_quarantined[index] = 1;
+  endfunction
+
+  // a tag held for four epochs has reached age 3 and been taken by the time-out, even if its response comes later
+  function automatic void expire_tags();
+    for (int i = 0; i < TAGS; i++)
+      if (tag_busy[i] && !tag_quarantined[i] && cycle - tag_sent[i] > 4 * longint'(timeout_cycles))
+        quarantine(i);
   endfunction
 
   // requests
@@ -238,13 +254,14 @@ module mhx_device_model
 
     // tag and epoch
     if (tag_quarantined[index])
-      fail($sformatf("%s reuses a tag whose completion was lost", where));
+      fail($sformatf("%s reuses tag %0d, timed out since the last core reset", where, index));
     if (tag_busy[index])
       fail($sformatf("%s reuses a tag that is still outstanding", where));
     if (epoch != ((tag_epoch[index] + 1) & 3))
       fail($sformatf("%s epoch %0d, expected %0d", where, epoch, (tag_epoch[index] + 1) & 3));
     tag_epoch[index] = epoch;
     tag_busy[index] = 1;
+    tag_sent[index] = cycle;
     outstanding[PORT]++;
 
     // versions of a line rise by one per write in link order
@@ -361,7 +378,7 @@ module mhx_device_model
           end
           FAULT_DROP: begin
             record_fault(request, 0);
-            tag_quarantined[index] = 1;
+            quarantine(index);
             if (armed.delay == 0) begin
               tag_busy[index] = 0;
               outstanding[PORT]--;
@@ -611,6 +628,7 @@ module mhx_device_model
       was_in_reset = 0;
       if (measuring && (block_header_credits[PORT] == 0 || block_beat_credits[PORT] < 2))
         m2s_dry[PORT]++;
+      expire_tags();
       if (m2s_hdr_valid)
         receive_header();
       if (m2s_data_valid)

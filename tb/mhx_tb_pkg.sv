@@ -234,6 +234,7 @@ package mhx_tb_pkg;
   int failed_reads [PORTS];
   int drained [PORTS];
   int outstanding [PORTS];
+  int quarantined_tags [PORTS];
   int block_header_credits [PORTS];
   int block_beat_credits [PORTS];
   longint first_s2m_credit_cycle [PORTS];

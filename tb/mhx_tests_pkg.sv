@@ -488,7 +488,8 @@ package mhx_tests_pkg;
       host_config[6].seed = 0;
     endfunction
 
-    // first let the block spend its header credits, then hold every response and top the credits up to 128 tags
+    // first let the block spend its header credits, then hold every response and top the credits up to 128 tags,
+    // of which the block may use only those that never timed out
     static task automatic wait_outstanding_full(string what, int limit = 2000);
       longint start;
       start = cycle;
@@ -506,12 +507,14 @@ package mhx_tests_pkg;
         freeze[p] = 1;
         starve_headers[p] = 0;
       end
-      while (!(outstanding[0] == TAGS && outstanding[1] == TAGS && block_header_credits[0] == 0
-               && block_header_credits[1] == 0)) begin
+      while (!(outstanding[0] == TAGS - quarantined_tags[0] && outstanding[1] == TAGS - quarantined_tags[1]
+               && block_header_credits[0] == quarantined_tags[0] && block_header_credits[1] == quarantined_tags[1]))
+      begin
         cycles(1);
         if (cycle - start > limit) begin
-          fail($sformatf("%s: outstanding %0d/%0d with %0d/%0d header credits left, expected %0d tags and no credit",
-                         what, outstanding[0], outstanding[1], block_header_credits[0], block_header_credits[1], TAGS));
+          fail($sformatf("%s: outstanding %0d/%0d with %0d/%0d header credits left, expected %0d/%0d tags", what,
+                         outstanding[0], outstanding[1], block_header_credits[0], block_header_credits[1],
+                         TAGS - quarantined_tags[0], TAGS - quarantined_tags[1]));
           break;
         end
       end
@@ -590,12 +593,13 @@ package mhx_tests_pkg;
     static task automatic test_strides();
       real lowest;
       string name;
+      int wanted [HOSTS];
       watchdog_limit = 30000;
       power_up();
-      for (int phase = 0; phase < 3; phase++) begin
+      for (int phase = 0; phase < 4; phase++) begin
         if (phase > 0)
           stop_and_drain();
-        name = phase == 0 ? "aligned" : phase == 1 ? "stride16" : "stride64";
+        name = phase == 0 ? "aligned" : phase == 1 ? "stride16" : phase == 2 ? "stride64" : "one bank";
         for (int h = 0; h < HOSTS; h++) begin
           host_config[h].alternation = 1;
           case (phase)
@@ -611,11 +615,17 @@ package mhx_tests_pkg;
               host_config[h].priv.size_log2 = 8;
               host_config[h].priv.index_base = h * 384;
             end
-            default: begin
+            2: begin
               host_config[h].mode = 1;
               host_config[h].stride = 64;
               host_config[h].priv.size_log2 = 8;
               host_config[h].priv.index_base = h * 384;
+            end
+            default: begin
+              // indices 0x000, 0x011 ... 0x077 are all on bank 0
+              host_config[h].mode = 0;
+              host_config[h].priv.size_log2 = 0;
+              host_config[h].priv.index_base = h * 'h11;
             end
           endcase
         end
@@ -624,13 +634,64 @@ package mhx_tests_pkg;
         clear_counters();
         set_run(1);
         measure(600, 3000, name, lowest);
-        $display("strides %s lines_per_kcycle %0d", name, int'($floor(lowest)));
-        if (lowest < 500.0)
-          fail($sformatf("strides %s: %0.1f lines per 1000 cycles, below 500", name, lowest));
+        if (phase < 3) begin
+          $display("strides %s lines_per_kcycle %0d", name, int'($floor(lowest)));
+          if (lowest < 500.0)
+            fail($sformatf("strides %s: %0.1f lines per 1000 cycles, below 500", name, lowest));
+        end else begin
+          // one lookup per bank per cycle, and a write and a read take four, so two ports on one bank get 125 lines
+          // per 1000 cycles each way
+          $display("strides %s lines per 1000 cycles %0.1f, bank bound 125", name, lowest);
+          check_bank_bound(name, 125.0);
+          for (int p = 0; p < PORTS; p++)
+            if (rate(p, EV_WRITE) > 126.0 || rate(p, EV_READ) > 126.0)
+              fail($sformatf("strides %s: port %0d moves %0.1f writes and %0.1f reads per 1000 cycles, above one bank",
+                             name, p, rate(p, EV_WRITE), rate(p, EV_READ)));
+        end
       end
       stop_and_drain();
       check_counters();
       check_clean("strides");
+
+      // a stride of 0x110 stays on one bank for its first 16 requests, and bases j and 0x808 + j walk the same banks
+      // without sharing an index, so each run start puts host h and host h + 4 on one bank for 32 requests
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 1;
+        host_config[h].stride = 'h110;
+        host_config[h].priv.size_log2 = 12;
+        host_config[h].priv.index_base = h < 4 ? h : 'h808 + h - 4;
+        host_config[h].count = 32;
+        wanted[h] = 0;
+      end
+      program_all();
+      initialize();
+      clear_counters();
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          event_count[p][k] = 0;
+      measuring = 1;
+      for (int burst = 0; burst < 12; burst++) begin
+        for (int h = 0; h < HOSTS; h++)
+          wanted[h] += 32;
+        set_run(1);
+        wait_hosts_done(wanted, 2000, "stride272 bursts");
+        set_run(0);
+      end
+      measuring = 0;
+      $display("strides stride272 bursts lines per 1000 cycles: write %0.1f/%0.1f read data %0.1f/%0.1f",
+               rate(0, EV_WRITE), rate(1, EV_WRITE), rate(0, EV_DRS), rate(1, EV_DRS));
+      check_bank_bound("stride272 bursts", 125.0);
+      stop_and_drain();
+      check_counters();
+      check_clean("stride272 bursts");
+    endtask
+
+    // every port at least at the bank bound each way
+    static task automatic check_bank_bound(string name, real bound);
+      for (int p = 0; p < PORTS; p++)
+        if (rate(p, EV_WRITE) < bound || rate(p, EV_DRS) < bound)
+          fail($sformatf("strides %s: port %0d moves %0.1f writes and %0.1f reads per 1000 cycles, below %0.1f", name,
+                         p, rate(p, EV_WRITE), rate(p, EV_DRS), bound));
     endtask
 
     static task automatic test_latency120();
@@ -759,6 +820,59 @@ package mhx_tests_pkg;
       if (values[0][RD_PASS] + values[1][RD_PASS] != 32)
         fail($sformatf("conflict: %0d shared reads passed, expected 32", values[0][RD_PASS] + values[1][RD_PASS]));
 
+      // one host alone with shared writes back to back, to distinct lines and then to one line
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 20;
+        jitter[p] = 0;
+      end
+      host_enable = 8'h01;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 0;
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = 16;
+        host_config[h].count = 96;
+      end
+      wanted = '{96, 0, 0, 0, 0, 0, 0, 0};
+      for (int round = 0; round < 2; round++) begin
+        shared_window.size_log2 = round == 0 ? 10 : 0;
+        program_all();
+        initialize();
+        clear_counters();
+        for (int k = 0; k < 4; k++)
+          event_count[0][k] = 0;
+        measuring = 1;
+        set_run(1);
+        wait_hosts_done(wanted, 8000, "one host with shared writes");
+        measuring = 0;
+        stop_and_drain();
+        check_counters();
+        check_clean("one host with shared writes");
+        if (round == 0) begin
+          $display("conflict one host: %0.1f shared writes per 1000 cycles to distinct lines", rate(0, EV_WRITE));
+
+          // the result comes back two cycles after the pick, so a host picks at most every third cycle
+          if (rate(0, EV_WRITE) > 1000.0 / 3.0 + 0.5)
+            fail($sformatf("conflict one host: %0.1f shared writes per 1000 cycles, above one every three cycles",
+                           rate(0, EV_WRITE)));
+          expect_equal("distinct shared lines written by one host", write_lines.size(), 96);
+          for (int i = 0; i < 96; i++) begin
+            line = shared_window.base + 40'(i);
+            if (!write_lines.exists(line) || write_lines[line] != 1)
+              fail($sformatf("conflict one host: shared line %h written %0d times, expected once", line,
+                             write_lines.exists(line) ? write_lines[line] : 0));
+          end
+        end else begin
+          line = shared_window.base;
+          if (!write_lines.exists(line) || write_lines[line] != 96 || write_lines.size() != 1)
+            fail($sformatf("conflict one host: one shared line written %0d times in %0d lines, expected 96 times",
+                           write_lines.exists(line) ? write_lines[line] : 0, write_lines.size()));
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 40;
+      host_enable = 8'hFF;
+
       // sustained shared writes on distinct lines, limited by the table
       shared_window.size_log2 = 10;
       for (int h = 0; h < HOSTS; h++) begin
@@ -812,6 +926,9 @@ package mhx_tests_pkg;
       int unchecked;
       int code;
       int port;
+      int passed;
+      int completions;
+      int version;
       logic [31:0] data;
       watchdog_limit = 40000;
       timeout_cycles = 256;
@@ -894,6 +1011,51 @@ package mhx_tests_pkg;
       end
       stop_and_drain();
 
+      // one write completion held back while more than 255 later writes of the line complete, then released
+      timeout_cycles = 4096;
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      host_config[0].count = 301;
+      program_stream(0);
+      read_counter(0, RD_PASS, passed);
+      completions = headers[0][EV_NDR];
+      first = fault_log.size();
+      arm(0, FAULT_DELAY, 1, 0, 0, 2500);
+      set_run(1);
+      wait_fault(first + 1, 1000, "held write completion");
+      record = fault_log[first];
+      while (cycle < record.cycle + 2400)
+        cycles(8);
+      expect_equal("completions of the later writes before the held one", headers[0][EV_NDR] - completions, 300);
+      while (headers[0][EV_NDR] - completions < 301 && cycle < record.cycle + 3000)
+        cycles(8);
+      expect_equal("completions after the held one", headers[0][EV_NDR] - completions, 301);
+      version = shadow_version[line];
+
+      // the read passes, a stale copy fails
+      set_run(0);
+      host_config[0].write_weight = 0;
+      host_config[0].count = 1;
+      program_stream(0);
+      set_run(1);
+      cycles(round_trip[0] + 60);
+      check_failures(13, 0, "read after a held completion");
+      read_counter(0, RD_PASS, code);
+      expect_equal("RD_PASS after a read behind a held completion", code, passed + 1);
+      clear_log();
+      set_run(0);
+      arm(0, FAULT_STALE, 0);
+      first = fault_log.size();
+      set_run(1);
+      wait_fault(first + 1, 1000, "stale read behind a held completion");
+      record = fault_log[first];
+      cycles(round_trip[0] + 60);
+      expect_log("stale read behind a held completion", CODE_STALE, 0, 0, record.tag_index, {1'b0, line},
+                 version_sub(version, 1), version, version);
+      check_failures(14, 0, "stale read behind a held completion");
+      stop_and_drain();
+      timeout_cycles = 256;
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+
       // after an initialization the line is unchecked, so bad data is counted and not failed
       initialize();
       host_config[0].write_weight = 0;
@@ -906,7 +1068,7 @@ package mhx_tests_pkg;
         set_run(1);
         wait_fault(first + 1, 1000, unchecked_faults[i].name());
         cycles(round_trip[0] + 60);
-        check_failures(13, 0, $sformatf("unchecked read with %s", unchecked_faults[i].name()));
+        check_failures(14, 0, $sformatf("unchecked read with %s", unchecked_faults[i].name()));
         read_counter(0, RD_UNCHECKED, code);
         expect_equal($sformatf("RD_UNCHECKED after an unchecked read with %s", unchecked_faults[i].name()), code,
                      unchecked + 1);
@@ -927,7 +1089,7 @@ package mhx_tests_pkg;
       initialize();
       set_run(1);
       cycles(400);
-      failures0 = 13;
+      failures0 = 14;
       failures1 = 0;
 
       clear_log();
@@ -1550,11 +1712,41 @@ package mhx_tests_pkg;
         dropped[fault_log[i].port]++;
       $display("timeout_shared: %0d/%0d shared completions lost in all", dropped[0], dropped[1]);
       check_failures(dropped[0], dropped[1], "conflict table dead");
+
+      // every timed-out tag stays out of use through an initialization, and every other tag can still be used
+      expect_equal("port 0 tags timed out", quarantined_tags[0], dropped[0]);
+      expect_equal("port 1 tags timed out", quarantined_tags[1], dropped[1]);
+      host_enable = 8'h66;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      timeout_cycles = 4096;
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      initialize();
+      set_run(1);
+      cycles(200);
+      wait_outstanding_full("timed-out tags after an initialization");
+      cycles(200);
+      for (int p = 0; p < PORTS; p++)
+        freeze[p] = 0;
+      stop_and_drain();
+      check_failures(dropped[0], dropped[1], "timed-out tags after an initialization");
+
+      // a core reset frees them
+      write_key();
+      core_reset();
+      wait_until_ready();
+      restart_after_core_reset("timeout_shared");
+      wait_outstanding_full("timed-out tags after a core reset");
+      for (int p = 0; p < PORTS; p++)
+        freeze[p] = 0;
+      stop_and_drain();
+      check_clean("timed-out tags after a core reset");
     endtask
 
     static task automatic test_windows_key();
       logic [31:0] status;
       int seen;
+      int wanted [HOSTS];
+      int values [PORTS][COUNTERS];
       watchdog_limit = 40000;
       drain_cycles = 512;
       for (int p = 0; p < PORTS; p++) begin
@@ -1614,6 +1806,46 @@ package mhx_tests_pkg;
       if (status[ST_KEY_STALE])
         fail("key stale after a pending initialization");
       check_clean("moved windows after initialization");
+
+      // every line of all 4,096 golden indices written, then read after an initialization with a new key: the device
+      // still returns the old data, which must count as unchecked
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].priv.size_log2 = 9;
+        host_config[h].priv.index_base = h * 512;
+        host_config[h].mode = 0;
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].count = 512;
+        wanted[h] = 512;
+      end
+      program_all();
+      initialize();
+      clear_observations();
+      set_run(1);
+      wait_hosts_done(wanted, 8000, "writes of every golden index");
+      stop_and_drain();
+      expect_equal("lines written over every golden index", write_lines.size(), 4096);
+      key = 64'h3C96_0FF0_A55A_C33C;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].write_weight = 0;
+        program_stream(h);
+      end
+      initialize();
+      clear_counters();
+      set_run(1);
+      wait_hosts_done(wanted, 8000, "reads of every golden index");
+      stop_and_drain();
+      check_counters();
+      check_clean("reads of every golden index after an initialization");
+      read_counters(values);
+      expect_equal("RD_UNCHECKED over every golden index", values[0][RD_UNCHECKED] + values[1][RD_UNCHECKED], 4096);
+      expect_equal("RD_PASS over every golden index", values[0][RD_PASS] + values[1][RD_PASS], 0);
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].priv.index_base = h * 384;
+        host_config[h].alternation = 1;
+        host_config[h].write_weight = 8;
+        host_config[h].count = 0;
+      end
 
       // with a fresh key, a device that loses writes after a core reset is caught
       set_run(1);
