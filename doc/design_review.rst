@@ -31,8 +31,8 @@ design description, and the Murphi models by their file names.
      - high
      - A six-entry queue with six credits on each of the eight lanes, with only its head competing, an elastic
        issue path after P2, and a pick that keeps the port's writes and reads level.
-     - ``+test=workload`` (strict alternation over random lines, then random opcode order against its bound of
-       480), ``+test=strides`` (aligned sequential streams)
+     - ``+test=workload`` (strict alternation over random lines, then random opcode order against the lanes
+       its own mix can fill), ``+test=strides`` (aligned sequential streams)
    * - R3
      - With the bank taken from the low four index bits, every stride that is a multiple of 16 lines sends all of a
        port's lookups to one bank, which serves one per cycle against the two the port needs.

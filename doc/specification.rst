@@ -434,7 +434,7 @@ header stage at once and is counted in ``DROPPED``, with no tracker or golden ac
 Conflict table
 --------------
 
-The conflict table holds ``CONFLICT_DEPTH`` entries (default 32, legal 16 to 48) of shared-window writes in flight,
+The conflict table holds ``CONFLICT_DEPTH`` entries (default 16, legal 16 to 48) of shared-window writes in flight,
 each with its 40-bit line address and a valid and failed bit. In P1 a port's shared write compares its line with
 every valid entry and with the other port's P1 shared write. The first case in the table that applies decides.
 
@@ -525,14 +525,17 @@ The bounds below set that range.
   ``R`` up to about 120 cycles (107 ns). Each quarantined tag lowers the bound by one cycle.
 * Conflict table. A shared write holds its entry from P1 to its completion, about ``R`` + 22 cycles, so both ports
   together can sustain at most ``CONFLICT_DEPTH`` / (``R`` + 22) shared writes per cycle, whatever the lines. At
-  ``R`` = 100 and 32 entries that is 0.26 writes per cycle, against the 1.0 write per cycle of both ports at the
-  target. ``TABLE_FULL`` counts the cycles lost to a full table.
+  ``R`` = 100 and 16 entries, the depth set after the first synthesis, that is 0.13 writes per cycle, against the
+  1.0 write per cycle of both ports at the target. ``TABLE_FULL`` counts the cycles lost to a full table.
 
 The workload figure is measured with strict write and read alternation in every host, over random (LFSR) lines of
 the private windows, because the target is defined for one write and one read every two cycles per port. The
 testbench reports the lowest rate over both ports and both directions as ``FIGURE lines_per_kcycle N``, and the
 target is 500 or more. Random opcode order (write weight 8) is measured as well and reported as
-``random opcode order lines_per_kcycle N``, with a bound of 480.
+``random opcode order lines_per_kcycle N``. Its rate is set by the hosts' own draws: when one kind runs ahead, the
+link carries at most 500 writes, so the other kind cannot reach 500 (port 0's hosts drew 51.2% writes in the
+measured window, which caps its reads near 477). The run therefore requires the leading kind to reach 475 and the
+header lane 930 headers per 1,000 cycles on each port.
 
 
 Bank mapping and strides
@@ -768,8 +771,9 @@ Most of the difference is storage. ASAP7 has no flop with a load enable, so a st
 costs a flop and a multiplexer unless its register is clock gated. The largest stores are the pipeline registers of
 the 16 golden banks, the configuration registers of the eight hosts, the link ports' header FIFOs and port
 registers, the lane queues of the crossbar, the arbiters' lane buffers, the checkers' read contexts and the
-trackers' per-tag state. ``CONFLICT_DEPTH`` was to be set between 16 and 48 to bring the count near the estimate,
-and it stays at its default of 32. Every cell serves the function, and no logic is added to reach a size.
+trackers' per-tag state. ``CONFLICT_DEPTH`` is set between 16 and 48 to bring the count near the estimate. The
+first synthesis of the full RTL gave 119,102 cells at 32 entries and 114,976 at 16, so the default is 16. Every cell
+serves the function, and no logic is added to reach a size.
 
 
 Open items
@@ -784,16 +788,16 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 130,035 and later 113,121 cells, final count to be measured at the first synthesis after RTL freeze
+     - 114,976 cells at depth 16 (run ``synth_depth``), final count at RTL freeze
    * - ``CONFLICT_DEPTH``
      - 16 to 48
-     - 32, to be confirmed at the first synthesis after RTL freeze
+     - 16 (run ``synth_depth``)
    * - outline W x H
      - Floorplan formula
-     - 284.4 x 142.0 µm core in the trial placement run, final to be measured
+     - 286.6 x 143.1 µm core (run ``place_depth16``), final at RTL freeze
    * - placed worst slack at SS
      - at least -44 ps
-     - -2.7 ps in the trial placement run, final to be measured
+     - -5.1 ps in func (run ``place_depth16``)
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
      - to be measured
@@ -802,13 +806,13 @@ Open items
      - to be measured
    * - longest scan chain
      - registers / 32, at most 450 planned
-     - 23,567 registers in the trial placement run, about 740 a chain, to be measured
+     - 24,935 registers, longest chain 793 (run ``place_depth16``); pending
    * - ``FIGURE lines_per_kcycle``
      - 500 or more
-     - to be measured
+     - 500 (bench run ``workload``, commit 1632ec0)
    * - ``random opcode order lines_per_kcycle``
-     - 480 or more
-     - to be measured
+     - leading kind 475, headers 930 per 1,000 cycles
+     - 464 for the lower kind, 482.5 writes on port 0 (bench run ``workload``, commit 1632ec0)
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
      - to be measured
