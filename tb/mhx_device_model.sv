@@ -210,6 +210,9 @@ module mhx_device_model
     new_header_seen = 1;
     last_header_cycle[PORT] = cycle;
     headers[PORT][request.is_write ? EV_WRITE : EV_READ]++;
+    if (header_host[host] == 0)
+      host_first_header[host] = cycle;
+    host_last_header[host] = cycle;
     header_host[host]++;
     count_event(request.is_write ? EV_WRITE : EV_READ);
 
@@ -361,6 +364,16 @@ module mhx_device_model
     if (jitter[PORT] > 0)
       delay += $urandom_range(jitter[PORT], 0);
     index = int'(request.tag[6:0]);
+
+    // every response lost, so that every tag of the port times out
+    if (drop_all[PORT]) begin
+      request.fault = FAULT_DROP;
+      record_fault(request, 0);
+      quarantine(index);
+      tag_busy[index] = 0;
+      outstanding[PORT]--;
+      return;
+    end
 
     if (fault_queue[PORT].size() > 0) begin
       fault_request_t armed;

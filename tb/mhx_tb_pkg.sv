@@ -219,6 +219,7 @@ package mhx_tb_pkg;
   bit freeze [PORTS];
   bit starve_beats [PORTS];
   bit starve_headers [PORTS];
+  bit drop_all [PORTS];
   bit lose_writes;
   bit default_ops_allowed;
   bit random_devload;
@@ -229,6 +230,8 @@ package mhx_tb_pkg;
   // device observations
   int headers [PORTS][4];
   int header_host [HOSTS];
+  longint host_first_header [HOSTS];
+  longint host_last_header [HOSTS];
   int shared_writes;
   int devload_count [PORTS];
   int failed_reads [PORTS];
@@ -396,6 +399,7 @@ package mhx_tb_pkg;
       s2m_stalls[p] = 0;
       m2s_dry[p] = 0;
       starve_headers[p] = 0;
+      drop_all[p] = 0;
       for (int k = 0; k < 4; k++) begin
         event_count[p][k] = 0;
         event_first[p][k] = 0;
@@ -414,8 +418,11 @@ package mhx_tb_pkg;
       failed_reads[p] = 0;
       drained[p] = 0;
     end
-    for (int h = 0; h < HOSTS; h++)
+    for (int h = 0; h < HOSTS; h++) begin
       header_host[h] = 0;
+      host_first_header[h] = 0;
+      host_last_header[h] = 0;
+    end
     shared_writes = 0;
     write_lines.delete();
   endfunction

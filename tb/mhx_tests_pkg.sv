@@ -594,12 +594,12 @@ package mhx_tests_pkg;
       real lowest;
       string name;
       int wanted [HOSTS];
-      watchdog_limit = 30000;
+      watchdog_limit = 90000;
       power_up();
-      for (int phase = 0; phase < 4; phase++) begin
+      for (int phase = 0; phase < 3; phase++) begin
         if (phase > 0)
           stop_and_drain();
-        name = phase == 0 ? "aligned" : phase == 1 ? "stride16" : phase == 2 ? "stride64" : "one bank";
+        name = phase == 0 ? "aligned" : phase == 1 ? "stride16" : "stride64";
         for (int h = 0; h < HOSTS; h++) begin
           host_config[h].alternation = 1;
           case (phase)
@@ -615,17 +615,11 @@ package mhx_tests_pkg;
               host_config[h].priv.size_log2 = 8;
               host_config[h].priv.index_base = h * 384;
             end
-            2: begin
+            default: begin
               host_config[h].mode = 1;
               host_config[h].stride = 64;
               host_config[h].priv.size_log2 = 8;
               host_config[h].priv.index_base = h * 384;
-            end
-            default: begin
-              // indices 0x000, 0x011 ... 0x077 are all on bank 0
-              host_config[h].mode = 0;
-              host_config[h].priv.size_log2 = 0;
-              host_config[h].priv.index_base = h * 'h11;
             end
           endcase
         end
@@ -634,24 +628,32 @@ package mhx_tests_pkg;
         clear_counters();
         set_run(1);
         measure(600, 3000, name, lowest);
-        if (phase < 3) begin
-          $display("strides %s lines_per_kcycle %0d", name, int'($floor(lowest)));
-          if (lowest < 500.0)
-            fail($sformatf("strides %s: %0.1f lines per 1000 cycles, below 500", name, lowest));
-        end else begin
-          // one lookup per bank per cycle, and a write and a read take four, so two ports on one bank get 125 lines
-          // per 1000 cycles each way
-          $display("strides %s lines per 1000 cycles %0.1f, bank bound 125", name, lowest);
-          check_bank_bound(name, 125.0);
-          for (int p = 0; p < PORTS; p++)
-            if (rate(p, EV_WRITE) > 126.0 || rate(p, EV_READ) > 126.0)
-              fail($sformatf("strides %s: port %0d moves %0.1f writes and %0.1f reads per 1000 cycles, above one bank",
-                             name, p, rate(p, EV_WRITE), rate(p, EV_READ)));
-        end
+        $display("strides %s lines_per_kcycle %0d", name, int'($floor(lowest)));
+        if (lowest < 500.0)
+          fail($sformatf("strides %s: %0.1f lines per 1000 cycles, below 500", name, lowest));
       end
       stop_and_drain();
       check_counters();
       check_clean("strides");
+
+      // each bank in turn, every host on one line of it (index {h, h ^ bank})
+      for (int bank = 0; bank < 16; bank++) begin
+        name = $sformatf("bank %0d", bank);
+        for (int h = 0; h < HOSTS; h++) begin
+          host_config[h].mode = 0;
+          host_config[h].priv.size_log2 = 0;
+          host_config[h].priv.index_base = (h << 4) | (h ^ bank);
+          register_write(host_register(h, HOST_PRIV_CFG), {4'd0, 12'(host_config[h].priv.index_base), 12'd0, 4'd0});
+        end
+        initialize();
+        clear_counters();
+        set_run(1);
+        measure(1000, 800, name, lowest);
+        check_bank_share(name);
+        stop_and_drain();
+        check_counters();
+        check_clean(name);
+      end
 
       // a stride of 0x110 stays on one bank for its first 16 requests, and bases j and 0x808 + j walk the same banks
       // without sharing an index, so each run start puts host h and host h + 4 on one bank for 32 requests
@@ -684,6 +686,17 @@ package mhx_tests_pkg;
       stop_and_drain();
       check_counters();
       check_clean("stride272 bursts");
+    endtask
+
+    // the bank serves one lookup per cycle, shared in turn by the eight lanes that want it (issue write, issue read,
+    // write completion and read completion of each port), so each lane gets 125 per 1000 cycles
+    static task automatic check_bank_share(string name);
+      string kinds [4] = '{"writes", "read requests", "read data", "completions"};
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          if (rate(p, k) < 122.5 || rate(p, k) > 127.5)
+            fail($sformatf("strides %s: port %0d moves %0.1f %s per 1000 cycles, its share of the bank is 125", name, p,
+                           rate(p, k), kinds[k]));
     endtask
 
     // every port at least at the bank bound each way
@@ -748,6 +761,36 @@ package mhx_tests_pkg;
       end while (!done);
     endtask
 
+    // a host with only shared writes is picked once every three cycles from the run start to its last accepted pick,
+    // and every pick that did not reach the device as a write was a retry
+    static task automatic check_retries(logic [7:0] writers, string what);
+      int retries;
+      int writes;
+      longint first;
+      real picks;
+      first = -1;
+      for (int h = 0; h < HOSTS; h++)
+        if (writers[h] && (first < 0 || host_first_header[h] < first))
+          first = host_first_header[h];
+      picks = 0.0;
+      writes = 0;
+      for (int h = 0; h < HOSTS; h++)
+        if (writers[h]) begin
+          picks += real'(host_last_header[h] - first) / 3.0 + 1.0;
+          writes += header_host[h];
+        end
+      retries = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int value;
+        read_counter(p, RETRIES, value);
+        retries += value;
+      end
+      $display("%s: %0d writes, %0d retries, %0.1f picks expected", what, writes, retries, picks);
+      if (real'(retries + writes) > picks + 2.0 || real'(retries + writes) < picks - 2.0)
+        fail($sformatf("%s: %0d writes and %0d retries, for %0.1f picks at one every three cycles", what, writes,
+                       retries, picks));
+    endtask
+
     static task automatic test_conflict();
       int values [PORTS][COUNTERS];
       int wanted [HOSTS];
@@ -757,7 +800,7 @@ package mhx_tests_pkg;
       real bound;
       int window;
       int writes;
-      watchdog_limit = 40000;
+      watchdog_limit = 60000;
       power_up();
 
       // one shared line
@@ -867,7 +910,36 @@ package mhx_tests_pkg;
           if (!write_lines.exists(line) || write_lines[line] != 96 || write_lines.size() != 1)
             fail($sformatf("conflict one host: one shared line written %0d times in %0d lines, expected 96 times",
                            write_lines.exists(line) ? write_lines[line] : 0, write_lines.size()));
+          check_retries(8'h01, "conflict one host on one line");
         end
+      end
+
+      // each host alone, then two hosts of one port in turn, on the one shared line
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].count = 16;
+        program_stream(h);
+      end
+      for (int round = 0; round < 12; round++) begin
+        logic [7:0] writers;
+        int writes;
+        string name;
+        writers = round < 8 ? 8'(1 << round) : 8'(3 << (2 * (round - 8)));
+        name = $sformatf("conflict writers %b on one line", writers);
+        host_enable = writers;
+        register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+        for (int h = 0; h < HOSTS; h++)
+          wanted[h] = writers[h] ? 16 : 0;
+        clear_counters();
+        set_run(1);
+        wait_hosts_done(wanted, 4000, name);
+        stop_and_drain();
+        check_counters();
+        check_clean(name);
+        writes = write_lines.exists(line) ? write_lines[line] : 0;
+        if (writes != 16 * $countones(writers) || write_lines.size() != 1)
+          fail($sformatf("%s: line written %0d times in %0d lines, expected %0d times", name, writes,
+                         write_lines.size(), 16 * $countones(writers)));
+        check_retries(writers, name);
       end
       for (int p = 0; p < PORTS; p++)
         round_trip[p] = 40;
@@ -1626,7 +1698,7 @@ package mhx_tests_pkg;
       logic [39:0] line;
       logic [31:0] status;
       fault_record_t record;
-      watchdog_limit = 30000;
+      watchdog_limit = 50000;
       timeout_cycles = 128;
       check_streams = 0;
       for (int p = 0; p < PORTS; p++)
@@ -1740,6 +1812,107 @@ package mhx_tests_pkg;
         freeze[p] = 0;
       stop_and_drain();
       check_clean("timed-out tags after a core reset");
+      every_tag_times_out();
+    endtask
+
+    // every response of one port lost: each of its 128 tags times out once and stays out of use until a core reset,
+    // while the other port runs on at full rate
+    static task automatic every_tag_times_out();
+      int timed_out [TAGS];
+      int first;
+      int other;
+      int sent;
+      string name;
+      real lowest;
+      logic [31:0] status;
+      fault_record_t record;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 2;
+        host_config[h].alternation = 1;
+        host_config[h].shared_weight = 0;
+        host_config[h].count = 0;
+      end
+      host_enable = 8'hFF;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 100;
+      timeout_cycles = 64;
+      program_all();
+      for (int port = 0; port < PORTS; port++) begin
+        other = 1 - port;
+        name = $sformatf("port %0d with every response lost", port);
+        register_write(REG_TIMEOUT, 32'(timeout_cycles));
+        initialize();
+        clear_counters();
+        clear_log();
+        first = fault_log.size();
+        drop_all[port] = 1;
+        set_run(1);
+        measure(600, 1500, name, lowest);
+        sent = headers[port][EV_WRITE] + headers[port][EV_READ];
+        if (sent != TAGS)
+          fail($sformatf("%s: %0d requests sent, expected one for each of the %0d tags", name, sent, TAGS));
+        if (block_header_credits[port] == 0 || block_beat_credits[port] < 2)
+          fail($sformatf("%s: the device held back credits (%0d headers, %0d beats)", name,
+                         block_header_credits[port], block_beat_credits[port]));
+        if (rate(other, EV_WRITE) < 500.0 || rate(other, EV_DRS) < 500.0)
+          fail($sformatf("%s: port %0d moves %0.1f writes and %0.1f reads per 1000 cycles, below 500", name, other,
+                         rate(other, EV_WRITE), rate(other, EV_DRS)));
+
+        // the device dropped each tag once, and the block timed out every one of them
+        for (int i = 0; i < TAGS; i++)
+          timed_out[i] = 0;
+        for (int i = first; i < fault_log.size(); i++)
+          if (fault_log[i].port == port)
+            timed_out[fault_log[i].tag_index]++;
+          else
+            fail($sformatf("%s: port %0d response lost", name, other));
+        for (int i = 0; i < TAGS; i++)
+          if (timed_out[i] != 1)
+            fail($sformatf("%s: tag %0d sent %0d times", name, i, timed_out[i]));
+
+        // a time-out on a port at full rate may wait for a cycle with no response, so the counts are read when idle
+        stop_and_drain();
+        if (port == 0)
+          check_failures(TAGS, 0, name);
+        else
+          check_failures(0, TAGS, name);
+        axi_read(REG_FAIL_STATUS, status);
+        record = fault_log[first];
+        for (int i = first; i < fault_log.size(); i++)
+          if (fault_log[i].tag_index == int'(status[15:9]))
+            record = fault_log[i];
+        expect_log(name, CODE_TIMEOUT, port, record.host, record.tag_index, {1'b0, record.line}, -1, -1, -1);
+
+        // a core reset frees the tags, and the port runs again on all 128 of them
+        drop_all[port] = 0;
+        register_write(REG_TIMEOUT, 4096);
+        write_key();
+        core_reset();
+        wait_until_ready();
+        restart_after_core_reset(name);
+        wait_outstanding_full($sformatf("%s, after a core reset", name));
+        for (int p = 0; p < PORTS; p++)
+          freeze[p] = 0;
+        stop_and_drain();
+        check_counters();
+        check_clean($sformatf("%s, after a core reset", name));
+      end
+
+      // a tag times out at the third tick after its allocation, so a response that the device sends less than two
+      // epochs after the request beats it at every phase of the tick, as long as the block takes no more than ten
+      // cycles of its own from the allocation to the pins and back
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      for (int p = 0; p < PORTS; p++) begin
+        round_trip[p] = 2 * timeout_cycles - 16;
+        jitter[p] = 6;
+      end
+      initialize();
+      clear_counters();
+      set_run(1);
+      cycles(3000);
+      stop_and_drain();
+      check_counters();
+      check_clean("responses just inside the time-out");
     endtask
 
     static task automatic test_windows_key();
