@@ -147,6 +147,43 @@ foreach inst [$block getInsts] {
 }
 if {$intruders == 0} { pass "no standard cell over a macro" } else { miss "$intruders standard cells overlap macros" }
 
+# macros inside the core, on the manufacturing grid and apart from each other
+set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+set illegal 0
+foreach keepout $keepouts {
+  lassign $keepout left bottom right top name
+  if {$left < [$core xMin] || $bottom < [$core yMin] || $right > [$core xMax] || $top > [$core yMax]} {
+    miss "$name lies outside the core"
+    incr illegal
+  }
+  if {$grid > 0 && ($left % $grid || $bottom % $grid)} {
+    miss "$name is off the manufacturing grid"
+    incr illegal
+  }
+  foreach other $keepouts {
+    lassign $other other_left other_bottom other_right other_top other_name
+    if {$other_name ne $name && $left < $other_right && $right > $other_left && $bottom < $other_top && $top > $other_bottom} {
+      miss "$name overlaps $other_name"
+      incr illegal
+    }
+  }
+}
+if {$illegal == 0} { pass "macros inside the core, on the grid, apart" }
+
+# supplies: every power and ground pin of every instance on a supply net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      if {$unconnected < 5} { miss "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net" }
+      incr unconnected
+    }
+  }
+}
+if {$unconnected == 0} { pass "every supply pin on a supply net" } elseif {$unconnected > 5} { miss "$unconnected supply pins in all on no supply net" }
+
 # pins: link channels on the south edge in the committed order, everything else on the north edge
 set order {}
 set list_file [open flow/link_pin_order.txt]
