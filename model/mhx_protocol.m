@@ -68,7 +68,7 @@ var
   memory: array [line_t] of data_t;
   written: array [line_t] of boolean;
 
--- helpers
+-- functions
 
 function age(newest: version_t; v: version_t): version_t;
 begin

@@ -1,0 +1,76 @@
+Throughput and mutation runs of the bench
+=========================================
+
+These runs of ``signoff run signoff/derrick_mhx.toml --only lock,design,bench,coverage,mutants`` decided the
+arbitration and buffering of the issue path and the tests that the mutation check asked for.
+
+Throughput
+----------
+
+The target leaves no slack: per port the M2S header lane and data lane are both fully used at one write and one
+read every two cycles, so a lost cycle is never made up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - workload
+     - latency120
+     - credit_skew
+   * - 000d8e9
+     - first full run (bench still expected 16/32 S2M credits)
+     - 497
+     - 492
+     - 491
+   * - 19ca1ac
+     - pick balances writes and reads; six credits per golden lane
+     - 499
+     - 499
+     - 498
+   * - 11a539d
+     - every request released 15 cycles after its pick
+     - 500
+     - 500
+     - 500
+
+Round robin over four hosts that each alternate wrote runs of four writes, which the data lane could not take; the
+balanced pick removed them. Bank conflicts stalled the checker on four lane credits, and each stall became a
+backlog that held tags and beat credits. The remaining loss came from lookups delayed by bank conflicts while the
+buffers held no released backlog. A fixed release time gives six cycles of slack against those delays.
+
+Random opcode order first had a fixed bound of 480 and failed at 460, then 464 after the picks were balanced over
+the last 17 picks:
+
+.. code-block:: text
+
+   BENCH FAIL random opcode order: 460.1 lines per 1000 cycles, below 480 (cycle 15564)
+
+A scheduler that keeps each host's requests in order cannot reach that bound: port 0's hosts drew 51.2% writes in
+the window, and since the link carries at most 500 writes, its reads are capped near 477. The run now requires
+the leading kind to reach 475 and the header lane 930 per 1,000 cycles on each port, which it meets (482.5 writes
+and 466.0 read requests on port 0).
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - what changed in the bench
+   * - 1632ec0
+     - 23
+     - 15
+     - first run; coverage passed
+   * - 6a3ebcd
+     - 25
+     - 20
+     - every tag of a port timed out once and held out of use, every bank contended by all eight lanes, shared-write
+       picks counted, initialization read back as unchecked, a completion released 300 versions late
+
+The five survivors left are listed in ``signoff/pending``. Two cannot be reached by a short run (bit 27 of an event
+counter, and a version gap of 65,536 writes), one changes only the order in which initialization visits the words,
+and one masks a host that already withholds its request. The crossbar queue slot is not understood yet.

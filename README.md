@@ -26,9 +26,9 @@ yellow, register block purple, conflict table cyan; macros dark with their pin e
 | pins | link channels south in transaction-layer order | 1,360 pins in the committed order | place_depth16 | 5045e58 |
 | scan | 32 chains of at most 450 | 32 chains, longest 793 (pending) | place_depth16 | 5045e58 |
 | Vt mix | SLVT at most 35% of instances | 7% at placement | trial_place | da2cf56 |
-| bench | every run passes | 12 of 12 runs pass | signoff bench | cdb3b10 |
+| bench | every run passes | 12 of 12 runs pass | signoff bench | 6a3ebcd |
 | coverage | 90% of lines and branches | passed | signoff coverage | 1632ec0 |
-| mutants | 26 of 30 and 14 of 20 caught | 23 of 30 and 15 of 20 (pending) | signoff mutants | cdb3b10 |
+| mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (pending) and 20 of 20 | signoff mutants | 6a3ebcd |
 | routing, DRC, LVS, IR drop, hold at FF | | not run | | |
 
 ## Closed and open
