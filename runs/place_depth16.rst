@@ -37,4 +37,9 @@ configuration gave for the functional mode alone; the entry now covers both mode
 .. image:: ../doc/images/placed.png
    :width: 600
 
+CI repeated the flow on a clean checkout of commit a340a55, after the supplies of repair cells were connected:
+114,877 cells at synthesis, the same placed timing (func WNS -5.1 ps, TNS -28.6 ps; shift +837.1 ps), the floorplan
+check passed with the chain length pending, and ``signoff run --early`` passed lock, placement, exceptions,
+constrained and sdc.
+
 Not run: clock tree, routing, hold repair.

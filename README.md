@@ -7,24 +7,25 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![placed design](doc/images/placed.png)
 
-Placed design at `CONFLICT_DEPTH` 16 (run `place_depth16`): port 0 red, port 1 blue, golden image green, hosts
+Placed design at `CONFLICT_DEPTH` 16 (run `ci_place`, commit a340a55): port 0 red, port 1 blue, golden image green, hosts
 yellow, register block purple, conflict table cyan; macros dark with their pin edge in yellow.
 
-**Status: not signed off.** The design is placed on its floorplan. The clock tree, routing, GDS and the full
-`signoff run` have not been run yet. The figures below come from the runs named, on the commits named.
+**Status: not signed off.** The design is placed on its floorplan. One stock clock-tree attempt was stopped in hold
+repair (`runs/cts_try.rst`); routing, GDS and the full `signoff run` have not been run. The figures below come from
+the runs named, on the commits named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | placed func WNS -5.1 ps, TNS -28.6 ps (goal before routing: -44 ps) | place_depth16 | 5045e58 |
-| AXI clock | 1,777.8 ps | placed worst setup +109.3 ps | place_depth16 | 5045e58 |
-| scan shift | 10 ns | placed worst setup +837.1 ps | place_depth16 | 5045e58 |
+| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | placed func WNS -5.1 ps, TNS -28.6 ps (goal before routing: -44 ps) | ci_place | a340a55 |
+| AXI clock | 1,777.8 ps | placed worst setup +109.3 ps | ci_place | a340a55 |
+| scan shift | 10 ns | placed worst setup +837.1 ps | ci_place | a340a55 |
 | throughput | 500 lines per 1,000 cycles per port each way | 500 (bench FIGURE) | bench workload | 1632ec0 |
-| outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um, 2.003:1, 52.1% | place_depth16 | 5045e58 |
-| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,976 at depth 16, 119,102 at depth 32 | synth_depth | 5045e58 |
-| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | place_depth16 | 5045e58 |
-| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending) | place_depth16 | 5045e58 |
+| outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um, 2.003:1, 52.1% | ci_place | a340a55 |
+| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,877 at depth 16 (119,102 at depth 32 in run synth_depth, 5045e58) | ci_place | a340a55 |
+| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | ci_place | a340a55 |
+| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending) | ci_place | a340a55 |
 | Vt mix | SLVT at most 35% of instances | 7% at placement | trial_place | da2cf56 |
 | bench | every run passes | 12 of 12 runs pass | signoff bench | 6a3ebcd |
 | coverage | 90% of lines and branches | passed | signoff coverage | 1632ec0 |
@@ -37,8 +38,8 @@ Closed: the specification and interface documents, the review table, the protoco
 RTL at full size with all 20 macros, the testbench with twelve runs, the constraints of both modes, and the flow
 through placement on the designed floorplan with placed timing within 5% of the period.
 
-Open, each listed in `signoff/pending`: the mutation score, the scan chain length. Not started: clock tree,
-routing, GDS, the full sign-off run in both modes, RTL freeze. The cell count lies more than twice above the
+Open, each listed in `signoff/pending`: the mutation score, the scan chain length. Still to do: the planned clock
+tree, routing, GDS, the full sign-off run in both modes, and RTL freeze. The cell count lies more than twice above the
 estimate; the reasons are in the specification, section Cell count.
 
 ## Use
