@@ -70,7 +70,16 @@ Mutants
      - 20
      - every tag of a port timed out once and held out of use, every bank contended by all eight lanes, shared-write
        picks counted, initialization read back as unchecked, a completion released 300 versions late
+   * - next commit
+     - 26
+     - 20
+     - a completion released across the 65,536 boundary of a line's version, then a stale read
 
-The five survivors left are listed in ``signoff/pending``. Two cannot be reached by a short run (bit 27 of an event
-counter, and a version gap of 65,536 writes), one changes only the order in which initialization visits the words,
-and one masks a host that already withholds its request. The crossbar queue slot is not understood yet.
+The survivor in a bank's upper version-difference bit led to a boundary case in the faults run: a line's version
+crosses 65,536 while a completion with a borrow in the low byte is released, and a stale read after it must fail
+with code 2 (seen 65,533, lo 65,534, hi 65,540). It costs about 2 s of the run's time and catches that mutant, which
+brings the count to 26 of 30 and 20 of 20, both above their bars.
+
+Four survivors remain: bit 27 of an event counter (no short run reaches it), the order in which initialization
+visits the words (no visible effect), the arbiter's mask of a host whose shared write is in P1 (the host already
+withholds its request then), and one crossbar queue slot's stored bank bit, which is not understood yet.

@@ -55,6 +55,7 @@ module mhx_device_model
   // responses, kept by the memory side across a controller reset
   response_t wheel [WHEEL][$];
   response_t ready [$];
+  response_t held [$];
 
   // reset checks at the pins
   longint reset_fall;
@@ -193,6 +194,7 @@ module mhx_device_model
     request.line = header[67:28];
     request.version = int'(header[88:68]);
     request.fault = FAULT_NONE;
+    request.replay_version = 0;
     request.generation = generation;
     request.copy = 0;
     sequence_number = int'(header[95:89]);
@@ -344,7 +346,27 @@ module mhx_device_model
       write_lines[request.line]++;
     else
       write_lines[request.line] = 1;
-    schedule(request);
+
+    if (hold_write[PORT].exists(request.version)) begin
+      hold_write[PORT].delete(request.version);
+      held.push_back(request);
+      held_writes[PORT]++;
+    end else begin
+      schedule(request);
+    end
+  endfunction
+
+  // a version not yet held waits in the release list until its write arrives
+  function automatic void release_writes();
+    for (int i = release_write[PORT].size() - 1; i >= 0; i--)
+      for (int k = 0; k < held.size(); k++)
+        if (held[k].version == release_write[PORT][i]) begin
+          schedule(held[k]);
+          held.delete(k);
+          release_write[PORT].delete(i);
+          held_writes[PORT]--;
+          break;
+        end
   endfunction
 
   function automatic logic [63:0] response_header(response_t request, bit drs);
@@ -384,6 +406,7 @@ module mhx_device_model
           && (armed.want_checked < 0 || armed.want_checked == int'(request.version != 0))) begin
         void'(fault_queue[PORT].pop_front());
         request.fault = armed.kind;
+        request.replay_version = armed.replay_version;
         case (armed.kind)
           FAULT_DELAY: begin
             delay += armed.delay;
@@ -480,6 +503,8 @@ module mhx_device_model
           else
             fail($sformatf("port %0d bench error: no older version of line %h", PORT, request.line));
         end
+        FAULT_REPLAY:
+          data = build_line(data[63:61], request.replay_version, data[39:0], inuse_key);
         FAULT_VERSION:
           data = build_line(data[63:61], (int'(data[60:40]) + 3) & VERSION_MASK, data[39:0], inuse_key);
         FAULT_CORRUPT:
@@ -496,6 +521,9 @@ module mhx_device_model
         if (request.version != 0 || request.fault inside {FAULT_FIELD, FAULT_META, FAULT_LD_ID, FAULT_LINE_ECHO})
           failed_reads[PORT]++;
       end
+      if (request.fault == FAULT_REPLAY)
+        record_fault(request, request.replay_version);
+      read_seen[PORT] = int'(data[60:40]);
       beat_queue.push_back(data[255:0]);
       beat_queue.push_back(data[511:256]);
       s2m_credits_held[PORT][1] -= 2;
@@ -642,6 +670,7 @@ module mhx_device_model
       if (measuring && (block_header_credits[PORT] == 0 || block_beat_credits[PORT] < 2))
         m2s_dry[PORT]++;
       expire_tags();
+      release_writes();
       if (m2s_hdr_valid)
         receive_header();
       if (m2s_data_valid)

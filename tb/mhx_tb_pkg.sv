@@ -119,6 +119,7 @@ package mhx_tb_pkg;
     FAULT_DELAY,
     FAULT_DROP,
     FAULT_STALE,
+    FAULT_REPLAY,
     FAULT_VERSION,
     FAULT_CORRUPT,
     FAULT_WRITER,
@@ -142,6 +143,7 @@ package mhx_tb_pkg;
     int host;
     int delay;
     int want_checked;
+    int replay_version;
   } fault_request_t;
 
   // what the device actually did
@@ -168,6 +170,7 @@ package mhx_tb_pkg;
     int version;
     fault_t fault;
     int delay;
+    int replay_version;
     int generation;
     bit copy;
   } response_t;
@@ -224,6 +227,11 @@ package mhx_tb_pkg;
   bit default_ops_allowed;
   bit random_devload;
   fault_request_t fault_queue [PORTS][$];
+
+  // write completions held by version, with their data applied, until their version is released
+  bit hold_write [PORTS][int];
+  int release_write [PORTS][$];
+  int held_writes [PORTS];
   fault_record_t fault_log [$];
   logic [63:0] extra_header [PORTS][$];
 
@@ -235,6 +243,7 @@ package mhx_tb_pkg;
   int shared_writes;
   int devload_count [PORTS];
   int failed_reads [PORTS];
+  int read_seen [PORTS];
   int drained [PORTS];
   int outstanding [PORTS];
   int quarantined_tags [PORTS];
@@ -400,6 +409,8 @@ package mhx_tb_pkg;
       m2s_dry[p] = 0;
       starve_headers[p] = 0;
       drop_all[p] = 0;
+      release_write[p].delete();
+      held_writes[p] = 0;
       for (int k = 0; k < 4; k++) begin
         event_count[p][k] = 0;
         event_first[p][k] = 0;

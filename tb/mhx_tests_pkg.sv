@@ -438,9 +438,9 @@ package mhx_tests_pkg;
     endtask
 
     static task automatic arm(int port, fault_t kind, int want_write, int want_shared = -1, int host = -1,
-                              int delay = 0, int want_checked = -1);
+                              int delay = 0, int want_checked = -1, int replay_version = 0);
       fault_queue[port].push_back('{kind: kind, want_write: want_write, want_shared: want_shared, host: host,
-                                    delay: delay, want_checked: want_checked});
+                                    delay: delay, want_checked: want_checked, replay_version: replay_version});
     endtask
 
     // lines per 1,000 cycles from the first to the last event inside the window
@@ -1002,7 +1002,7 @@ package mhx_tests_pkg;
       int completions;
       int version;
       logic [31:0] data;
-      watchdog_limit = 40000;
+      watchdog_limit = 180000;
       timeout_cycles = 256;
       for (int p = 0; p < PORTS; p++)
         round_trip[p] = 60;
@@ -1125,6 +1125,86 @@ package mhx_tests_pkg;
                  version_sub(version, 1), version, version);
       check_failures(14, 0, "stale read behind a held completion");
       stop_and_drain();
+
+      // distance across a multiple of 65,536 with a borrow in the low byte: ten writes of versions 65,531 to 65,540
+      // are held and only 65,534 (0xFFFE) completes, so the distance falls from 10 to 6 and lo = 65,534
+      host_config[0].priv.index_base = 10;
+      program_host(0);
+      initialize();
+
+      // epochs far longer than the case, so that no held write times out
+      timeout_cycles = 698965;
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      host_config[0].write_weight = 16;
+      host_config[0].count = 65530;
+      program_stream(0);
+      completions = headers[0][EV_NDR];
+      set_run(1);
+      while (headers[0][EV_NDR] - completions < 65530 && cycle < watchdog_limit - 20000)
+        cycles(64);
+      expect_equal("completions up to version 65,530", headers[0][EV_NDR] - completions, 65530);
+      expect_equal("version before the held writes", shadow_version[line], 65530);
+
+      set_run(0);
+      for (int v = 65531; v <= 65540; v++)
+        hold_write[0][v] = 1;
+      host_config[0].count = 10;
+      program_stream(0);
+      set_run(1);
+      while (held_writes[0] < 10 && cycle < watchdog_limit - 15000)
+        cycles(8);
+      cycles(round_trip[0] + 20);
+      expect_equal("writes held in the device", held_writes[0], 10);
+      expect_equal("version after the held writes", shadow_version[line], 65540);
+      expect_equal("completions with ten writes held", headers[0][EV_NDR] - completions, 65530);
+
+      set_run(0);
+      release_write[0].push_back(65534);
+      while (headers[0][EV_NDR] - completions < 65531 && cycle < watchdog_limit - 10000)
+        cycles(8);
+      cycles(20);
+      expect_equal("held writes after one release", held_writes[0], 9);
+
+      // a copy one version below lo fails as stale, a copy at lo passes
+      host_config[0].write_weight = 0;
+      host_config[0].count = 1;
+      program_stream(0);
+      read_counter(0, RD_PASS, passed);
+      clear_log();
+      first = fault_log.size();
+      arm(0, FAULT_REPLAY, 0, -1, -1, 0, -1, 65533);
+      set_run(1);
+      wait_fault(first + 1, 1000, "read of version 65,533 across 0x1_0000");
+      record = fault_log[first];
+      cycles(round_trip[0] + 60);
+      expect_log("read of version 65,533 across 0x1_0000", CODE_STALE, 0, 0, record.tag_index, {1'b0, line}, 65533,
+                 65534, 65540);
+      failed_reads[0]++;
+      check_failures(15, 0, "read of version 65,533 across 0x1_0000");
+
+      set_run(0);
+      first = fault_log.size();
+      arm(0, FAULT_REPLAY, 0, -1, -1, 0, -1, 65534);
+      set_run(1);
+      wait_fault(first + 1, 1000, "read of version 65,534 across 0x1_0000");
+      cycles(round_trip[0] + 60);
+      check_failures(15, 0, "read of version 65,534 across 0x1_0000");
+      read_counter(0, RD_PASS, code);
+      expect_equal("RD_PASS after the read of version 65,534", code, passed + 1);
+      expect_equal("version seen by the passing read", read_seen[0], 65534);
+
+      set_run(0);
+      for (int v = 65531; v <= 65540; v++)
+        if (v != 65534)
+          release_write[0].push_back(v);
+      while (headers[0][EV_NDR] - completions < 65540 && cycle < watchdog_limit - 5000)
+        cycles(8);
+      expect_equal("completions after the release", headers[0][EV_NDR] - completions, 65540);
+      expect_equal("held writes at the end", held_writes[0], 0);
+      stop_and_drain();
+      check_failures(15, 0, "held writes across 0x1_0000 released");
+      host_config[0].priv.index_base = 0;
+      program_host(0);
       timeout_cycles = 256;
       register_write(REG_TIMEOUT, 32'(timeout_cycles));
 
@@ -1140,7 +1220,7 @@ package mhx_tests_pkg;
         set_run(1);
         wait_fault(first + 1, 1000, unchecked_faults[i].name());
         cycles(round_trip[0] + 60);
-        check_failures(14, 0, $sformatf("unchecked read with %s", unchecked_faults[i].name()));
+        check_failures(15, 0, $sformatf("unchecked read with %s", unchecked_faults[i].name()));
         read_counter(0, RD_UNCHECKED, code);
         expect_equal($sformatf("RD_UNCHECKED after an unchecked read with %s", unchecked_faults[i].name()), code,
                      unchecked + 1);
@@ -1161,7 +1241,7 @@ package mhx_tests_pkg;
       initialize();
       set_run(1);
       cycles(400);
-      failures0 = 14;
+      failures0 = 15;
       failures1 = 0;
 
       clear_log();
