@@ -70,7 +70,7 @@ Mutants
      - 20
      - every tag of a port timed out once and held out of use, every bank contended by all eight lanes, shared-write
        picks counted, initialization read back as unchecked, a completion released 300 versions late
-   * - next commit
+   * - 1862cf7
      - 26
      - 20
      - a completion released across the 65,536 boundary of a line's version, then a stale read
