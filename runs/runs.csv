@@ -4,3 +4,4 @@ synth_depth,5045e58,synthesis,,,,,,,119102 / 114976,"CONFLICT_DEPTH 32 against 1
 place_depth16,5045e58 (+ pick balancing in progress),placement,-5.1,-28.6,-8.9,not routed,not routed,41013,114976,"placed func at SS; shift +837.1 ps; longest scan chain 793"
 cts_try,5045e58 (+ pick balancing in progress),clock tree (stopped in hold repair),,,-1029.2,not routed,not routed,41013,114976,"stock tree; scan_en free in the flow SDC gives SE hold misses on 29318 endpoints"
 ci_place,a340a55,placement,-5.1,-28.6,-8.9,not routed,not routed,41013,114877,"clean checkout under .ci/run: flow through placement, floorplan check and signoff --early pass; supplies connected"
+ci_function,5900f45,function checks,,,,,,,,"lock, design, bench (12 runs), coverage and mutants (26 of 30, 20 of 20) pass on a clean checkout; flow, floorplan check and early pass again"

@@ -27,9 +27,9 @@ the runs named, on the commits named.
 | pins | link channels south in transaction-layer order | 1,360 pins in the committed order | ci_place | a340a55 |
 | scan | 32 chains of at most 450 | 32 chains, longest 793 (pending) | ci_place | a340a55 |
 | Vt mix | SLVT at most 35% of instances | 7% at placement | trial_place | da2cf56 |
-| bench | every run passes | 12 of 12 runs pass | signoff bench | 6a3ebcd |
-| coverage | 90% of lines and branches | passed | signoff coverage | 1632ec0 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | signoff mutants | see runs/bench_rates.rst |
+| bench | every run passes | 12 of 12 runs pass | CI function step | 5900f45 |
+| coverage | 90% of lines and branches | passed | CI function step | 5900f45 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | CI function step | 5900f45 |
 | routing, DRC, LVS, IR drop, hold at FF | | not run | | |
 
 ## Closed and open
