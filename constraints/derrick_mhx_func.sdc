@@ -22,8 +22,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # functional mode: scan multiplexers select D and every clock gate follows its own enable
 # The flow leaves scan_en free instead (FLOW_SCAN_FREE), because the resizer neither buffers a net under case
 # analysis nor repairs hold on the shift paths; the enable then has to reach every SE pin within the cycle.
+# The tester changes scan_en only between shift and capture, with clk stopped, so its hold to the SE pins and clock
+# gates is no functional path; timing it would make the resizer pad every SE pin by an insertion delay.
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
   set_input_delay 0 -clock clk [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
