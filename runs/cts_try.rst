@@ -26,3 +26,34 @@ Fix for the next attempt: give ``scan_en`` an input delay that follows the shift
 hold in the shift mode alone (repair hold there), keep it out of the functional repair, take the register files'
 clock pins off the macro tree as the closing notes describe, and build the plan's trunk and port-register spine
 instead of the stock tree. Not run: routing, hold at FF, port-register skew.
+
+Second attempt
+--------------
+
+With scan_en's hold left untimed in the flow's reading of the constraints (commit 6b6d9f2), the same stock tree on
+the CI placement of commit a340a55 (variant ``cts_try2``) no longer met hold misses on the SE pins first. It built
+separate macro and register trees for both clocks:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 300 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 11899 sinks.
+   [INFO CTS-0011]  Clock net "aclk" for macros has 4 sinks.
+   [INFO CTS-0011]  Clock net "aclk_regs" for registers has 1488 sinks.
+
+Setup with the propagated tree then started far from the placed figure:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2071 endpoints with setup violations.
+          0* | ... | -718.068 |  -186593.3 | ... | 2071 | g_host\[2\].u_host.private_read_offset\[11\]$_SDFFE_PP0P_/D
+       3000* | ... | -545.192 |  -177308.4 | ... | 2071 | g_host\[5\].u_host.request_index\[11\]$_DFF_P_/D
+
+The repair gained 173 ps in 3,000 moves and was stopped as not converging. The worst endpoints are host registers
+that read the configuration registers, which sit on aclk behind the clock gate, and the 264 clock gates of the
+register enables hang on the macro tree with the register files. The gap between those branches and the register
+tree, not logic depth, sets these paths (placed slack was -5.1 ps with ideal clocks).
+
+Next: build the plan's clock structure instead of the stock tree (trunk to the band, the aclk gate near the root,
+clock gates and register files off the macro tree and balanced with the registers they feed), then judge the tree by
+the latency spread at the host and port registers before any repair.

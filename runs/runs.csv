@@ -5,3 +5,4 @@ place_depth16,5045e58 (+ pick balancing in progress),placement,-5.1,-28.6,-8.9,n
 cts_try,5045e58 (+ pick balancing in progress),clock tree (stopped in hold repair),,,-1029.2,not routed,not routed,41013,114976,"stock tree; scan_en free in the flow SDC gives SE hold misses on 29318 endpoints"
 ci_place,a340a55,placement,-5.1,-28.6,-8.9,not routed,not routed,41013,114877,"clean checkout under .ci/run: flow through placement, floorplan check and signoff --early pass; supplies connected"
 ci_function,5900f45,function checks,,,,,,,,"lock, design, bench (12 runs), coverage and mutants (26 of 30, 20 of 20) pass on a clean checkout; flow, floorplan check and early pass again"
+cts_try2,6b6d9f2 (placement of a340a55),clock tree (stopped in setup repair),-545.2,-177308.4,,not routed,not routed,41013,114877,"stock tree with scan_en hold untimed; -718 ps after the tree, -545 ps after 3000 repair moves"
