@@ -281,6 +281,15 @@ module mhx_device_model
       latest = shadow_version.exists(request.line) ? shadow_version[request.line] : 0;
       if (version_sub(latest, request.version) >= (1 << 20))
         fail($sformatf("%s snapshot %0d newer than the latest write %0d", where, request.version, latest));
+
+      // every write completed before the traffic last went idle bounds the snapshot from below
+      if (settled_version.exists(request.line)) begin
+        int behind;
+        behind = version_sub(settled_version[request.line], request.version);
+        if (behind != 0 && behind < (1 << 20))
+          fail($sformatf("%s snapshot %0d older than version %0d, completed before the last idle point", where,
+                         request.version, settled_version[request.line]));
+      end
     end
 
     // sequential and strided streams
@@ -494,6 +503,11 @@ module mhx_device_model
         headers[PORT][EV_NDR]++;
       if (request.generation == generation && !request.copy)
         count_event(EV_NDR);
+
+      // sent within one epoch of its request, so no time-out can have taken the tag first
+      if (request.generation == generation && !request.copy && request.fault inside {FAULT_NONE, FAULT_DELAY}
+          && cycle - tag_sent[index] <= longint'(timeout_cycles))
+        note_done_write(request.line, request.version);
     end else begin
       data = memory.exists(request.line) ? memory[request.line] : unwritten_line(request.line);
       case (request.fault)

@@ -209,6 +209,10 @@ package mhx_tb_pkg;
   logic [511:0] memory [logic [39:0]];
   logic [511:0] memory_previous [logic [39:0]];
   int shadow_version [logic [39:0]];
+
+  // newest write completion per line that the block must have applied, and its value at the last idle point
+  int done_version [logic [39:0]];
+  int settled_version [logic [39:0]];
   bit check_streams;
   int expected_offset [HOSTS][2][2];
 
@@ -452,6 +456,13 @@ package mhx_tb_pkg;
     inuse_shared = shared_window;
     inuse_key = key;
     shadow_version.delete();
+    done_version.delete();
+    settled_version.delete();
+  endfunction
+
+  function automatic void note_done_write(logic [39:0] line, int version);
+    if (!done_version.exists(line) || version_sub(version, done_version[line]) < (1 << 20))
+      done_version[line] = version;
   endfunction
 
 endpackage

@@ -286,6 +286,8 @@ package mhx_tests_pkg;
           if (outstanding[p] != 0 || pending_responses[p] != 0 || extra_header[p].size() != 0
               || cycle - last_header_cycle[p] < 100 || cycle - last_response_cycle[p] < 40)
             idle = 0;
+        if (idle)
+          settled_version = done_version;
         if (cycle - start > limit) begin
           fail($sformatf("traffic did not drain: outstanding %0d/%0d, pending %0d/%0d", outstanding[0],
                          outstanding[1], pending_responses[0], pending_responses[1]));
