@@ -2,10 +2,12 @@ SIGNOFF_CONFIG := signoff/derrick_mhx.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/targets.mk
+include flow/own_checks.mk
 
 .PHONY: all model model-faults bench early check-floorplan ci signoff views clean
 
-all: flow-route
+all: flow-final
 
 # protocol and pipeline models, outside CI
 model:
