@@ -63,10 +63,10 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 356 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# aclk_en leaves a flop of the clock controller beside the block and only feeds the gate near the clock root,
-# which sees clk about one insertion delay before the registers, so the controller gets half the period
-set_input_delay {*}$outside -max 444 [get_ports aclk_en]
-set_input_delay {*}$outside -min 0 [get_ports aclk_en]
+# aclk_en leaves a flop of the clock controller, which sits at the clock's source, and only feeds the gate at the
+# root of the tree, so its budget counts from the clk pin rather than from the registers' mean arrival
+set_input_delay -clock clk -max 444 [get_ports aclk_en]
+set_input_delay -clock clk -min 0 [get_ports aclk_en]
 
 # AXI4-Lite
 set axi_side [at_mean_arrival aclk]

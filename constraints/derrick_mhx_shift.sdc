@@ -55,8 +55,8 @@ set_input_delay {*}$outside -max 356 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 356 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
-set_input_delay {*}$outside -max 444 [get_ports aclk_en]
-set_input_delay {*}$outside -min 0 [get_ports aclk_en]
+set_input_delay -clock clk -max 444 [get_ports aclk_en]
+set_input_delay -clock clk -min 0 [get_ports aclk_en]
 
 set axi_side [at_mean_arrival aclk]
 set_input_delay {*}$axi_side -max 980 $axi_inputs
