@@ -633,6 +633,34 @@ The supply grid uses the M1 and M2 rails, M5 and M6 straps at 5.4 µm pitch, and
 supply pins. The macros take their M4 supply pins from the M5 straps above them.
 
 
+Clock tree
+----------
+
+One tree carries ``clk`` from its north-edge pin. The tree builder makes an H-tree of ``BUFx24`` buffers over the
+registers and a subtree below each of the 264 clock gates, and inserts delay buffers so that gated and free
+registers arrive together. Three parts of the structure are set by the flow around it (``flow/clock_prepare.tcl``
+and ``flow/clock_finish.tcl``):
+
+* The register files' clock pins are taken off the clock before the tree is built, since the builder would put
+  them on a macro tree of their own. Afterwards each register file gets a ``BUFx24`` of its own, fed from a net of
+  the free-running ``clk`` tree within 30 µm (never from behind a clock gate or from ``aclk``). The tap is chosen by
+  the arrival measured at the macro, aiming 60 ps ahead of the mean arrival at the ``clk`` registers, so that the
+  50 ps hold of the macro inputs is met by the clock rather than by hold buffers.
+* The builder treats the AXI clock gate as a register and pads its clock input with a chain of delay buffers up to
+  the registers' latency, with the whole ``aclk`` subtree then coming on top. The gate is moved back to the point
+  of the ``clk`` tree that lines its registers up with the ``clk`` registers, which is the root net itself, and the
+  delay buffers left without load are removed.
+* Each scan chain is reordered by clock leaf (``flow/scan_reorder.tcl``): it keeps its registers, and visits the
+  leaf nets in the order it first reached them, with the registers of each leaf in their old order. A chain
+  stitched by location alone steps between branches of the tree at random, and every such step is a hold check
+  across two branches' skew.
+* The constraints are read again once the tree is built, so that the port budgets count from the mean arrival of
+  the built tree, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin.
+
+Because the gate is at the root, ``aclk_en`` is captured at the clock's root latency rather than at the registers'
+mean. Its budget therefore counts from the ``clk`` pin: the clock controller's flop sits at the clock's source.
+
+
 Timing budget
 -------------
 
@@ -709,8 +737,9 @@ ahead of the flops that drive them.
      - ``BUFx4_ASAP7_75t_R``
      - 444 ps, min 0
      - ``clk``
-     - a flop of the clock controller beside the block drives only the gate near the clock root, which sees
-       ``clk`` about one insertion delay before the registers, so the controller gets half the period
+     - a flop of the clock controller at the clock's source drives only the gate at the root of the tree, so the
+       delay counts from the ``clk`` pin, not from the registers' mean arrival, and the controller gets half the
+       period
    * - ``clk``
      - ``BUFx8_ASAP7_75t_R``
      - 

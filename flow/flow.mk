@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   YOSYS_EXE=$(shell command -v yosys) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-timing flow-check flow-pin-order flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-check flow-pin-order flow-picture flow-clean
 
 # the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
 stale = @for script in $(2); do \
@@ -39,11 +39,21 @@ flow-place: flow-floorplan
 	$(call stale,3_5_place_dp.odb,place_repair.tcl)
 	$(ORFS) place
 
-flow-cts: flow-place
-	$(ORFS) cts
+# the clock tree and later stages repair at both corners
+LATE_CORNERS = CORNERS='WC BC'
 
-flow-route: flow-cts
-	$(ORFS) route
+flow-cts: flow-place
+	$(call stale,4_1_cts.odb,clock_prepare.tcl clock_finish.tcl scan_reorder.tcl post_cts.tcl)
+	$(ORFS) $(LATE_CORNERS) cts
+
+flow-grt: flow-cts
+	$(ORFS) $(LATE_CORNERS) grt
+
+flow-route: flow-grt
+	$(ORFS) $(LATE_CORNERS) route
+
+flow-final: flow-route
+	$(ORFS) $(LATE_CORNERS) finish
 
 # placed timing at the slow corner, in both modes
 flow-timing: flow-place

@@ -82,12 +82,23 @@ foreach domain {clk aclk} {
     foreach iterm [[$port getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    set tied [$port getNet]
     if {$driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
       set input [$driver findITerm A]
+      set tied [$input getNet]
       $input disconnect
       $input connect $previous
     } else {
       $port connect $previous
+    }
+
+    # the tie cell goes with its net, which keeps the port's name and would short the port in a written netlist
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      if {[string match {TIE*} [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tied
+      }
     }
     incr chain
   }

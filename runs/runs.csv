@@ -6,3 +6,6 @@ cts_try,5045e58 (+ pick balancing in progress),clock tree (stopped in hold repai
 ci_place,a340a55,placement,-5.1,-28.6,-8.9,not routed,not routed,41013,114877,"clean checkout under .ci/run: flow through placement, floorplan check and signoff --early pass; supplies connected"
 ci_function,5900f45,function checks,,,,,,,,"lock, design, bench (12 runs), coverage and mutants (26 of 30, 20 of 20) pass on a clean checkout; flow, floorplan check and early pass again"
 cts_try2,6b6d9f2 (placement of a340a55),clock tree (stopped in setup repair),-545.2,-177308.4,,not routed,not routed,41013,114877,"stock tree with scan_en hold untimed; -718 ps after the tree, -545 ps after 3000 repair moves"
+clock_structure,6b6d9f2 (placement of a340a55),clock tree (scratch sessions),-118.5,,,not routed,not routed,41013,114877,"aclk gate at the root, aclk_en counted from the pin, register files hung 60 ps early; before repair"
+run1,503a7c3 (placement of a340a55),global route (stopped),-55.3,-1683.6,-82.3,0,not routed,41013,,"11904 hold buffers after the tree; stopped for the scan output ties"
+cts2,503a7c3 (placement of a340a55),clock tree (stopped),-19.5,-1715.0,-45.2,not routed,not routed,41013,,"scan chains reordered by clock leaf; 11539 hold buffers"
