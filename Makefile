@@ -33,5 +33,8 @@ ci:
 signoff: flow-route
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed design
+views: flow-views
+
 clean:
 	rm -rf build/flow build/signoff build/signoff_bench

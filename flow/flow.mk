@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   YOSYS_EXE=$(shell command -v yosys) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-timing flow-check flow-pin-order flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-timing flow-check flow-pin-order flow-picture flow-clean
 
 # the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
 stale = @for script in $(2); do \
@@ -54,6 +54,12 @@ flow-route: flow-grt
 
 flow-final: flow-route
 	$(ORFS) $(LATE_CORNERS) finish
+
+# hand-off views: GDS, netlist, SDC and SPEF come from the final stage, the LEF and one Liberty view for each corner
+# from a session of its own, since with both corners loaded the fast view takes the slow clock-to-output
+flow-views: flow-final
+	$(ORFS) CORNERS=WC do-generate_abstract
+	$(ORFS) CORNERS=BC do-generate_abstract
 
 # placed timing at the slow corner, in both modes
 flow-timing: flow-place
