@@ -805,6 +805,23 @@ first synthesis of the full RTL gave 119,102 cells at 32 entries and 114,976 at 
 serves the function, and no logic is added to reach a size.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b5b803, the last change to ``rtl/``, after the first routed run (run ``route1``).
+Later changes to the RTL need a reason from a report, a review or a failing test, named in the commit.
+
+The frozen synthesis has 114,877 cells with 21,260.6 µm² of cell and macro area (the register files count
+20 x 275.2 µm² by their Liberty area). At 52% utilization the outline follows from the floorplan formula:
+
+   A = 21,260.6 µm² / 0.52 = 40,885.7 µm²,   W = sqrt(2 A) = 285.96 µm,   H = 142.98 µm
+
+The flow rounds the core to the placement grid, 286.632 x 143.100 µm (5,308 sites of 0.054 µm and 530 rows of
+0.27 µm), and adds the 2 µm margin, so the die is 290.721 x 147.361 µm, 42,841 µm² (0.0428 mm²). The scan swap in
+the floorplan stage raises the placed cells' share of the core to 56.6%, since a scan flop is larger than the
+plain flop that synthesis maps.
+
+
 Open items
 ----------
 
