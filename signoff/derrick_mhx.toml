@@ -40,9 +40,9 @@ output_ns = [0.0, 0.98]
 driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
-# aclk_en's budget counts from the clk pin (see the constraints), so only its driver is listed here
 [[timing.port]]
 name = "aclk_en"
+input_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
