@@ -834,25 +834,26 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 114,976 cells at depth 16 (run ``synth_depth``), final count at RTL freeze
+     - 114,877 cells at RTL freeze, 139,590 after global route (run ``route1``)
    * - ``CONFLICT_DEPTH``
      - 16 to 48
      - 16 (run ``synth_depth``)
    * - outline W x H
      - Floorplan formula
-     - 286.6 x 143.1 µm core (run ``place_depth16``), final at RTL freeze
+     - 286.632 x 143.100 µm core, 290.721 x 147.361 µm die (run ``route1``)
    * - placed worst slack at SS
      - at least -44 ps
-     - -5.1 ps in func (run ``place_depth16``)
+     - -1.8 ps in func (run ``route1``)
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
      - to be measured
    * - port register skew and insertion delay
      - within 30 ps of the mean
-     - to be measured
+     - 24.2 ps over 1,255 link registers at a mean of 461.2 ps, estimated parasitics after global route
+       (run ``route1``)
    * - longest scan chain
      - registers / 32, at most 450 planned
-     - 24,935 registers, longest chain 793 (run ``place_depth16``); pending
+     - 24,935 registers, longest chain 793 (run ``route1``); pending
    * - ``FIGURE lines_per_kcycle``
      - 500 or more
      - 500 (bench run ``workload``, commit 1632ec0)

@@ -10,51 +10,63 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 Placed design at `CONFLICT_DEPTH` 16 (run `ci_place`, commit a340a55): port 0 red, port 1 blue, golden image green, hosts
 yellow, register block purple, conflict table cyan; macros dark with their pin edge in yellow.
 
-**Status: not signed off.** The design is placed on its floorplan. One stock clock-tree attempt was stopped in hold
-repair (`runs/cts_try.rst`); routing, GDS and the full `signoff run` have not been run. The figures below come from
-the runs named, on the commits named.
+**Status: not signed off.** The RTL is frozen at commit 8b5b803. The first routed run (`runs/route1.rst`) has
+its clock tree and global route with no overflow; detailed routing, GDS and the full `signoff run` in both modes
+were still running when these figures were written. The figures below come from the runs named, on the commits
+named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | placed func WNS -5.1 ps, TNS -28.6 ps (goal before routing: -44 ps) | ci_place | a340a55 |
+| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | after global-route repair WNS -45.5 ps on 9 endpoints, TNS -183.9 ps (placed: -1.8 ps) | route1 | bb331e8 |
+| hold | SS and FF, 8 ps uncertainty | +6.7 ps at the flow's 10 ps margin after global-route repair (FF), 12,160 hold buffers | route1 | bb331e8 |
 | AXI clock | 1,777.8 ps | placed worst setup +109.3 ps | ci_place | a340a55 |
 | scan shift | 10 ns | placed worst setup +837.1 ps | ci_place | a340a55 |
+| port registers | within 30 ps of their mean arrival | 24.2 ps over 1,255 link registers, 8.6 ps over 98 AXI registers (estimated parasitics) | route1 | bb331e8 |
 | throughput | 500 lines per 1,000 cycles per port each way | 500 (bench FIGURE) | bench workload | 1632ec0 |
-| outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um, 2.003:1, 52.1% | ci_place | a340a55 |
-| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,877 at depth 16 (119,102 at depth 32 in run synth_depth, 5045e58) | ci_place | a340a55 |
-| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | ci_place | a340a55 |
-| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending) | ci_place | a340a55 |
-| Vt mix | SLVT at most 35% of instances | 7% at placement | trial_place | da2cf56 |
-| bench | every run passes | 12 of 12 runs pass | CI function step | 5900f45 |
-| coverage | 90% of lines and branches | passed | CI function step | 5900f45 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | CI function step | 5900f45 |
-| routing, DRC, LVS, IR drop, hold at FF | | not run | | |
+| outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um core, 290.7 x 147.4 um die, 2.003:1, 52.1% | route1 | bb331e8 |
+| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,877 at synthesis, 139,590 after global route | route1 | bb331e8 |
+| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route1 | bb331e8 |
+| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); all 32 shift in `make scan-sim` on the placed netlist | route1 | bb331e8 |
+| Vt mix | SLVT at most 35% of instances | 6.2% | route1 | bb331e8 |
+| routing | M1 to M7, no overflow | global route: no overflow, M2 46.6%, M3 46.2% | route1 | bb331e8 |
+| bench | every run passes | 12 of 12 runs pass, on RTL and on the synthesized netlist | CI function step, signoff gatesim | 4e8345b |
+| coverage | 90% of lines and branches | passed | CI function step | 4e8345b |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | CI function step | 4e8345b |
+| reset X | no control output unknown after reset | 13 of 13 known (`make xcheck`, synthesized netlist) | own_checks | 98064d4 |
+| DRC, LVS, IR drop, routed timing | | not yet measured | | |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the review table, the protocol and pipeline models, the full
-RTL at full size with all 20 macros, the testbench with twelve runs, the constraints of both modes, and the flow
-through placement on the designed floorplan with placed timing within 5% of the period.
+RTL at full size with all 20 macros, the testbench with twelve runs, the constraints of both modes, the flow
+through placement on the designed floorplan, the clock structure (register files on their own taps, the AXI
+clock gate at the root, scan reordered by clock leaf, repair at SS and FF), global routing without overflow, the
+scan shift simulation, the reset X check, the target script, and RTL freeze with the outline's die area.
 
-Open, listed in `signoff/pending`: the scan chain length. Still to do: the planned clock
-tree, routing, GDS, the full sign-off run in both modes, and RTL freeze. The cell count lies more than twice above the
-estimate; the reasons are in the specification, section Cell count.
+Open, listed in `signoff/pending`: the scan chain length. Still to do: a clean detailed route, GDS and the full
+sign-off run in both modes, with every miss listed. The cell count lies more than twice above the estimate; the
+reasons are in the specification, section Cell count.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD with OpenROAD-flow-scripts at
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator and Python 3; `make model` also needs rumur (Debian package).
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog 13 and Python 3; `make model` also needs rumur
+(Debian package).
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
+| `make` | the flow through the final stage: routed database, GDS and netlist under `build/flow/results/asap7/derrick_mhx/base` |
+| `make signoff` | the full `signoff run` on the routed design |
+| `make views` | the hand-off views: GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC |
+| `make scan-sim`, `make xcheck`, `make check-targets` | the scan shift simulation on the final netlist, the reset X check, the targets that sign-off does not measure |
 | `make model` | both Murphi models and the reference model (outside CI, about eight minutes) |
 | `make model-faults` | each model with a deliberate fault, each expected to fail |
 | `make bench` | bench and mutants through `signoff` |
-| `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages; databases under `build/flow/results` |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | flow stages |
 | `make flow-timing`, `flow-check`, `flow-picture` | placed timing in both modes, the floorplan and scan check, the layout picture |
 
 `build/` may be a link to a cache folder. Every stage rebuilds from the committed files.
@@ -68,7 +80,8 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `tb/` | the self-checking testbench and device model |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | one SDC for each mode |
-| `flow/` | flow settings and scripts, the pin order and the CI floorplan check |
+| `flow/` | flow settings and scripts, the pin order, the floorplan check and the target script |
+| `tests/` | the CI script, the scan shift simulation and the reset X check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
