@@ -72,3 +72,28 @@ gates between its pin and the credit counter:
 followed by ``aclk`` to ``clk`` paths into the hosts' request lines (-18 ps). The targets script on this database:
 link port-register skew 24.2 ps over 1,255 registers (mean 461.2 ps), AXI port registers 8.6 ps, SLVT share 6.2%
 of 139,590 cells.
+
+Checks on the global-route database
+-----------------------------------
+
+``signoff run --only structure,crossings,equiv,rtl,levels`` on a scratch copy of the configuration that named
+``5_1_grt.odb`` as the database (not committed, and no sign-off):
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed
+         fail constant_output: 6 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_bresp[1], axi_rresp[0], axi_rresp[1], p0_m2s_hdr[23] and 1 more
+         fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": p0_s2m_hdr[22], p1_s2m_hdr[22]
+   PASS  equiv        6 of 6 items passed
+   FAIL  crossings    1 of 2 items passed
+         fail unlisted/func: 2 crossings with no [[crossing]] entry: axi_aresetn (asynchronous) to u_axi_reset_sync.first_stage (clk), rst_n (asynchronous) to u_core_reset_sync.first_stage (clk)
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 32 of 26567 registers' next states differ from the RTL: u_golden.g_bank[0].u_bank.read_op[0], u_golden.g_bank[0].u_bank.read_op[1], ...
+         note: 36 registers of the RTL have no partner: u_golden.u_xbar.queue[1486], ...
+
+The constant and unread ports are the specification's fixed response codes and reserved header bits, and the two
+crossings are the reset synchronizers: each needs an entry with its reason in the configuration. The ``rtl``
+miss follows 36 registers that synthesis merged or recoded (the banks' read operation and crossbar queue bits); it
+was not analysed yet. Detailed routing had reached its first optimization iteration (52,745 violations after the
+initial pass, 29,097 at 60% of the first iteration) when the session's time ran out, so no GDS, final netlist or
+full sign-off run exists from this run.
