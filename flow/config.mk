@@ -54,4 +54,10 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
+# detailed route: run route1 needed about 50 minutes an iteration at 8 threads with 52,745 violations after the
+# first pass, so the routed database is bounded at two iterations and keeps their violations (listed as a miss);
+# repairing antennas after it would run the router again from the start
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 export SKIP_REPORT_METRICS = 1

@@ -68,3 +68,39 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "clk"
 driver = "BUFx8_ASAP7_75t_R"
+
+# ports that the specification fixes (Derrick-MHX interface: AXI4-Lite slave, M2S header, S2M header)
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "write and read responses are always OKAY (interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["p0_m2s_hdr[23]", "p1_m2s_hdr[23]"]
+reason = "the top bit of the header's host field is fixed per port: hosts 0 to 3 issue on port 0 and hosts 4 to 7 on port 1"
+
+[[allow]]
+what = "unread_input"
+names = ["p0_s2m_hdr[22]", "p1_s2m_hdr[22]"]
+reason = "the low bit of dev_load is not read: a value of 2 or 3 counts in DEVLOAD, so only the top bit decides"
+
+# the two reset synchronizers (specification, Resets); in shift mode scan owns the flops
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "core reset: sampled by a two-stage synchronizer on clk, since every flop resets synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_axi_reset_sync.first_stage"]
+modes = ["func"]
+reason = "AXI reset: sampled by a two-stage synchronizer on aclk, the gated branch of clk, since every flop resets synchronously"
+
+# registers that synthesis recoded
+[[retimed]]
+registers = ["u_golden.u_xbar.queue"]
+reason = "synthesis keeps 36 of the crossbar queue's op bits in another encoding, so they have no register partner; the banks' read operation that they feed rests on the random runs"
