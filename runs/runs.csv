@@ -10,3 +10,4 @@ clock_structure,6b6d9f2 (placement of a340a55),clock tree (scratch sessions),-11
 run1,503a7c3 (placement of a340a55),global route (stopped),-55.3,-1683.6,-82.3,0,not routed,41013,,"11904 hold buffers after the tree; stopped for the scan output ties"
 cts2,503a7c3 (placement of a340a55),clock tree (stopped),-19.5,-1715.0,-45.2,not routed,not routed,41013,,"scan chains reordered by clock leaf; 11539 hold buffers"
 route1,bb331e8 (RTL of 8b5b803),detailed route (stopped),-45.5,-183.9,6.7,0,"29,097 at 60% of iteration 1",41013,139590,"own clock structure; 12160 hold buffers; global-route figures; detailed routing did not finish in the session"
+route2,d61089b (RTL of 8b5b803),final (GDS; detailed route bounded at 2 iterations),-42.6,-861.2,pass,0,5498,41013,290417 with fill,"routed database, GDS and netlist; signoff setup -42.6 ps at SS on 110 endpoints, 282 LVS shorts, 176 slew misses"

@@ -5,22 +5,23 @@ hosts that drive the pooled memory device through the device's two-port CXL cont
 that comes back against a golden image of the writes it issued. It is one flat ASAP7 block at 1.125 GHz with 20
 register-file macros (`fakeregfile_128x64`), abutting the controller along its south edge.
 
-![placed design](doc/images/placed.png)
+![routed design](doc/images/routed.png)
 
-Placed design at `CONFLICT_DEPTH` 16 (run `ci_place`, commit a340a55): port 0 red, port 1 blue, golden image green, hosts
-yellow, register block purple, conflict table cyan; macros dark with their pin edge in yellow.
+Routed design (run `route2`, commit d61089b), the flow's routing picture of the final stage. The placed design by
+unit is `doc/images/placed.png` (run `ci_place`, commit a340a55).
 
-**Status: not signed off.** The RTL is frozen at commit 8b5b803. The first routed run (`runs/route1.rst`) has
-its clock tree and global route with no overflow; detailed routing, GDS and the full `signoff run` in both modes
-were still running when these figures were written. The figures below come from the runs named, on the commits
-named.
+**Status: not signed off.** The RTL is frozen at commit 8b5b803. Run `route2` (`runs/route2.rst`, commit
+d61089b) took the design to a routed database, GDS and final netlist, with detailed routing bounded at two
+iterations (5,498 router violations left). The full `signoff run` in both modes was started on it; the checks that
+had ended when these figures were written are in the record, and every miss seen is listed in `signoff/pending`.
+The figures below come from the runs named, on the commits named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | after global-route repair WNS -45.5 ps on 9 endpoints, TNS -183.9 ps (placed: -1.8 ps) | route1 | bb331e8 |
-| hold | SS and FF, 8 ps uncertainty | +6.7 ps at the flow's 10 ps margin after global-route repair (FF), 12,160 hold buffers | route1 | bb331e8 |
+| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | signoff on the routed design: WNS -42.6 ps, 110 of 52,680 endpoints, -861.2 ps in all (pending) | route2 | d61089b |
+| hold | SS and FF, 8 ps uncertainty | signoff on the routed design: passes in both modes at every corner | route2 | d61089b |
 | AXI clock | 1,777.8 ps | placed worst setup +109.3 ps | ci_place | a340a55 |
 | scan shift | 10 ns | placed worst setup +837.1 ps | ci_place | a340a55 |
 | port registers | within 30 ps of their mean arrival | 24.2 ps over 1,255 link registers, 8.6 ps over 98 AXI registers (estimated parasitics) | route1 | bb331e8 |
@@ -30,12 +31,14 @@ named.
 | pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route1 | bb331e8 |
 | scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); all 32 shift in `make scan-sim` on the placed netlist | route1 | bb331e8 |
 | Vt mix | SLVT at most 35% of instances | 6.2% | route1 | bb331e8 |
-| routing | M1 to M7, no overflow | global route: no overflow, M2 46.6%, M3 46.2% | route1 | bb331e8 |
+| routing | M1 to M7, no overflow | global route: no overflow; detailed route after two iterations: 5,498 violations (pending), 964,225 um of wire | route2 | d61089b |
 | bench | every run passes | 12 of 12 runs pass, on RTL and on the synthesized netlist | CI function step, signoff gatesim | 4e8345b |
 | coverage | 90% of lines and branches | passed | CI function step | 4e8345b |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | CI function step | 4e8345b |
 | reset X | no control output unknown after reset | 13 of 13 known (`make xcheck`, synthesized netlist) | own_checks | 98064d4 |
-| DRC, LVS, IR drop, routed timing | | not yet measured | | |
+| LVS | no short or open | 282 shorts, following the router's unrepaired shorts (pending) | route2 | d61089b |
+| slew | Liberty's and the SDC's limits | 176 pins over 0.32 ns at SS (pending) | route2 | d61089b |
+| DRC deck, IR drop, power, gate simulation of the final netlist | | the sign-off run was still running at this commit | route2 | d61089b |
 
 ## Closed and open
 
@@ -45,8 +48,13 @@ through placement on the designed floorplan, the clock structure (register files
 clock gate at the root, scan reordered by clock leaf, repair at SS and FF), global routing without overflow, the
 scan shift simulation, the reset X check, the target script, and RTL freeze with the outline's die area.
 
-Open, listed in `signoff/pending`: the scan chain length. Still to do: a clean detailed route, GDS and the full
-sign-off run in both modes, with every miss listed. The cell count lies more than twice above the estimate; the
+Closed since: the routed database, GDS and final netlist (`make` rebuilds them), structure and crossings with
+their entries, hold at every corner.
+
+Open, listed in `signoff/pending`: the scan chain length, router violations, deck DRC and LVS shorts from the
+bounded detailed route, slew after routing, the scan ports' missing buffers, and setup at SS (-42.6 ps). Still to
+do: detailed routing to convergence (alone: the router peaked at 44.8 GB), a post-route repair stage, and the
+sign-off run's remaining checks recorded whole. The cell count lies more than twice above the estimate; the
 reasons are in the specification, section Cell count.
 
 ## Use
