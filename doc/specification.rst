@@ -834,7 +834,8 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 114,877 cells at RTL freeze, 139,590 after global route (run ``route1``)
+     - 114,877 cells at RTL freeze, 139,590 after global route (run ``route1``); 146,655 in the routed
+       database without its 143,762 fill cells (run ``route2``)
    * - ``CONFLICT_DEPTH``
      - 16 to 48
      - 16 (run ``synth_depth``)
@@ -846,7 +847,8 @@ Open items
      - -1.8 ps in func (run ``route1``)
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
-     - to be measured
+     - not measured per requester and bank; the routed design's worst setup slack at SS is -42.6 ps, at a
+       checker register of port 0 (sign-off on run ``route2``)
    * - port register skew and insertion delay
      - within 30 ps of the mean
      - 24.2 ps over 1,255 link registers at a mean of 461.2 ps, estimated parasitics after global route

@@ -29,7 +29,7 @@ The figures below come from the runs named, on the commits named.
 | outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um core, 290.7 x 147.4 um die, 2.003:1, 52.1% | route1 | bb331e8 |
 | cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,877 at synthesis, 139,590 after global route | route1 | bb331e8 |
 | pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route1 | bb331e8 |
-| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); all 32 shift in `make scan-sim` on the placed netlist | route1 | bb331e8 |
+| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); `make scan-sim` passes on the placed netlist (route1) and fails on the final netlist: chain 13 forks after the clock-tree reorder (pending) | route2 | d61089b |
 | Vt mix | SLVT at most 35% of instances | 6.2% | route1 | bb331e8 |
 | routing | M1 to M7, no overflow | global route: no overflow; detailed route after two iterations: 5,498 violations (pending), 964,225 um of wire | route2 | d61089b |
 | bench | every run passes | 12 of 12 runs pass, on RTL and on the synthesized netlist | CI function step, signoff gatesim | 4e8345b |
@@ -52,7 +52,7 @@ Closed since: the routed database, GDS and final netlist (`make` rebuilds them),
 their entries, hold at every corner.
 
 Open, listed in `signoff/pending`: the scan chain length, router violations, deck DRC and LVS shorts from the
-bounded detailed route, slew after routing, the scan ports' missing buffers, and setup at SS (-42.6 ps). Still to
+bounded detailed route, slew after routing, the scan ports' missing buffers, the scan shift simulation on the final netlist (chain 13 forks), and setup at SS (-42.6 ps). Still to
 do: detailed routing to convergence (alone: the router peaked at 44.8 GB), a post-route repair stage, and the
 sign-off run's remaining checks recorded whole. The cell count lies more than twice above the estimate; the
 reasons are in the specification, section Cell count.
