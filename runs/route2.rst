@@ -55,6 +55,8 @@ read from its output while it was still running (the checks not shown had not en
          fail setup/func/SS: -0.042565 ns (at least 0), g_port[0].u_checker.line_write_ptr[0]$_SDFFE_PP0P_/QN
               to g_port[0].u_checker.check_ok$_DFF_P_/D; 110 of 52680 endpoints miss, by 0.8612 ns in all
 
+Later in the same run: ``PASS power 3 of 3``, ``PASS gatesim 24 of 24``, ``PASS ir 2 of 2``.
+
 Hold passes in both modes at every corner (35 of 36 slack items pass; only setup in ``func`` at SS fails).
 Structure and crossings pass with the fixed ports, the reset synchronizers and the recoded crossbar queue listed
 in the configuration.

@@ -38,7 +38,8 @@ The figures below come from the runs named, on the commits named.
 | reset X | no control output unknown after reset | 13 of 13 known (`make xcheck`, synthesized netlist) | own_checks | 98064d4 |
 | LVS | no short or open | 282 shorts, following the router's unrepaired shorts (pending) | route2 | d61089b |
 | slew | Liberty's and the SDC's limits | 176 pins over 0.32 ns at SS (pending) | route2 | d61089b |
-| DRC deck, IR drop, power, gate simulation of the final netlist | | the sign-off run was still running at this commit | route2 | d61089b |
+| IR drop, power, gate simulation | drop within the limit; bench on the final netlist | signoff power, ir and gatesim (24 of 24) pass on the routed design | route2 | d61089b |
+| DRC deck, rtl, clocks, sdc, mutants and the other checks of the full run | | had not ended when this commit was made | route2 | d61089b |
 
 ## Closed and open
 
