@@ -54,6 +54,14 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
+# repair margins: run route2 left 176 pins over the slew limit at SS after detailed routing, where repair had
+# worked to the limit itself on global-route parasitics
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# global route: capacity by layer (see the script)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+
 # detailed route: run route1 needed about 50 minutes an iteration at 8 threads with 52,745 violations after the
 # first pass, so the routed database is bounded at two iterations and keeps their violations (listed as a miss);
 # repairing antennas after it would run the router again from the start

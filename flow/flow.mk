@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   YOSYS_EXE=$(shell command -v yosys) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-views flow-timing flow-check flow-pin-order flow-picture flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-views flow-timing flow-check flow-pin-order flow-picture flow-clean
 
 # the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
 stale = @for script in $(2); do \
@@ -47,12 +47,26 @@ flow-cts: flow-place
 	$(ORFS) $(LATE_CORNERS) cts
 
 flow-grt: flow-cts
+	$(call stale,5_1_grt.odb,global_route_pre.tcl)
 	$(ORFS) $(LATE_CORNERS) grt
 
 flow-route: flow-grt
 	$(ORFS) $(LATE_CORNERS) route
 
 flow-final: flow-route
+	$(ORFS) $(LATE_CORNERS) finish
+
+# post-route repair (flow/eco.tcl) on the detail-routed database, ahead of fill: the router's output is kept as
+# 5_2_route_pre_eco.odb and the repaired database takes its name, so that the fill and final stages that follow
+# (make flow-final) read it. A new router output, or a changed script, runs the round again.
+ECO_MARK := $(FLOW_RESULTS)/5_2_eco.done
+flow-eco: flow-grt
+	$(ORFS) $(LATE_CORNERS) $(FLOW_RESULTS)/5_2_route.odb
+	@if [ ! -f $(ECO_MARK) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_MARK) ]; then \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb; \
+	elif [ $(FLOW_ROOT)/flow/eco.tcl -nt $(ECO_MARK) ]; then :; \
+	else echo "ECO round is up to date"; exit 0; fi; \
+	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_MARK)
 	$(ORFS) $(LATE_CORNERS) finish
 
 # hand-off views: GDS, netlist, SDC and SPEF come from the final stage, the LEF and one Liberty view for each corner

@@ -33,6 +33,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# each scan output's port buffer input (or the port, if it has none), by the register that ends its chain
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+set tail_sink [dict create]
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set sink $port
+  set net [$port getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [output_driver $net]
+    if {$driver eq ""} {
+      utl::error FLW 962 "scan: [$port getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {SDFH*} $master]} break
+    if {![string match {BUF*} $master] && ![string match {INV*} $master]} {
+      utl::error FLW 963 "scan: [$port getName] is driven through [$inst getName] ($master)"
+    }
+    if {$depth == 0} { set sink [$inst findITerm A] }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![string match {SDFH*} $master]} {
+    utl::error FLW 964 "scan: [$port getName] reaches no register within 16 buffers"
+  }
+  if {[dict exists $tail_sink $inst]} {
+    utl::error FLW 965 "scan: [$inst getName] ends two chains"
+  }
+  dict set tail_sink $inst $sink
+}
+
 set moved 0
 set groups 0
 foreach head $heads {
@@ -41,25 +76,14 @@ foreach head $heads {
     lappend chain [dict get $next [lindex $chain end]]
   }
 
-  # the chain's input net and the loads of its last register's output that lead to the scan port
+  # the chain's input net, and the scan output's own port buffer, found from the port back to the chain's last
+  # register (repair may have put buffers between them, which the moved port buffer leaves without a load)
   set input [[$head findITerm SI] getNet]
-  set last_output [[[lindex $chain end] findITerm QN] getNet]
-  set tail_loads {}
-  foreach iterm [$last_output getITerms] {
-    if {[$iterm isInputSignal] && ![string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} {
-      set load [$iterm getInst]
-      if {[string match {BUF*} [[$load getMaster] getName]]} {
-        foreach output [$load getITerms] {
-          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-          foreach port [[$output getNet] getBTerms] {
-            if {[string match {scan_out*} [$port getName]]} { lappend tail_loads $iterm }
-          }
-        }
-      }
-    }
+  set tail [lindex $chain end]
+  if {![dict exists $tail_sink $tail]} {
+    utl::error FLW 961 "scan: the chain that ends on [$tail getName] reaches no scan output"
   }
-  set tail_ports [lmap port [$last_output getBTerms] { expr {[string match {scan_out*} [$port getName]] ? $port : [continue]} }]
-
+  set sink [dict get $tail_sink $tail]
   set order [dict create]
   foreach register $chain {
     dict lappend order [[[$register findITerm CLK] getNet] getName] $register
@@ -80,13 +104,8 @@ foreach head $heads {
     }
     set previous [[$register findITerm QN] getNet]
   }
-  foreach iterm $tail_loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
-  foreach port $tail_ports {
-    $port connect $previous
-  }
+  $sink disconnect
+  $sink connect $previous
 }
 
 # buffers left without a load by the new order

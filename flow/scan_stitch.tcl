@@ -5,6 +5,31 @@
 set block [ord::get_db_block]
 set chains 32
 
+# every scan port gets a buffer of its own next to it, as the other ports have from the flow's port buffering;
+# the scan inputs have no load until the stitch, so the flow's port buffering may have left them bare
+set ::scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$::scan_buffer_master eq "NULL"} {
+  utl::error FLW 933 "no BUFx2_ASAP7_75t_R master for the scan port buffers"
+}
+
+# this script is sourced inside a procedure of the flow, so the procedure below finds the block through odb
+proc port_buffer {port name} {
+  set block [ord::get_db_block]
+  set master $::scan_buffer_master
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc is_buffer {inst} {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -68,7 +93,23 @@ foreach domain {clk aclk} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # the chain starts behind the scan input's port buffer: the flow's one if it made one, else a new one
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_port getNet]
+    set previous ""
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set previous [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        utl::error FLW 934 "scan_in\[$chain\] reaches [[$iterm getInst] getName] before the stitch"
+      }
+    }
+    if {$previous eq "" || $previous eq "NULL"} {
+      set buffer [port_buffer $in_port "scan_in_buffer_$chain"]
+      [$buffer findITerm A] connect $in_net
+      set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm Y] connect $previous
+    }
     foreach flop $order {
       set si [$flop findITerm SI]
       $si disconnect
@@ -89,7 +130,13 @@ foreach domain {clk aclk} {
       $input disconnect
       $input connect $previous
     } else {
-      $port connect $previous
+      # a new buffer drives the port on a net of its own; the tie net is removed below once nothing else uses it
+      set buffer [port_buffer $port "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      $port disconnect
+      set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      $port connect $port_net
+      [$buffer findITerm Y] connect $port_net
     }
 
     # the tie cell goes with its net, which keeps the port's name and would short the port in a written netlist

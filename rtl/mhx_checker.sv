@@ -137,7 +137,11 @@ module mhx_checker
   logic check_ok;
   logic [LINE_PTR_W-1:0] check_index;
 
-  assign compare_word0 = line_half ? line_word0[line_write_ptr] : data[63:0];
+  // Beat 1 compares against the word 0 that beat 0 brought in the cycle before. A copy of it of its own keeps the
+  // queue's write pointer and its 4:1 line select out of the compare, the slowest path at sign-off (run route2).
+  logic [63:0] beat0_word0;
+
+  assign compare_word0 = line_half ? beat0_word0 : data[63:0];
 
   for (genvar u = 0; u < 4; u++) begin : g_unit
     logic [63:0] mix_word;
@@ -187,6 +191,7 @@ module mhx_checker
   always_ff @(posedge clk) begin
     if (data_valid && !line_half) begin
       line_word0[line_write_ptr] <= data[63:0];
+      beat0_word0 <= data[63:0];
     end
     if (check_valid) begin
       line_match[check_index] <= check_ok && (!check_beat || line_match[check_index]);
@@ -581,6 +586,10 @@ module mhx_checker
               && line_count == '0 && credits_owed == '0;
     end
   end
+
+  // the copy of word 0 equals the queue line that beat 1 completes
+  assert property (@(posedge clk) disable iff (!checking)
+    !(data_valid && line_half) || (beat0_word0 == line_word0[line_write_ptr]));
 
   // the controller keeps to its beat credits, and the read lane returns only what was looked up
   assert property (@(posedge clk) disable iff (!checking)

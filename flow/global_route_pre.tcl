@@ -1,0 +1,7 @@
+# global-route capacity by layer, ahead of the first global route
+# Run route2 used the platform's 0.25 on every layer: M2 and M3 carried 46% of their capacity, M4 to M7 2 to 28%,
+# and detailed routing spent two hours on two iterations, most of its violations end-of-line and spacing on the
+# low layers. Less capacity on M2 and M3 moves wires up to the layers that have room.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
