@@ -30,7 +30,7 @@ ci:
 	bash tests/ci.sh
 
 # every check on the routed design
-signoff: flow-route
+signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed design

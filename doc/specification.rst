@@ -808,17 +808,25 @@ serves the function, and no logic is added to reach a size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b5b803, the last change to ``rtl/``, after the first routed run (run ``route1``).
-Later changes to the RTL need a reason from a report, a review or a failing test, named in the commit.
+The RTL was frozen at commit 8b5b803, after the first routed run (run ``route1``). Later changes to the RTL need a
+reason from a report, a review or a failing test, named in the commit. One change has been made since:
 
-The frozen synthesis has 114,877 cells with 21,260.6 µm² of cell and macro area (the register files count
-20 x 275.2 µm² by their Liberty area). At 52% utilization the outline follows from the floorplan formula:
+- commit d4ac1e8, ``rtl/mhx_checker.sv``: the worst setup path of run ``route2``'s sign-off (func at SS, -42.6 ps,
+  from ``line_write_ptr`` to ``check_ok`` of port 0's checker) ran through the beat queue's write pointer and its
+  4:1 line select into the beat compare. Beat 1 now compares against a copy of beat 0's word 0 held in a register
+  of its own, and an assertion checks that the copy equals the queue line that beat 1 completes. The function is
+  unchanged; bench, coverage and mutants pass on it.
 
-   A = 21,260.6 µm² / 0.52 = 40,885.7 µm²,   W = sqrt(2 A) = 285.96 µm,   H = 142.98 µm
+The frozen RTL is therefore that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
+21,275.7 µm² of cell and macro area (the register files count 20 x 275.2 µm² by their Liberty area). At 52%
+utilization the outline follows from the floorplan formula:
 
-The flow rounds the core to the placement grid, 286.632 x 143.100 µm (5,308 sites of 0.054 µm and 530 rows of
-0.27 µm), and adds the 2 µm margin, so the die is 290.721 x 147.361 µm, 42,841 µm² (0.0428 mm²). The scan swap in
-the floorplan stage raises the placed cells' share of the core to 56.6%, since a scan flop is larger than the
+   A = 21,275.7 µm² / 0.52 = 40,914.8 µm²,   W = sqrt(2 A) = 286.06 µm,   H = 143.03 µm
+
+The flow rounds the core to the placement grid, 286.740 x 143.100 µm (5,310 sites of 0.054 µm and 530 rows of
+0.27 µm), and adds the 2 µm margin, so the die is 290.822 x 147.411 µm, 42,870 µm² (0.0429 mm²). At commit
+8b5b803 the same derivation gave 114,877 cells, 21,260.6 µm² and a die of 290.721 x 147.361 µm. The scan swap in
+the floorplan stage raises the placed cells' share of the core above 52%, since a scan flop is larger than the
 plain flop that synthesis maps.
 
 
@@ -834,28 +842,28 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 114,877 cells at RTL freeze, 139,590 after global route (run ``route1``); 146,655 in the routed
-       database without its 143,762 fill cells (run ``route2``)
+     - 114,685 cells at the RTL of commit d4ac1e8; 137,344 in the final netlist, with 144,156 fill cells
+       besides (run ``route3``)
    * - ``CONFLICT_DEPTH``
      - 16 to 48
      - 16 (run ``synth_depth``)
    * - outline W x H
      - Floorplan formula
-     - 286.632 x 143.100 µm core, 290.721 x 147.361 µm die (run ``route1``)
+     - 286.740 x 143.100 µm core, 290.822 x 147.411 µm die (run ``route3``)
    * - placed worst slack at SS
      - at least -44 ps
      - -1.8 ps in func (run ``route1``)
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
-     - not measured per requester and bank; the routed design's worst setup slack at SS is -42.6 ps, at a
-       checker register of port 0 (sign-off on run ``route2``)
+     - not measured per requester and bank; the routed design's worst setup slack at SS is -4.1 ps, at a
+       checker register of port 0 (sign-off on run ``route3``)
    * - port register skew and insertion delay
      - within 30 ps of the mean
-     - 24.2 ps over 1,255 link registers at a mean of 461.2 ps, estimated parasitics after global route
-       (run ``route1``)
+     - 9.4 ps over 1,344 link registers at a mean of 401.6 ps, 4.2 ps over 98 AXI registers, on the final
+       database's extraction at SS (``make check-targets``, run ``route3``)
    * - longest scan chain
      - registers / 32, at most 450 planned
-     - 24,935 registers, longest chain 793 (run ``route1``); pending
+     - 25,063 registers, longest chain 793 (run ``route3``); pending
    * - ``FIGURE lines_per_kcycle``
      - 500 or more
      - 500 (bench run ``workload``, commit 1632ec0)
@@ -864,7 +872,8 @@ Open items
      - 464 for the lower kind, 482.5 writes on port 0 (bench run ``workload``, commit 1632ec0)
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
-     - to be measured
+     - VDD 1.61% (11.2 mV), VSS 1.02% (7.1 mV), static, fed over the 27 pin shapes of each rail on M7
+       (sign-off on run ``route3``)
    * - results of the Murphi models ``mhx_protocol`` and ``mhx_pipeline``
      - ordering and pipeline rules above
      - no error in the four model runs, every fault variant stopped on its error

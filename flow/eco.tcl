@@ -20,7 +20,7 @@ file delete $::env(DESIGN_NAME).totCap
 puts "ECO: before repair"
 report_worst_slack -max
 report_tns
-report_check_types -max_slew -max_capacitance -violators -format end
+report_check_types -max_slew -max_capacitance -violators
 
 # each cell's master and place before the repair
 set before [dict create]
@@ -72,9 +72,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 global_connect
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# the round's router passes: ECO_ROUTE_END_ITERATION (flow.mk), since each pass over the whole die's violations
+# takes about half an hour
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
 
 if {![design_is_routed]} {
@@ -90,6 +90,6 @@ puts "ECO: after repair and routing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators -format end
+report_check_types -max_slew -max_capacitance -violators
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -104,3 +104,30 @@ as pending, and the run still exited 1 on the three figures that could not be co
 
 Not checked here: the layer check on a routed database and the skew with extracted parasitics, since neither
 exists yet.
+
+
+Final database of run ``route3`` and the ``aclk_en`` budget
+------------------------------------------------------------
+
+``make check-targets`` on run ``route3``'s final database (commit d4ac1e8, the final SPEF) passed all eight
+targets of the time. A ninth was then added: signoff's sdc check counts every port budget from the registers' mean
+clock arrival, while the specification counts ``aclk_en``'s from the ``clk`` pin, so the script times the enable
+into the AXI clock gate at SS with ``set_input_delay -clock clk -max 444`` (``ACLK_EN_BUDGET``) and requires
+non-negative slack. On a copy of the same database (``TARGET_DB=build/route3_final/6_final.odb``, the floorplan
+database of the run as ``FLOORPLAN_DB``):
+
+.. code-block:: text
+
+   link port register skew        9.4 ps, 1344 at mean 401.6 ps      limit 30 ps                    PASS
+   AXI port register skew         4.2 ps, 98 at mean 391.7 ps        limit 30 ps                    PASS
+   aclk_en budget from the clk pin 237.1 ps slack at 444 ps           limit slack at least 0         PASS
+   targets: 9 passed, 0 missed, 0 pending, 0 not computed
+
+With ``ACLK_EN_BUDGET=900`` on the same database the line fails, and the script exits 1:
+
+.. code-block:: text
+
+   aclk_en budget from the clk pin -218.9 ps slack at 900 ps          limit slack at least 0         MISS
+   targets: 8 passed, 1 missed, 0 pending, 0 not computed
+
+signoff's own timing of that path in the same run reads the same slack (0.237074 ns, setup at SS).

@@ -7,39 +7,44 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![routed design](doc/images/routed.png)
 
-Routed design (run `route2`, commit d61089b), the flow's routing picture of the final stage. The placed design by
-unit is `doc/images/placed.png` (run `ci_place`, commit a340a55).
+Routed design (run `route3`, commit d4ac1e8), the flow's routing picture of the final stage; the white crosses are
+the router's unrepaired violations. The placed design by unit is `doc/images/placed.png` (run `ci_place`, commit
+a340a55).
 
-**Status: not signed off.** The RTL is frozen at commit 8b5b803. Run `route2` (`runs/route2.rst`, commit
-d61089b) took the design to a routed database, GDS and final netlist, with detailed routing bounded at two
-iterations (5,498 router violations left). The full `signoff run` in both modes was started on it; the checks that
-had ended when these figures were written are in the record, and every miss seen is listed in `signoff/pending`.
-The figures below come from the runs named, on the commits named.
+**Status: not signed off.** `signoff run signoff/derrick_mhx.toml -j 12 --record` ran whole, in both modes, on
+run `route3` (`runs/route3.rst`; flow and RTL of commit d4ac1e8) and ended `SIGNOFF FAIL`: 21 checks pass, and
+every miss is listed in `signoff/pending` with its figure. That run failed rather than stayed open because the
+list did not yet name the hold, rtl and sdc misses and still held the closed port-buffer row; the list was brought
+to its result afterwards. `runs/signoff.csv` holds that run's figures, written by `signoff
+run --record`. The figures below come from the runs named, on the commits named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | signoff on the routed design: WNS -42.6 ps, 110 of 52,680 endpoints, -861.2 ps in all (pending) | route2 | d61089b |
-| hold | SS and FF, 8 ps uncertainty | signoff on the routed design: passes in both modes at every corner | route2 | d61089b |
-| AXI clock | 1,777.8 ps | placed worst setup +109.3 ps | ci_place | a340a55 |
-| scan shift | 10 ns | placed worst setup +837.1 ps | ci_place | a340a55 |
-| port registers | within 30 ps of their mean arrival | 24.2 ps over 1,255 link registers, 8.6 ps over 98 AXI registers (estimated parasitics) | route1 | bb331e8 |
-| throughput | 500 lines per 1,000 cycles per port each way | 500 (bench FIGURE) | bench workload | 1632ec0 |
-| outline | 2:1 at 52% starting utilization | 286.6 x 143.1 um core, 290.7 x 147.4 um die, 2.003:1, 52.1% | route1 | bb331e8 |
-| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,877 at synthesis, 139,590 after global route | route1 | bb331e8 |
-| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route1 | bb331e8 |
-| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); `make scan-sim` passes on the placed netlist (route1) and fails on the final netlist: chain 13 forks after the clock-tree reorder (pending) | route2 | d61089b |
-| Vt mix | SLVT at most 35% of instances | 6.2% | route1 | bb331e8 |
-| routing | M1 to M7, no overflow | global route: no overflow; detailed route after two iterations: 5,498 violations (pending), 964,225 um of wire | route2 | d61089b |
-| bench | every run passes | 12 of 12 runs pass, on RTL and on the synthesized netlist | CI function step, signoff gatesim | 4e8345b |
-| coverage | 90% of lines and branches | passed | CI function step | 4e8345b |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | CI function step | 4e8345b |
+| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | signoff: WNS -4.1 ps, 3 of 52,938 endpoints, -7.0 ps in all (pending) | route3 | d4ac1e8 |
+| hold | SS and FF, 8 ps uncertainty | signoff: -7.3 ps at FF in both modes, 4 register-file inputs, -16.6 ps in all (pending); passes at SS | route3 | d4ac1e8 |
+| AXI clock | 1,777.8 ps | signoff: worst setup slack of the aclk path group +104.9 ps at SS | route3 | d4ac1e8 |
+| scan shift | 10 ns | signoff slack passes in shift at SS; hold at FF as above | route3 | d4ac1e8 |
+| port registers | within 30 ps of their mean arrival | 9.4 ps over 1,344 link registers, 4.2 ps over 98 AXI registers (`make check-targets`, extracted parasitics) | route3 | d4ac1e8 |
+| aclk_en | 444 ps from the `clk` pin | 237.1 ps of setup slack at SS (`make check-targets`; signoff's sdc check counts from the mean arrival: pending, tool) | route3 | d4ac1e8 |
+| throughput | 500 lines per 1,000 cycles per port each way | 500 (bench FIGURE) | signoff bench | d4ac1e8 |
+| outline | 2:1 at 52% starting utilization | 286.74 x 143.10 um core, 290.82 x 147.41 um die, 2.004:1, 52.1% | route3 | d4ac1e8 |
+| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,685 at synthesis; 137,344 in the final netlist, 144,156 fill cells besides | route3 | d4ac1e8 |
+| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route3 | d4ac1e8 |
+| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); `make scan-sim` passes on the final netlist | route3 | d4ac1e8 |
+| Vt mix | SLVT at most 35% of instances | 6.0% | route3 | d4ac1e8 |
+| routing | M1 to M7, no overflow | global route: no overflow; detailed route after three passes: 3,381 router violations, 2,543 by signoff's count (pending), 937,632 um of wire | route3 | d4ac1e8 |
+| bench | every run passes | 15 of 15 items, on RTL; gatesim 24 of 24 on both netlists | signoff | d4ac1e8 |
+| coverage | 90% of lines and branches | passed | signoff | d4ac1e8 |
+| mutants | 26 of 30 and 14 of 20 caught | passed | signoff | d4ac1e8 |
 | reset X | no control output unknown after reset | 13 of 13 known (`make xcheck`, synthesized netlist) | own_checks | 98064d4 |
-| LVS | no short or open | 282 shorts, following the router's unrepaired shorts (pending) | route2 | d61089b |
-| slew | Liberty's and the SDC's limits | 176 pins over 0.32 ns at SS (pending) | route2 | d61089b |
-| IR drop, power, gate simulation | drop within the limit; bench on the final netlist | signoff power, ir and gatesim (24 of 24) pass on the routed design | route2 | d61089b |
-| DRC deck, rtl, clocks, sdc, mutants and the other checks of the full run | | had not ended when this commit was made | route2 | d61089b |
+| LVS | no short or open | 129 shorts (pending), following the router's unrepaired shorts | route3 | d4ac1e8 |
+| DRC deck | no marker | 73 markers in six rules on 90 of the die's 450 windows (pending) | route3 | d4ac1e8 |
+| slew | Liberty's and the SDC's limits | 8 pins over 0.32 ns at SS, 15 at FF (pending); scan ports all buffered | route3 | d4ac1e8 |
+| RTL against final netlist | proof and random cycles | stops: the random cycles never move what the recoded crossbar queue feeds (pending) | route3 | d4ac1e8 |
+| power, IR drop | drop within the limit | 208.4 mW; signoff power and ir pass | route3 | d4ac1e8 |
+| other checks | | lock, size, placement, structure, grid, design, macros, crossings, equiv, parasitics, corners, clocks, constrained, exceptions, goals pass; antenna, frozen, rebuilt, levels, faults, record not applicable | route3 | d4ac1e8 |
 
 ## Closed and open
 
@@ -49,14 +54,19 @@ through placement on the designed floorplan, the clock structure (register files
 clock gate at the root, scan reordered by clock leaf, repair at SS and FF), global routing without overflow, the
 scan shift simulation, the reset X check, the target script, and RTL freeze with the outline's die area.
 
-Closed since: the routed database, GDS and final netlist (`make` rebuilds them), structure and crossings with
-their entries, hold at every corner.
+Closed since: the routed database, GDS and final netlist (`make` rebuilds them); the full `signoff run` in both
+modes with its record; the scan shift simulation on the final netlist (no chain forks since the reorder moves each
+chain's port buffer); a buffer at every scan port; the worst setup path of run `route2` (RTL change at d4ac1e8,
+reason in the specification, section RTL freeze).
 
-Open, listed in `signoff/pending`: the scan chain length, router violations, deck DRC and LVS shorts from the
-bounded detailed route, slew after routing, the scan ports' missing buffers, the scan shift simulation on the final netlist (chain 13 forks), and setup at SS (-42.6 ps). Still to
-do: detailed routing to convergence (alone: the router peaked at 44.8 GB), a post-route repair stage, and the
-sign-off run's remaining checks recorded whole. The cell count lies more than twice above the estimate; the
-reasons are in the specification, section Cell count.
+Open, listed in `signoff/pending`: the scan chain length; router violations, deck DRC and LVS shorts from the
+bounded detailed route; setup (-4.1 ps), hold (-7.3 ps) and slew (8 and 15 pins) after routing; the RTL
+comparison's random cycles; and, as a tool limit, the sdc check's reading of the `aclk_en` budget. Still to do:
+detailed routing to convergence (alone: the router peaks at 44.5 GB of the machine's 47 GB), and the post-route
+repair stage `make flow-eco` (`flow/eco.tcl`). Its one run so far, on run `route3`'s routed database, repaired
+slew, setup and hold against its extraction (which read the same -4.07 ps as signoff), and was killed for memory in
+its detailed route while other checks ran beside it, so no repaired database exists; it is not part of `make`. The
+cell count lies more than twice above the estimate; the reasons are in the specification, section Cell count.
 
 ## Use
 
@@ -69,6 +79,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | the flow through the final stage: routed database, GDS and netlist under `build/flow/results/asap7/derrick_mhx/base` |
+| `make flow-eco` | the post-route repair round (`flow/eco.tcl`) on the detail-routed database, then fill and the final stage; not yet run to its end |
 | `make signoff` | the full `signoff run` on the routed design |
 | `make views` | the hand-off views: GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC |
 | `make scan-sim`, `make xcheck`, `make check-targets` | the scan shift simulation on the final netlist, the reset X check, the targets that sign-off does not measure |
