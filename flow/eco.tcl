@@ -2,7 +2,8 @@
 # Reads 5_2_route_pre_eco.odb (the router's output, kept by flow.mk), extracts the routed wires, repairs slew,
 # capacitance and setup against that extraction, lets only new and resized cells move, removes the wires of every
 # net whose pins changed or moved, and routes those nets again (global route incrementally, then detailed route).
-# Writes 5_2_route.odb, which the flow's fill and final stages then read.
+# Writes 5_2_eco_repaired.odb with the new guides; flow/eco_route.tcl routes it and writes 5_2_route.odb, which the
+# flow's fill and final stages then read.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -71,25 +72,5 @@ utl::info FLW 970 "ECO: $changed_cells cells new, resized or moved; wires of [di
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-# the round's router passes: ECO_ROUTE_END_ITERATION (flow.mk), since each pass over the whole die's violations
-# takes about half an hour
-lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-detailed_route {*}$route_args
-
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-# timing after the round, from a new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-file delete $::env(DESIGN_NAME).totCap
-puts "ECO: after repair and routing"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The router runs in a session of its own (flow/eco_route.tcl), without the extraction that this one holds.
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_repaired.odb

@@ -64,9 +64,11 @@ flow-eco: flow-grt
 	$(ORFS) $(LATE_CORNERS) $(FLOW_RESULTS)/5_2_route.odb
 	@if [ ! -f $(ECO_MARK) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_MARK) ]; then \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb; \
-	elif [ $(FLOW_ROOT)/flow/eco.tcl -nt $(ECO_MARK) ]; then :; \
+	elif [ $(FLOW_ROOT)/flow/eco.tcl -nt $(ECO_MARK) ] || [ $(FLOW_ROOT)/flow/eco_route.tcl -nt $(ECO_MARK) ]; then :; \
 	else echo "ECO round is up to date"; exit 0; fi; \
-	$(ORFS) $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=1 run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_MARK)
+	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	$(ORFS) $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=1 ECO_ROUTE_THREADS=4 run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_route && touch $(ECO_MARK)
 	$(ORFS) $(LATE_CORNERS) finish
 
 # hand-off views: GDS, netlist, SDC and SPEF come from the final stage, the LEF and one Liberty view for each corner

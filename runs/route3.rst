@@ -167,7 +167,13 @@ Diagnosis, and what was done after the run
      [INFO FLW-0970] ECO: 248 cells new, resized or moved; wires of 501 nets removed
 
   Its detailed route was killed by the kernel for memory 6 min 30 s into its first pass (41.4 GB), while a
-  ``make check-targets`` and a signoff sdc check ran beside it. No repaired database exists; the round must run
-  alone, and its router pass over the whole die takes about half an hour, so its figures after routing are not
-  known. It is not part of ``make``.
+  ``make check-targets`` and a signoff sdc check ran beside it. Run again alone, it was killed at the same point
+  (41.5 GB at 20% of the first pass). The round was then split so that the router runs in a session of its own,
+  without the extraction (``flow/eco.tcl`` writes ``5_2_eco_repaired.odb``, ``flow/eco_route.tcl`` routes it);
+  that session too grew to 47.4 GB at 30% of the first pass (8 min 39 s, 8 threads) and was killed, so the
+  extraction was not the cause. The router's first pass over a die that is already routed, with 3,381 violations
+  left, needs more memory than its first pass over the unrouted die (29.8 GB at 30% in the route stage); many
+  "marker bloat" warnings come with it. ``flow/eco_route.tcl`` now runs at 4 threads (``ECO_ROUTE_THREADS``),
+  which has not been tried. No repaired and routed database exists, its figures after routing are not known, and
+  the round is not part of ``make``.
 - Routing: three passes leave 3,381 violations; convergence needs more passes, run alone (peak 44.5 GB).

@@ -63,9 +63,11 @@ Open, listed in `signoff/pending`: the scan chain length; router violations, dec
 bounded detailed route; setup (-4.1 ps), hold (-7.3 ps) and slew (8 and 15 pins) after routing; the RTL
 comparison's random cycles; and, as a tool limit, the sdc check's reading of the `aclk_en` budget. Still to do:
 detailed routing to convergence (alone: the router peaks at 44.5 GB of the machine's 47 GB), and the post-route
-repair stage `make flow-eco` (`flow/eco.tcl`). Its one run so far, on run `route3`'s routed database, repaired
-slew, setup and hold against its extraction (which read the same -4.07 ps as signoff), and was killed for memory in
-its detailed route while other checks ran beside it, so no repaired database exists; it is not part of `make`. The
+repair stage `make flow-eco` (`flow/eco.tcl`). On run `route3`'s routed database it repaired slew, setup and
+hold against its extraction (which read the same -4.07 ps as signoff), and its detailed route was killed for memory
+three times, the last alone and in a session of its own (47.4 GB at 30% of the router's first pass, 8 threads);
+`flow/eco_route.tcl` now routes at 4 threads, untried. No repaired and routed database exists yet, and the round is
+not part of `make`. The
 cell count lies more than twice above the estimate; the reasons are in the specification, section Cell count.
 
 ## Use
@@ -79,7 +81,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | the flow through the final stage: routed database, GDS and netlist under `build/flow/results/asap7/derrick_mhx/base` |
-| `make flow-eco` | the post-route repair round (`flow/eco.tcl`) on the detail-routed database, then fill and the final stage; not yet run to its end |
+| `make flow-eco` | the post-route repair round on the detail-routed database (`flow/eco.tcl` repairs, `flow/eco_route.tcl` routes), then fill and the final stage; not yet run to its end |
 | `make signoff` | the full `signoff run` on the routed design |
 | `make views` | the hand-off views: GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC |
 | `make scan-sim`, `make xcheck`, `make check-targets` | the scan shift simulation on the final netlist, the reset X check, the targets that sign-off does not measure |
