@@ -177,3 +177,20 @@ Diagnosis, and what was done after the run
   which has not been tried. No repaired and routed database exists, its figures after routing are not known, and
   the round is not part of ``make``.
 - Routing: three passes leave 3,381 violations; convergence needs more passes, run alone (peak 44.5 GB).
+
+Checks after the pending list was brought to the run
+----------------------------------------------------
+
+On the same final database, with the list of commit 070c7fd:
+
+.. code-block:: text
+
+   signoff run signoff/derrick_mhx.toml --only sdc,rtl --out build/sig_sdc_rtl -j 8
+   OPEN  sdc          18 of 20 items passed, 1591 s
+   SIGNOFF PARTIAL derrick_mhx (not signed off): 0 passed; open: rtl, sdc; ...
+   signoff run signoff/derrick_mhx.toml --only slack,electrical --out build/sig_se -j 4
+   OPEN  electrical   9 of 13 items passed, 414 s
+   OPEN  slack        33 of 36 items passed, 416 s
+
+``make xcheck`` on this run's synthesized netlist: ``xcheck PASS: 13 control outputs known in all 592 cycles from
+8 cycles after reset``.
