@@ -316,55 +316,45 @@ if {$flops > 0 && $scan == $flops && $loose == 0} {
 }
 if {$gates_open == 0} { pass "every clock gate has SE on scan_en" } else { miss "$gates_open clock gates have SE off scan_en" }
 
-# chains: each scan_in reaches its scan_out through at most 450 registers, and every register is on one chain
-proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} { return [list port [$bterm getName]] }
-  }
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match {BUF*} $master] && [$iterm isInputSignal]} {
-      set found [next_stage [[[$iterm getInst] findITerm Y] getNet]]
-      if {$found ne {}} { return $found }
-    }
-  }
-  return {}
-}
-
+# chains: every register on one chain from scan_in to scan_out, each chain on one clock branch, and the chains of a
+# branch within 2% of their mean length
+source flow/scan_chains.tcl
+set traced [scan_chains $block 32 $flops]
 set chained 0
-set longest 0
 set broken 0
-for {set chain 0} {$chain < 32} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  while 1 {
-    lassign [next_stage $net] kind object
-    if {$kind eq "flop"} {
-      incr length
-      set net [[$object findITerm QN] getNet]
-      if {$length > $flops} break
-    } else {
-      break
-    }
-  }
-  if {$kind ne "port" || $object ne "scan_out\[$chain\]"} {
-    incr broken
-  }
+set mixed 0
+set lengths [dict create]
+foreach chain $traced {
+  lassign $chain length branches end
   incr chained $length
-  set longest [expr {max($longest, $length)}]
+  if {$end eq ""} { incr broken }
+  if {[llength $branches] != 1 || [lindex $branches 0] eq ""} {
+    incr mixed
+  } else {
+    dict lappend lengths [lindex $branches 0] $length
+  }
 }
 if {$broken == 0 && $chained == $flops} {
   pass "32 chains hold all $chained registers"
 } else {
   miss "$broken of 32 chains broken, $chained of $flops registers chained"
 }
-if {$longest <= 450} {
-  pass "longest chain $longest registers"
+if {$mixed == 0} {
+  pass "every chain stays on one clock branch"
 } else {
-  miss "longest chain $longest registers, at most 450" scan_chain_length
+  miss "$mixed chains span more than one clock branch or have a register with no clock root" scan_chain_length
+}
+dict for {branch values} $lengths {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set shortest [tcl::mathfunc::min {*}$values]
+  set longest [tcl::mathfunc::max {*}$values]
+  set spread [expr {100.0 * max($longest - $mean, $mean - $shortest) / $mean}]
+  set figure "[llength $values] $branch chains of $shortest to $longest registers, mean [format %.1f $mean]"
+  if {$spread <= [expr {[info exists ::env(SCAN_SPREAD_PCT)] ? $::env(SCAN_SPREAD_PCT) : 2.0}]} {
+    pass "$figure, within [format %.2f $spread]% of the mean"
+  } else {
+    miss "$figure, [format %.2f $spread]% from the mean, at most 2%" scan_chain_length
+  }
 }
 
 if {$failures} {

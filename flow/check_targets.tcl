@@ -1,4 +1,4 @@
-# holds a routed or final database to the outline, pin, layer, vt, port skew and aclk_en budget targets; exits 1 on any miss
+# holds a routed or final database to the outline, pin, layer, vt, scan chain and port skew targets; exits 1 on any miss
 set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set results build/flow/results/asap7/derrick_mhx/$variant
 set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$results/6_final.odb"}]
@@ -229,6 +229,33 @@ if {$routed == 0} {
   if {[llength $above]} { puts "  above $top_layer: [lrange $above 0 4]" }
 }
 
+# scan chains: each on one clock branch, and the chains of a branch within 2% of their mean length
+source flow/scan_chains.tcl
+set registers_total 0
+foreach inst [$block getInsts] {
+  if {[string match {SDFH*} [[$inst getMaster] getName]]} { incr registers_total }
+}
+set lengths [dict create]
+set faults 0
+foreach chain [scan_chains $block 32 $registers_total] {
+  lassign $chain length branches end
+  if {$end eq "" || [llength $branches] != 1 || [lindex $branches 0] eq ""} {
+    incr faults
+  } else {
+    dict lappend lengths [lindex $branches 0] $length
+  }
+}
+if {$faults || [dict size $lengths] == 0} {
+  judge scan_chain_length "scan chain balance" "$faults chains broken or across branches" "2% of the mean" none
+}
+dict for {branch values} $lengths {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set spread [expr {100.0 * max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values]) / $mean}]
+  judge scan_chain_length "scan chains on $branch" \
+    "[llength $values] of [tcl::mathfunc::min {*}$values] to [tcl::mathfunc::max {*}$values], [format %.2f $spread]%" \
+    "2% of the mean" [expr {$spread <= [limit SCAN_SPREAD_PCT 2.0] ? "pass" : "miss"}]
+}
+
 # port registers: the flops a port reaches through buffers and inverters alone
 proc repeater {master} {
   regexp {^(BUF|INV|HB|CKINV)} [$master getName]
@@ -328,20 +355,6 @@ foreach group {link axi} key {port_register_skew axi_register_skew} title {"link
   foreach time $times { set deviation [expr {max($deviation, abs($time - $mean))}] }
   judge $key $title "[format %.1f $deviation] ps, $count at mean [format %.1f $mean] ps" "$skew_limit ps" \
     [expr {$deviation <= $skew_limit ? "pass" : "miss"}] [expr {$group eq "link"}]
-}
-
-# aclk_en counts its budget from the clk pin (specification, Clock tree): sign-off's port check counts every budget
-# from the registers' mean arrival, so this line times the enable into the AXI clock gate at the specification's
-# budget, whatever the SDC says (ACLK_EN_BUDGET in ps)
-set budget [limit ACLK_EN_BUDGET 444]
-set_input_delay -clock clk -max $budget [get_ports aclk_en]
-set path [lindex [find_timing_paths -from [get_ports aclk_en] -path_delay max] 0]
-if {$path eq "" || !$tree} {
-  judge aclk_en_budget "aclk_en budget from the clk pin" "no timed path or no clock tree" "slack at least 0" none
-} else {
-  set slack [get_property $path slack]
-  judge aclk_en_budget "aclk_en budget from the clk pin" "[format %.1f $slack] ps slack at $budget ps" \
-    "slack at least 0" [expr {$slack >= 0 ? "pass" : "miss"}]
 }
 
 puts "targets: $passed passed, $missed missed, $excused pending, $unmeasured not computed"

@@ -30,32 +30,7 @@ proc is_buffer {inst} {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
 
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    if {[llength [$net getBTerms]] > 0} { return clk }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[string match {u_aclk_gate.*} [$inst getName]]} { return aclk }
-    set master [[$inst getMaster] getName]
-    if {[string match {ICG*} $master]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal]} {
-          set iterm $pin
-          break
-        }
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 set domains [dict create clk {} aclk {}]
 foreach inst [$block getInsts] {
@@ -81,9 +56,15 @@ set chain 0
 foreach domain {clk aclk} {
   set flops [lsort -integer -index 0 [dict get $domains $domain]]
   set count [dict get $chain_counts $domain]
-  set size [expr {int(ceil([llength $flops] / double($count)))}]
+
+  # the first chains take one register more than the rest, so no two chains of a branch differ by more than one
+  set size [expr {[llength $flops] / $count}]
+  set longer [expr {[llength $flops] % $count}]
+  set first 0
   for {set part 0} {$part < $count} {incr part} {
-    set band [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set length [expr {$size + ($part < $longer)}]
+    set band [lrange $flops $first [expr {$first + $length - 1}]]
+    incr first $length
     if {[llength $band] == 0} {
       utl::error FLW 931 "chain $chain would be empty"
     }

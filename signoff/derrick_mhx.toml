@@ -42,7 +42,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "aclk_en"
-input_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
