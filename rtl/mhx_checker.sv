@@ -143,13 +143,22 @@ module mhx_checker
 
   assign compare_word0 = line_half ? beat0_word0 : data[63:0];
 
+  // The key is copied into use only when an initialization starts, and an initialization waits for every pipeline
+  // to be idle. A copy of it beside the compare, one cycle behind, keeps the wire from the register block out of
+  // the compare, the slowest path at sign-off (run route3).
+  logic [KEY_W-1:0] key_copy;
+
+  always_ff @(posedge clk) begin
+    key_copy <= key;
+  end
+
   for (genvar u = 0; u < 4; u++) begin : g_unit
     logic [63:0] mix_word;
 
     if (u == 0) begin : g_word0
-      assign mix_word = mix_input(compare_word0, key, 3'(u + 4));
+      assign mix_word = mix_input(compare_word0, key_copy, 3'(u + 4));
     end else begin : g_mix
-      assign mix_word = line_half ? mix_input(compare_word0, key, 3'(u + 4)) : mix_input(compare_word0, key, 3'(u));
+      assign mix_word = line_half ? mix_input(compare_word0, key_copy, 3'(u + 4)) : mix_input(compare_word0, key_copy, 3'(u));
     end
     assign word_match[u] = mix_round(mix_word) == data[64*u +: 64];
   end
@@ -597,5 +606,8 @@ module mhx_checker
   assert property (@(posedge clk) disable iff (!checking)
     !(rt_valid[1]) || (returned != CONTEXT_PTR_W'(CONTEXT_DEPTH)));
   assert property (@(posedge clk) disable iff (!checking) read_count <= CONTEXT_PTR_W'(CONTEXT_DEPTH));
+
+  // a beat is only compared while the key copy equals the key in use
+  assert property (@(posedge clk) disable iff (!checking) !data_valid || (key_copy == key));
 
 endmodule

@@ -36,14 +36,22 @@ module mhx_expander
     out_beat <= stage_beat;
   end
 
+  // a copy of the key beside the mix, one cycle behind it, as in the checker; no write is expanded in the cycle
+  // after an initialization starts
+  logic [KEY_W-1:0] key_copy;
+
+  always_ff @(posedge clk) begin
+    key_copy <= key;
+  end
+
   // unit u makes word u of beat 0 and word u + 4 of beat 1
   for (genvar u = 0; u < 4; u++) begin : g_unit
     logic [63:0] mix_word;
 
     if (u == 0) begin : g_word0
-      assign mix_word = mix_input(stage_word0, key, 3'(u + 4));
+      assign mix_word = mix_input(stage_word0, key_copy, 3'(u + 4));
     end else begin : g_mix
-      assign mix_word = stage_beat ? mix_input(stage_word0, key, 3'(u + 4)) : mix_input(stage_word0, key, 3'(u));
+      assign mix_word = stage_beat ? mix_input(stage_word0, key_copy, 3'(u + 4)) : mix_input(stage_word0, key_copy, 3'(u));
     end
 
     // word 0 of beat 0 passes unmixed
@@ -55,5 +63,7 @@ module mhx_expander
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) !stage_valid || (key_copy == key));
 
 endmodule

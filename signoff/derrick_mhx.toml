@@ -98,8 +98,3 @@ from = ["axi_aresetn"]
 to = ["u_axi_reset_sync.first_stage"]
 modes = ["func"]
 reason = "AXI reset: sampled by a two-stage synchronizer on aclk, the gated branch of clk, since every flop resets synchronously"
-
-# registers that synthesis recoded
-[[retimed]]
-registers = ["u_golden.u_xbar.queue"]
-reason = "synthesis keeps 36 of the crossbar queue's op bits in another encoding, so they have no register partner; the banks' read operation that they feed rests on the random runs"
