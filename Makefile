@@ -4,9 +4,12 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/targets.mk
 include flow/own_checks.mk
+-include flow/views.mk
 
 .PHONY: all model model-faults bench early check-floorplan ci signoff views clean
 
+# flow.mk comes first and would otherwise make its first stage the default
+.DEFAULT_GOAL := all
 all: flow-final
 
 # protocol and pipeline models, outside CI
@@ -33,8 +36,8 @@ ci:
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed design
-views: flow-views
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed design (flow/views.mk)
+views:
 
 clean:
 	rm -rf build/flow build/signoff build/signoff_bench

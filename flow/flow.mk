@@ -17,65 +17,89 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   YOSYS_EXE=$(shell command -v yosys) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-views flow-timing flow-check flow-pin-order flow-picture flow-clean
-
-# the flow does not know the hook scripts, so a stage whose own script changed is removed before make sees it
-stale = @for script in $(2); do \
-	  if [ -f $(FLOW_RESULTS)/$(1) ] && [ $(FLOW_ROOT)/flow/$$script -nt $(FLOW_RESULTS)/$(1) ]; then \
-	    rm -f $(FLOW_RESULTS)/$(1); fi; done
-
-flow-synth:
-	$(call stale,1_2_yosys.v,synth.tcl)
-	$(ORFS) synth
-
-flow-floorplan: flow-synth
-	$(call stale,2_1_floorplan.odb,scan_swap.tcl pins.tcl link_pin_order.txt)
-	$(call stale,2_2_floorplan_macro.odb,floorplan.tcl)
-	$(call stale,2_4_floorplan_pdn.odb,pdn.tcl)
-	$(ORFS) floorplan
-
-flow-place: flow-floorplan
-	$(call stale,3_3_place_gp.odb,port_registers.tcl global_place_post.tcl scan_stitch.tcl)
-	$(call stale,3_5_place_dp.odb,place_repair.tcl)
-	$(ORFS) place
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-stamp-adopt flow-timing flow-check flow-pin-order flow-picture flow-clean
 
 # the clock tree and later stages repair at both corners
 LATE_CORNERS = CORNERS='WC BC'
 
+# post-route repair round (flow/eco_route.tcl): router threads and passes
+ECO_ROUTE_THREADS = 4
+ECO_ROUTE_END_ITERATION = 1
+
+# A stage is kept when the content of what it reads is unchanged, whatever the file dates (flow/stage_stamp.tcl):
+# the check touches its results so that ORFS's date rules agree, or removes them so that ORFS runs the stage again.
+# Under make -n the check only reports what would run again, and ORFS's dry run below it follows the file dates.
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/derrick_mhx/$(FLOW_VARIANT)
+STAMP = DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+  tclsh $(FLOW_ROOT)/flow/stage_stamp.tcl $(FLOW_RESULTS) $(FLOW_LOGS)
+STAMP_CHECK = $(STAMP) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),preview,check)
+
+# the route, repair and final stages build through the file rules below, in a make of their own that starts after
+# the stamp check and so sees what it removed
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk
+
+flow-synth:
+	+@$(STAMP_CHECK) synth
+	+$(ORFS) synth
+	@$(STAMP) write synth
+
+flow-floorplan: flow-synth
+	+@$(STAMP_CHECK) floorplan
+	+$(ORFS) floorplan
+	@$(STAMP) write floorplan
+
+flow-place: flow-floorplan
+	+@$(STAMP_CHECK) place
+	+$(ORFS) place
+	@$(STAMP) write place
+
 flow-cts: flow-place
-	$(call stale,4_1_cts.odb,clock_prepare.tcl clock_finish.tcl scan_reorder.tcl post_cts.tcl)
-	$(ORFS) $(LATE_CORNERS) cts
+	+@$(STAMP_CHECK) cts
+	+$(ORFS) $(LATE_CORNERS) cts
+	@$(STAMP) write cts
 
 flow-grt: flow-cts
-	$(call stale,5_1_grt.odb,global_route_pre.tcl)
-	$(ORFS) $(LATE_CORNERS) grt
+	+@$(STAMP_CHECK) grt
+	+$(ORFS) $(LATE_CORNERS) grt
+	@$(STAMP) write grt
 
 flow-route: flow-grt
-	$(ORFS) $(LATE_CORNERS) route
+	+@$(STAMP_CHECK) route
+	+$(FLOW_MAKE) $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	@$(STAMP) write route
 
-flow-final: flow-route
-	$(ORFS) $(LATE_CORNERS) finish
+flow-eco: flow-route
+	+@$(STAMP_CHECK) eco
+	+$(FLOW_MAKE) $(FLOW_RESULTS)/5_2_route.odb
+	@$(STAMP) write eco
 
-# post-route repair (flow/eco.tcl) on the detail-routed database, ahead of fill: the router's output is kept as
-# 5_2_route_pre_eco.odb and the repaired database takes its name, so that the fill and final stages that follow
-# (make flow-final) read it. A new router output, or a changed script, runs the round again.
-ECO_MARK := $(FLOW_RESULTS)/5_2_eco.done
-flow-eco: flow-grt
-	$(ORFS) $(LATE_CORNERS) $(FLOW_RESULTS)/5_2_route.odb
-	@if [ ! -f $(ECO_MARK) ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(ECO_MARK) ]; then \
-	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb; \
-	elif [ $(FLOW_ROOT)/flow/eco.tcl -nt $(ECO_MARK) ] || [ $(FLOW_ROOT)/flow/eco_route.tcl -nt $(ECO_MARK) ]; then :; \
-	else echo "ECO round is up to date"; exit 0; fi; \
-	$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-	$(ORFS) $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=1 ECO_ROUTE_THREADS=4 run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_route && touch $(ECO_MARK)
-	$(ORFS) $(LATE_CORNERS) finish
+flow-final: flow-eco
+	+@$(STAMP_CHECK) finish
+	+$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.gds
+	@$(STAMP) write finish
 
-# hand-off views: GDS, netlist, SDC and SPEF come from the final stage, the LEF and one Liberty view for each corner
-# from a session of its own, since with both corners loaded the fast view takes the slow clock-to-output
-flow-views: flow-final
-	$(ORFS) CORNERS=WC do-generate_abstract
-	$(ORFS) CORNERS=BC do-generate_abstract
+# stamps for results already built from this checkout's files, without running a stage; from the first stage whose
+# results are missing or older than those of the stage before, nothing is adopted
+flow-stamp-adopt:
+	@$(STAMP) adopt
+
+# detailed route: the router's output is kept as 5_2_route_pre_eco.odb for the repair round, which writes
+# 5_2_route.odb, the database that ORFS's fill and final stages read
+$(FLOW_RESULTS)/5_2_route_pre_eco.odb:
+	+$(ORFS) $(LATE_CORNERS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# post-route repair (flow/eco.tcl) on the detail-routed database, then its detailed route in a session of its own
+$(FLOW_RESULTS)/5_2_eco_repaired.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	+$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco_repaired.odb
+	+$(ORFS) $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+# fill and the final stage; GDS merging depends on a phony target in ORFS and would run on every call
+$(FLOW_RESULTS)/6_final.gds:
+	+$(ORFS) $(LATE_CORNERS) finish
 
 # placed timing at the slow corner, in both modes
 flow-timing: flow-place
