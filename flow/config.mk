@@ -62,10 +62,11 @@ export SETUP_SLACK_MARGIN = 10
 # global route: capacity by layer (see the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 
-# detailed route: run route1 needed about 50 minutes an iteration at 8 threads with 52,745 violations after the
-# first pass, so the routed database is bounded at two iterations and keeps their violations (listed as a miss);
-# repairing antennas after it would run the router again from the start
-export DETAILED_ROUTE_END_ITERATION = 2
+# detailed route: no bound on the router's passes; a marker report after every pass, so that the first pass can be
+# mapped by region (flow/report_markers.tcl)
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+# no antenna repair after the router, which would route again from the start; sign-off finds no antenna rule to
+# judge in this kit (not applicable in run route3)
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export SKIP_REPORT_METRICS = 1
