@@ -4,7 +4,8 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/targets.mk
 include flow/own_checks.mk
--include flow/views.mk
+include flow/views.mk
+include flow/handoff.mk
 
 .PHONY: all model model-faults bench early check-floorplan ci signoff views clean
 
@@ -32,12 +33,16 @@ check-floorplan: flow-check
 ci:
 	bash tests/ci.sh
 
-# every check on the routed design
+# every check on the routed design, then the project's own scripts on the same database; each runs even when one
+# before it failed, and the target fails if any did
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed design (flow/views.mk)
-views:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-pin-order DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/signoff_bench

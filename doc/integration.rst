@@ -4,26 +4,77 @@ Derrick-MHX integration notes
 Derrick-MHX is placed beside the device's two-port CXL controller and abuts it along its south edge, where all four
 link channels leave in the controller's transaction-layer order. The AXI4-Lite port, the clock, both resets, the
 AXI clock phase and scan are on the north edge. The block is flat, with 20 ``fakeregfile_128x64`` macros inside,
-and its signal routing stays on M1 to M7.
+and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``route3`` is the routed
+database of commit d4ac1e8. Its sign-off ended with open items, among them setup, hold and slew misses after
+routing, so the block is not signed off and its figures can still change.
 
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The outline is a rectangle about twice as wide as it is tall. The 1,360 link pins follow the order given in the
-interface document, port 0 M2S, port 0 S2M, port 1 M2S and port 1 S2M from west to east, on M5 at a pitch of four
-M5 tracks (0.192 µm in the trial placement run). Port 1's pins repeat port 0's pattern, translated by half the die
-width. The controller's pins must follow the same order so that every link net runs straight across the
-abutment. The 181 north-edge pins carry AXI, ``clk``, ``rst_n``, ``aclk_en``, ``axi_aresetn`` and scan.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value (run ``route3``)
+   * - die
+     - 290.822 x 147.411 µm, origin at the lower left corner
+   * - core
+     - 286.740 x 143.100 µm inside a margin of about 2 µm
+   * - signal pins
+     - 1,541 on M5, each 0.024 x 0.192 µm on an M5 track, touching the die edge
+   * - south edge
+     - 1,360 link pins at a pitch of 0.192 µm (four M5 tracks)
+   * - north edge
+     - 181 pins: AXI4-Lite, ``clk``, ``rst_n``, ``aclk_en`` and ``axi_aresetn`` in the middle at 0.192 µm pitch,
+       ``scan_en`` beside them, and the 32 pairs of ``scan_in`` and ``scan_out`` spread over the rest of the edge
+   * - supply pins
+     - ``VDD`` and ``VSS``, 27 vertical M7 straps each
+
+The link pins follow the order given in the interface document, section Pin order: port 0 M2S, port 0 S2M, port 1
+M2S and port 1 S2M from west to east. Port 0's pins run from x = 7.500 µm to 137.868 µm (pin centres), and port 1's
+pins repeat port 0's pattern translated by 145.392 µm, from 152.892 µm to 283.260 µm. The hand-off views include
+the order as a list of pin names, west to east. The controller's pins must follow the same order and the same
+pitch so that every link net runs straight across the abutment on M5.
+
+
+Routing over the block
+----------------------
+
+The block's signal routing uses M2 to M7 and its supply grid M1, M2 and M5 to M7. The abstract therefore
+obstructs M1 to M7 over the whole core, so the parent may route across the block only on M8 and M9. The abstract
+has no shape on M8 or M9. The parent's supply grid reaches the block from above on the M7 straps, which are the
+block's supply pins (next section).
 
 
 Clock
 -----
 
-``clk`` is the only clock input, at 1.125 GHz in ``func`` and 100 MHz in ``shift``. The block builds its own tree from
-that pin. The link port delays count from the mean clock arrival at the block's port registers, so the device's
-clock tree must deliver ``clk`` to the block's pin early enough that these registers are clocked together with the
-controller's registers across the abutment. The block's Liberty view gives that insertion delay.
+``clk`` is the only clock input, at 1.125 GHz (888.9 ps) in ``func`` and 100 MHz in ``shift``. The block builds
+its own tree from that pin. The link and AXI port budgets count from the mean clock arrival at the block's
+registers, so the device's clock tree must deliver ``clk`` to the block's pin early enough that the block's port
+registers are clocked together with the controller's registers across the abutment.
+
+.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``route3``)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 372.4 ps
+     - 287.5 ps
+     - 240.1 ps
+   * - ``aclk``
+     - 389.6 ps
+     - 282.8 ps
+     - 223.6 ps
+
+These arrivals include the delay of the ``BUFx8`` that the constraints assume drives ``clk``. The Liberty views
+give the insertion delay without that driver, as the minimum and maximum clock tree path of the ``clk`` pin.
 
 ``aclk_en`` sets the phase of the AXI clock. The device's clock controller must drive it high in every core cycle
 that ends on a rising edge of the management processor's 562.5 MHz clock, and low in every other cycle, so that it
@@ -31,6 +82,63 @@ is high in exactly every second core cycle. It must keep toggling whenever ``clk
 because the AXI reset synchronizer runs on the gated clock. A high ``aclk_en`` in two successive cycles would clock
 the AXI logic at the core rate, which its 980 ps port budget does not allow. In ``shift`` ``scan_en`` opens the gate
 and ``aclk_en`` has no effect.
+
+
+Timing at the boundary
+----------------------
+
+The block assumes the budgets below, as given in the specification, section Timing budget, and set in the
+constraints of both modes. The device's side of each path must fit in the delay outside. Link and AXI delays count
+from the mean clock arrival at the block's registers of that clock, at each corner, so that the block's insertion
+delay cancels. ``aclk_en`` counts from the ``clk`` pin, because the clock controller's flop sits at the clock's
+source and ``aclk_en`` feeds only the gate at the root of the block's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - Ports
+     - Delay outside
+     - Counted from
+     - Driver or load assumed
+   * - link inputs (S2M lanes, M2S credits)
+     - 356 ps, min 0
+     - mean arrival of ``clk``
+     - ``BUFx4_ASAP7_75t_R``
+   * - link outputs (M2S lanes, S2M credits)
+     - 356 ps, min 0
+     - mean arrival of ``clk``
+     - 3 fF
+   * - AXI4-Lite inputs
+     - 980 ps, min 0
+     - mean arrival of ``aclk``, period 1,777.8 ps
+     - ``BUFx8_ASAP7_75t_R``
+   * - AXI4-Lite outputs
+     - 980 ps, min 0
+     - mean arrival of ``aclk``
+     - 10 fF
+   * - ``aclk_en``
+     - 444 ps, min 0
+     - the ``clk`` pin
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rst_n``, ``axi_aresetn``
+     - asynchronous
+     - at most 888 ps from the pin to the first synchronizer stage, no hold check
+     - ``BUFx4``, ``BUFx8``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 5 ns
+     - mean arrival of ``clk`` at 100 MHz in ``shift``
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+
+The hold margin at every port uses a minimum delay outside of 0 ps. In the constraints a delay that counts from the
+mean arrival is a delay relative to one register's clock pin (``-reference_pin``), the register whose arrival lies
+nearest the mean. The stand-alone constraints of the hand-off views name the register that sign-off picks at SS.
+At FF sign-off picks other registers, and the registers named lie 2.6 ps (``clk``) and 0.5 ps (``aclk``) behind the
+mean arrival there (``make views``, run ``route3``), so at FF the stand-alone constraints differ from sign-off's by
+that much.
+
+On run ``route3``, ``make check-targets`` measured 237.1 ps of setup slack at SS on ``aclk_en`` with its delay
+counted from the pin, and sign-off measured +104.9 ps of setup slack at SS in the ``aclk`` path group.
 
 
 Reset
@@ -90,81 +198,171 @@ Credits and round trip
      - the device keeps the ordering rules of the specification, Ordering the device must keep
 
 
-Timing at the boundary
-----------------------
-
-The block assumes the boundary below. The device's side of each path must fit in the delay outside, counted from
-the mean clock arrival at the block's registers on that path. The drivers and loads that go with these delays are
-listed in the specification, Timing budget.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - Ports
-     - Delay outside
-     - Clock
-   * - link channels (all ``p0_*`` and ``p1_*``)
-     - 356 ps
-     - ``clk``
-   * - AXI4-Lite (``axi_*`` except ``axi_aresetn``)
-     - 980 ps
-     - ``aclk``, period 1,777.8 ps
-   * - ``aclk_en``
-     - 444 ps
-     - ``clk``, into the clock gate near the root
-   * - ``rst_n``, ``axi_aresetn``
-     - asynchronous
-     - one core cycle from the pin to the first synchronizer stage
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 5 ns
-     - ``clk`` at 100 MHz in ``shift``
-
-The hold margin at every port uses a minimum delay outside of 0 ps.
-
-
 Power
 -----
 
-The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at the slow corner) and ``VSS``, on the M7 straps at 10.8 µm
-pitch. The grid uses the ASAP7 M1 and M2 rails with M5 and M6 straps at 5.4 µm pitch. The block's static IR drop is
-held to 3% per rail from its own pins, with 1.2 mW for each macro. The device's grid adds its own drop ahead of
-those pins, so the device must hold the drop at the block's pins within its own share of the device's limit.
+The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, 27 straps each on M7, 0.544 µm wide at a
+pitch of 10.8 µm, running from 2.151 to 145.269 µm over the core. Below them the grid has M5 and M6 straps at
+5.4 µm pitch and the M1 and M2 rails. The register files take their M4 supply pins from the M5 straps.
+
+The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``route3`` measured
+the drop inside the block with every M7 strap held at its ideal voltage:
+
+.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``route3``)
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 1.61% (11.2 mV)
+     - register file of golden bank 15, at (246.7, 88.8) µm
+   * - ``VSS``
+     - 1.02% (7.1 mV)
+     - register file of golden bank 11, at (193.9, 88.4) µm
+
+The power behind these drops is 208.4 mW at TT with the activity of the bench's workload run, 148.0 mW of it in the
+register files. The drop in the parent's grid up to the block's M7 straps adds to the drop inside the block, so
+the parent must hold its own drop at the straps within what is left of the 3%: 1.39% (9.7 mV) on ``VDD`` and
+1.98% (13.9 mV) on ``VSS`` for run ``route3``. The block's figures hold only if the parent feeds all 27 straps of
+each rail. Feeding fewer raises the drop inside the block.
 
 
 Scan
 ----
 
 The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
-every clock gate. The chains are stitched by location after global placement, with the ``clk`` and ``aclk``
-registers on chains of their own, so the RTL ties ``scan_out`` low, and the delivered netlist holds the stitched
-chains. The chain length follows from the register count. The trial placement run had 23,567 registers, about 740
-a chain, against the 450 planned, so one load takes about 7.4 µs at 100 MHz.
+every clock gate. The chains are stitched by location after global placement and reordered by clock leaf after the
+tree is built, with the ``clk`` and ``aclk`` registers on chains of their own (two chains on ``aclk``). The RTL ties
+``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``route3`` has 25,063 scan registers on
+chains of 770 to 793, above the 450 planned, so one load takes about 7.9 µs at 100 MHz.
 
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database. Figures that rest on the SRAM's typical-only view,
-derated by 10%, are estimates.
+``make views`` builds the views from the routed database into ``build/views`` (``VIEWS_DB``, ``VIEWS_GDS``,
+``VIEWS_NETLIST``, ``VIEWS_DEF`` and ``VIEWS_SPEF`` name other inputs). It needs the final stage's files (``make``)
+and runs four OpenROAD sessions on the full database, one at a time, about 8 minutes in all for run ``route3``.
+The timing views are written in a session of their own for each corner, since with several corners loaded the
+fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``route3``. ``manifest.txt`` lists every view with its
+size and SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 26 12 62
 
-   * - View
+   * - File
+     - Size
      - Content
-   * - GDS
-     - layout of the block, with the macros placed as references, since the kit gives only their abstract and
-       timing views
-   * - LEF
-     - abstract with the outline, pins on their edges and layers, and routing obstructions
-   * - Liberty
-     - timing model of the block's ports at the slow and fast corners, with the insertion delay to the port
-       registers
-   * - netlist
-     - routed Verilog netlist with the stitched scan chains
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+   * - ``derrick_mhx.gds``
+     - 180.6 MB
+     - layout of the block. The register files are references to empty cells, since the kit gives only their
+       abstract and timing views.
+   * - ``derrick_mhx.lef``
+     - 0.25 MB
+     - abstract: the outline, every pin on its edge and layer, and obstructions on M1 to M7 over the core
+   * - ``derrick_mhx_SS.lib``, ``derrick_mhx_FF.lib``
+     - 1.28 MB each
+     - timing view of the ports in ``func`` at SS (0.63 V, 100 °C) and FF (0.77 V, 25 °C)
+   * - ``derrick_mhx.v``
+     - 17.2 MB
+     - routed netlist with the stitched scan chains, without fill cells
+   * - ``derrick_mhx_SS.spef``, ``derrick_mhx_FF.spef``
+     - 230.3 MB each
+     - parasitics extracted from the routed block with the platform's extraction rules. ASAP7 has one set of
+       rules, so both files hold the same values.
+   * - ``derrick_mhx_func.sdc``, ``derrick_mhx_shift.sdc``
+     - 5.8 kB, 4.8 kB
+     - the block's constraints of each mode, standing alone, with every delay a number and each register that a
+       budget counts from named
+   * - ``link_pin_order.txt``
+     - 22 kB
+     - the south pins, west to east
+   * - ``derrick_mhx.odb``
+     - 244.6 MB
+     - the routed OpenROAD database
+
+``make views`` also checks the views, and fails on a difference:
+
+* the abstract is read back: its size must equal the die, every signal pin must lie on M5 at its edge (south for
+  ``p0_`` and ``p1_``, north for the rest), the south pins must follow the pin-order file, the supply pins must lie
+  on M7, and every layer that the block's wiring uses up to M7 must carry an obstruction over the core, with none
+  above M7;
+* the stand-alone ``func`` constraints, read back by OpenSTA, must give exactly what the committed constraints give;
+* the SS parasitics must equal the final stage's own extraction.
+
+The timing views need care in three points. First, ``write_timing_model`` leaves the derates out, so the views
+hold nominal delays at each corner, without the block's 5% on-chip variation and the register files' 10%. Second,
+the view cannot name the AXI clock, which is made inside the block, so its AXI arcs refer to ``clk``: the AXI
+registers launch and capture on the ``clk`` edges that ``aclk_en`` lets through, and the parent times the AXI ports
+as two-cycle paths of ``clk``. Third, the reset inputs carry setup arcs to their synchronizers, which the parent
+should treat as asynchronous inputs as the block does. The views are written in ``func``, where ``scan_en`` is held
+low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are constant, have none either.
+
+.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``route3``)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Port path
+     - Block
+     - Block without derates
+     - View
+     - View less block
+   * - ``p0_s2m_hdr[0]`` to its port register
+     - 201.1 ps
+     - 249.0 ps
+     - 250.9 ps
+     - +49.8 ps
+   * - ``p0_m2s_hdr_credit`` to the credit counter
+     - 39.8 ps
+     - 94.7 ps
+     - 96.1 ps
+     - +56.3 ps
+   * - port register to ``p0_m2s_hdr[0]``
+     - 380.7 ps
+     - 386.7 ps
+     - 392.7 ps
+     - +12.0 ps
+   * - credit register to ``p0_s2m_hdr_credit``
+     - 384.1 ps
+     - 389.9 ps
+     - 395.9 ps
+     - +11.8 ps
+   * - ``aclk_en`` to the clock gate
+     - 237.1 ps
+     - 248.1 ps
+     - 250.9 ps
+     - +13.8 ps
+   * - ``axi_wdata[0]`` to its register
+     - 602.0 ps
+     - 626.8 ps
+     - 618.2 ps
+     - +16.1 ps
+   * - register to ``axi_rdata[0]``
+     - 668.5 ps
+     - 673.4 ps
+     - 677.5 ps
+     - +9.0 ps
+
+The view's slack lies 1.4 to 6.0 ps above the block's slack without derates on the link, ``aclk_en`` and AXI
+output paths, and 8.6 ps below it on the AXI input. Against the block's own slack the view is 9.0 to 56.3 ps
+optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through chains
+of hold buffers. A parent that times the block through its views must leave that margin, or add it as a derate on
+the views' arcs. ``liberty_compare.txt`` in the views gives the figures and the paths.
+
+
+Estimates
+---------
+
+The register file ``fakeregfile_128x64`` has only a typical timing view, which the constraints derate by 10% at SS
+and at FF, and its power comes from that view. The following figures rest on it and are estimates:
+
+* the setup and hold timing of every path into and out of the register files, among them the hold misses at FF
+  that run ``route3``'s sign-off lists (-7.3 ps at four register-file inputs);
+* the register files' power of 148.0 mW and with it the total of 208.4 mW and the IR drop figures above;
+* the clock arrivals and insertion delays, where they include the register files' taps, and the timing views'
+  arcs through them;
+* the GDS, which has no layout of the register files, so drawn design rules and layout against schematic cannot be
+  checked inside them.

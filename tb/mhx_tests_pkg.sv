@@ -688,6 +688,22 @@ package mhx_tests_pkg;
       stop_and_drain();
       check_counters();
       check_clean("stride272 bursts");
+
+      // the same bursts, each ending at an idle point
+      // Every line is written once per burst, so its completion leaves the distance at 0 and the next burst's read of
+      // it must take the completed version as its snapshot. A 10-cycle round trip brings the completions back while
+      // the issue lookups still hold the banks, so that they wait in every slot of their lane queues.
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 10;
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int h = 0; h < HOSTS; h++)
+          wanted[h] += 32;
+        set_run(1);
+        wait_hosts_done(wanted, 2000, "stride272 bursts with idle points");
+        stop_and_drain();
+      end
+      check_counters();
+      check_clean("stride272 bursts with idle points");
     endtask
 
     // the bank serves one lookup per cycle, shared in turn by the eight lanes that want it (issue write, issue read,

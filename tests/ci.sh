@@ -27,6 +27,7 @@ step reference_model python3 -m unittest discover -s model -p 'test_*.py'
 step function signoff run signoff/derrick_mhx.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
 step flow_place make flow-place
 step flow_check make flow-check
+step pin_order make check-pin-order DB=build/flow/results/asap7/derrick_mhx/base/3_place.odb
 step early signoff run signoff/derrick_mhx.toml --early build/flow/results/asap7/derrick_mhx/base/3_place.odb -j 8
 
 echo
