@@ -12,3 +12,13 @@ scan-sim:
 xcheck: NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 xcheck:
 	cd $(OWN_ROOT) && python3 tests/xcheck.py $(abspath $(NETLIST)) --work build/own_sim/xcheck_$(basename $(notdir $(NETLIST)))
+
+.PHONY: mutant-proofs
+
+# the two surviving mutants that no bench run can catch are equivalent: these proofs show the behaviour they change
+# never occurs
+mutant-proofs:
+	cd $(OWN_ROOT) && for proof in arbiter_mask golden_clear; do \
+	  sby -f -d build/formal/$$proof tests/formal/$$proof.sby prove > build/formal_$$proof.log 2>&1 \
+	    || { tail -20 build/formal_$$proof.log; exit 1; }; \
+	  tail -1 build/formal_$$proof.log; done

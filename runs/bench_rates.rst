@@ -80,6 +80,25 @@ crosses 65,536 while a completion with a borrow in the low byte is released, and
 with code 2 (seen 65,533, lo 65,534, hi 65,540). It costs about 2 s of the run's time and catches that mutant, which
 brings the count to 26 of 30 and 20 of 20, both above their bars.
 
-Four survivors remain: bit 27 of an event counter (no short run reaches it), the order in which initialization
-visits the words (no visible effect), the arbiter's mask of a host whose shared write is in P1 (the host already
-withholds its request then), and one crossbar queue slot's stored bank bit, which is not understood yet.
+Three survivors remain, and no bench run can reach them (run ``strides``, commit cc0f2ce with the bench of the
+next commit: 27 of 30 and 20 of 20, bench 15 of 15).
+
+- An event counter's bit 27 (``u_regs.g_port[1].g_counter[1]``) takes 2^27 events, about 134 million cycles, and
+  the counters cannot be preloaded from the pins.
+- The arbiter's mask of a host whose shared write is in P1 (``mhx_issue_arb.sv`` line 116) never acts, because the
+  host withdraws its request in the cycle after the pick. ``tests/formal/arbiter_mask.sby`` proves by k-induction,
+  over one port's arbiter and its four hosts with every other input free, that no host presents a request while its
+  shared write is in P1 or P2 (``make mutant-proofs``, pass). A copy of the host that keeps its request fails it.
+- The order in which initialization visits the words (``u_golden.init_word[3]`` inverted) changes nothing visible:
+  every one of the 128 words is still cleared, ending on word 127, and no lookup reads a bank while it is cleared.
+  ``tests/formal/golden_clear.sby`` proves the second part over ``mhx_golden`` with the register file as a black
+  box (pass); with the initialization gate removed from the crossbar it fails. That write-backs are dropped while a
+  bank is cleared was read from the RTL, not proved.
+
+The crossbar queue slot's stored bank bit (``queue_bank[165]``) has been caught since commit a778734 by the read
+check against the last idle point. The stride-0x110 bursts of ``strides`` now also end at idle points with a
+10-cycle device round trip, so that write completions wait in every slot of the queue: that run alone catches all
+192 stored bank bits in a fault sweep of the RTL (145 before), and it catches mutant 1 on the sign-off mutant
+netlist. The sweep used the project's own fault injection on an RTL copy of the crossbar, not signoff's mutants.
+Both proofs treat the hosts' and the arbiter's resets as one signal; in the block they are two registers loaded
+from the same synchronizer, equal from the second clock edge.
