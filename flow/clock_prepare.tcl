@@ -12,3 +12,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 950 "[llength $::register_file_clocks] register file clock pins held off the tree"
+
+# clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, while the clock routes on M4 to M7 (12 to 20 ohm/um). On run
+# route3's tree, M4's estimate came within 14 ps of the routed insertion at SS and the platform's 55 ps over it.
+set_wire_rc -clock -layer M4
