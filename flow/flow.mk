@@ -22,15 +22,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the clock tree and later stages repair at both corners
 LATE_CORNERS = CORNERS='WC BC'
 
-# post-route repair round (flow/eco_route.tcl): router threads and passes
-ECO_ROUTE_THREADS = 4
-ECO_ROUTE_END_ITERATION = 1
-
 # A stage is kept when the content of what it reads is unchanged, whatever the file dates (flow/stage_stamp.tcl):
 # the check touches its results so that ORFS's date rules agree, or removes them so that ORFS runs the stage again.
 # Under make -n the check only reports what would run again, and ORFS's dry run below it follows the file dates.
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/derrick_mhx/$(FLOW_VARIANT)
-STAMP = DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+STAMP = DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_CORNERS) \
   tclsh $(FLOW_ROOT)/flow/stage_stamp.tcl $(FLOW_RESULTS) $(FLOW_LOGS)
 STAMP_CHECK = $(STAMP) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),preview,check)
 
@@ -89,13 +85,9 @@ $(FLOW_RESULTS)/5_2_route_pre_eco.odb:
 	+$(ORFS) $(LATE_CORNERS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# post-route repair (flow/eco.tcl) on the detail-routed database, then its detailed route in a session of its own
-$(FLOW_RESULTS)/5_2_eco_repaired.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+# post-route repair (flow/eco.tcl) on the detail-routed database: threshold-voltage swaps only, so the wires stay
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 	+$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco_repaired.odb
-	+$(ORFS) $(LATE_CORNERS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
 # fill and the final stage; GDS merging depends on a phony target in ORFS and would run on every call
 $(FLOW_RESULTS)/6_final.gds:

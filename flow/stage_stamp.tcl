@@ -41,9 +41,9 @@ set stages {
     results {5_2_route_pre_eco.odb}
   }
   eco {
-    inputs {flow/eco.tcl flow/eco_route.tcl}
-    settings {ECO_ROUTE_END_ITERATION}
-    results {5_2_eco_repaired.odb 5_2_route.odb}
+    inputs {flow/eco.tcl}
+    settings {}
+    results {5_2_route.odb}
   }
   finish {
     inputs {}
