@@ -176,6 +176,8 @@ module mhx_axil_driver
         address_now = axi_arvalid && axi_arready;
         response_now = axi_rvalid && axi_rready;
         response = axi_rresp;
+        if (address_now)
+          axi_read_address_cycle = cycle;
         if (response_now)
           value = axi_rdata;
         if (response_now && !address_done)

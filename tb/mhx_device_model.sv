@@ -562,6 +562,7 @@ module mhx_device_model
     s2m_credits_held[PORT][0]--;
     pending_responses[PORT]--;
     last_response_cycle[PORT] = cycle;
+    last_response_line[PORT] = request.line;
   endfunction
 
   function automatic void send_extra();
@@ -576,10 +577,13 @@ module mhx_device_model
     s2m_hdr_valid = 1;
     s2m_credits_held[PORT][0]--;
     last_response_cycle[PORT] = cycle;
+    last_response_line[PORT] = header[63:24];
   endfunction
 
   function automatic void send();
-    if (!freeze[PORT] && s2m_credits_held[PORT][0] > 0) begin
+    bit may_send;
+    may_send = !freeze[PORT] && (!hold_responses[PORT] || cycle == release_cycle[PORT]);
+    if (may_send && s2m_credits_held[PORT][0] > 0) begin
       if (extra_header[PORT].size() > 0) begin
         if (!extra_header[PORT][0][0] || (s2m_credits_held[PORT][1] >= 2 && beat_queue.size() <= 2))
           send_extra();

@@ -11,6 +11,9 @@ package mhx_tb_pkg;
   localparam int S2M_DEPTH = 8;
   localparam int CONFLICT_DEPTH = 16;
 
+  // golden lookup without bank conflict, in cycles
+  localparam int LOOKUP_CYCLES = 6;
+
   // failure codes
   localparam int CODE_DATA = 1;
   localparam int CODE_STALE = 2;
@@ -232,6 +235,10 @@ package mhx_tb_pkg;
   bit random_devload;
   fault_request_t fault_queue [PORTS][$];
 
+  // responses held back, then sent one at a time in the cycle given
+  bit hold_responses [PORTS];
+  longint release_cycle [PORTS];
+
   // write completions held by version, with their data applied, until their version is released
   bit hold_write [PORTS][int];
   int release_write [PORTS][$];
@@ -256,6 +263,7 @@ package mhx_tb_pkg;
   longint first_s2m_credit_cycle [PORTS];
   longint last_header_cycle [PORTS];
   longint last_response_cycle [PORTS];
+  logic [39:0] last_response_line [PORTS];
   int pending_responses [PORTS];
   int write_lines [logic [39:0]];
   int shared_line_pending [logic [39:0]];
@@ -270,6 +278,7 @@ package mhx_tb_pkg;
   int axi_reads_queued;
   int axi_reads_done;
   logic [31:0] axi_read_results [$];
+  longint axi_read_address_cycle;
   event axi_write_kick;
   event axi_read_kick;
   int axi_accesses;
@@ -396,6 +405,7 @@ package mhx_tb_pkg;
     axi_reads_queued = 0;
     axi_reads_done = 0;
     axi_accesses = 0;
+    axi_read_address_cycle = 0;
     host_enable_changed = 0;
     default_ops_allowed = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -408,6 +418,9 @@ package mhx_tb_pkg;
       first_s2m_credit_cycle[p] = 0;
       last_header_cycle[p] = 0;
       last_response_cycle[p] = 0;
+      last_response_line[p] = '0;
+      hold_responses[p] = 0;
+      release_cycle[p] = 0;
       peak_outstanding[p] = 0;
       s2m_stalls[p] = 0;
       m2s_dry[p] = 0;

@@ -598,6 +598,7 @@ package mhx_tests_pkg;
       int wanted [HOSTS];
       watchdog_limit = 90000;
       power_up();
+      lookup_bound();
       for (int phase = 0; phase < 3; phase++) begin
         if (phase > 0)
           stop_and_drain();
@@ -723,6 +724,284 @@ package mhx_tests_pkg;
         if (rate(p, EV_WRITE) < bound || rate(p, EV_DRS) < bound)
           fail($sformatf("strides %s: port %0d moves %0.1f writes and %0.1f reads per 1000 cycles, below %0.1f", name,
                          p, rate(p, EV_WRITE), rate(p, EV_DRS), bound));
+    endtask
+
+    // golden lookups timed at the pins
+    // A stale read's verdict waits for its completion lookup; a screened-out read response has no lookup and reaches
+    // the verdict in the cycle after its record check (Completion pipeline). Both count in FAILURES, so the earliest
+    // FAILURES read that shows each, one response at a time, differ by the lookup and the register path cancels.
+    // The verdict is two stages, and the specification does not say whether a screened-out response passes both,
+    // so the difference is the lookup plus 0 or 1 cycle. Issue lookups are offered at pick + 15, which hides any
+    // lookup up to 12 cycles, and write completions wait for no return, so neither is timed here.
+    static function automatic int golden_bank(int index);
+      return (index ^ (index >> 4) ^ (index >> 8)) & 'hF;
+    endfunction
+
+    static function automatic bit before_aclk_edge(longint at);
+      return ((at - cycle) % 2 == 0) == aclk_phase;
+    endfunction
+
+    // a read response for a tag with no request outstanding
+    static function automatic logic [63:0] unknown_tag_header();
+      return {40'h0, 2'd0, 4'd0, 1'b0, 2'd0, 7'h55, 2'd0, 2'd0, 3'd0, 1'b1};
+    endfunction
+
+    // one response sent in a chosen cycle and one FAILURES read whose address is taken offset cycles later
+    static task automatic timed_trial(int port, bit screened, int offset, output bit seen, output logic [39:0] line);
+      logic [31:0] failures_before;
+      logic [31:0] value;
+      logic [31:0] failures_after;
+      longint send_at;
+      axi_read(counter_register(port, FAILURES), failures_before);
+      send_at = cycle + 4;
+      if (!before_aclk_edge(send_at + offset))
+        send_at++;
+      if (screened)
+        extra_header[port].push_back(unknown_tag_header());
+      release_cycle[port] = send_at;
+
+      // the driver raises arvalid at once and the slave takes it at the next aclk edge
+      while (cycle < send_at + offset - 1)
+        @(tick);
+      axi_read(counter_register(port, FAILURES), value);
+      if (last_response_cycle[port] != send_at)
+        fail($sformatf("lookup_bound: port %0d response not sent in cycle %0d", port, send_at));
+      if (axi_read_address_cycle - send_at != offset)
+        fail($sformatf("lookup_bound: FAILURES read taken %0d cycles after the response, aimed at %0d",
+                       axi_read_address_cycle - send_at, offset));
+      seen = value != failures_before;
+      line = last_response_line[port];
+
+      cycles(32);
+      axi_read(counter_register(port, FAILURES), failures_after);
+      if (failures_after != failures_before + 1)
+        fail($sformatf("lookup_bound: port %0d FAILURES went from %0d to %0d over one %s", port, failures_before,
+                       failures_after, screened ? "screened-out response" : "stale read"));
+    endtask
+
+    static task automatic screened_threshold(int port, output int threshold);
+      bit seen;
+      logic [39:0] line;
+      threshold = -1;
+      for (int offset = 4; offset < 64 && threshold < 0; offset++) begin
+        timed_trial(port, 1, offset, seen, line);
+        if (seen && offset == 4)
+          fail($sformatf("lookup_bound: port %0d screened-out response counted at the first offset tried", port));
+        if (seen)
+          threshold = offset;
+      end
+      if (threshold < 0)
+        fail($sformatf("lookup_bound: port %0d screened-out response not counted within 64 cycles", port));
+      $display("lookup_bound port %0d screened-out read response in FAILURES from +%0d cycles", port, threshold);
+    endtask
+
+    // Each bank is tried first at the bound and then a cycle at a time towards the edge, and once the edge is
+    // found both sides of it are tried again, so every figure rests on at least two trials each way.
+    static task automatic bank_thresholds(int port, int host, int screened_at, int bound, int reads,
+                                          output int seen_from [16], output int missed_at [16]);
+      int trials [16];
+      foreach (seen_from[b]) begin
+        seen_from[b] = -1;
+        missed_at[b] = -1;
+        trials[b] = 0;
+      end
+
+      for (int k = 0; k < reads; k++) begin
+        int bank;
+        int offset;
+        bit seen;
+        logic [39:0] line;
+        bank = golden_bank((host_config[host].priv.index_base + k % 16) % 4096);
+        if (seen_from[bank] < 0)
+          offset = missed_at[bank] < 0 ? screened_at + bound : missed_at[bank] + 1;
+        else if (missed_at[bank] < seen_from[bank] - 1)
+          offset = seen_from[bank] - 1;
+        else
+          offset = trials[bank] % 2 ? missed_at[bank] : seen_from[bank];
+
+        timed_trial(port, 0, offset, seen, line);
+        if (line != host_config[host].priv.base + 40'(k % 16))
+          fail($sformatf("lookup_bound: port %0d read %0d answered for line %h, expected %h", port, k, line,
+                         host_config[host].priv.base + 40'(k % 16)));
+        trials[bank]++;
+        if (seen && offset <= missed_at[bank])
+          fail($sformatf("lookup_bound: port %0d bank %0d counted at +%0d but not at +%0d", port, bank, offset,
+                         missed_at[bank]));
+        if (!seen && seen_from[bank] >= 0 && offset >= seen_from[bank])
+          fail($sformatf("lookup_bound: port %0d bank %0d not counted at +%0d but at +%0d", port, bank, offset,
+                         seen_from[bank]));
+        if (seen && (seen_from[bank] < 0 || offset < seen_from[bank]))
+          seen_from[bank] = offset;
+        if (!seen && offset > missed_at[bank])
+          missed_at[bank] = offset;
+      end
+    endtask
+
+    // The lookup is 6 cycles or more at every bank and the extra verdict cycle is 0 or 1 whatever the bank, so a
+    // bank whose figure exceeds the fastest bank's by one has a lookup of 7 or more.
+    static task automatic report_lookups(int port, int screened_at, int bound, int seen_from [16],
+                                         int missed_at [16]);
+      int fastest;
+      int slowest;
+      int extra;
+      int worst;
+      string banks;
+      string exact;
+      fastest = 1000;
+      slowest = 0;
+      worst = 0;
+      banks = "";
+      for (int b = 0; b < 16; b++) begin
+        if (seen_from[b] < 0 && missed_at[b] < 0) begin
+          fail($sformatf("lookup_bound: port %0d bank %0d not measured", port, b));
+          continue;
+        end
+        banks = {banks, $sformatf(" %0d", b)};
+        if (seen_from[b] >= 0 && seen_from[b] - screened_at < fastest)
+          fastest = seen_from[b] - screened_at;
+        if (seen_from[b] < 0 && missed_at[b] - screened_at + 1 > slowest)
+          slowest = missed_at[b] - screened_at + 1;
+        if (seen_from[b] >= 0 && seen_from[b] - screened_at > slowest)
+          slowest = seen_from[b] - screened_at;
+      end
+      if (fastest < LOOKUP_CYCLES) begin
+        fail($sformatf("lookup_bound: port %0d stale read verdict %0d cycles after a screened-out one, below %0d",
+                       port, fastest, LOOKUP_CYCLES));
+        fastest = LOOKUP_CYCLES;
+      end
+      extra = fastest - LOOKUP_CYCLES < 1 ? fastest - LOOKUP_CYCLES : 1;
+
+      for (int b = 0; b < 16; b++) begin
+        int least;
+        if (seen_from[b] < 0 && missed_at[b] < 0)
+          continue;
+        if (seen_from[b] < 0) begin
+          least = missed_at[b] - screened_at + 1 - extra;
+          $display("lookup_bound port %0d completion bank %0d: stale read over %0d cycles later, lookup %0d or more",
+                   port, b, missed_at[b] - screened_at, least);
+        end else begin
+          least = seen_from[b] - screened_at - extra;
+          exact = missed_at[b] == seen_from[b] - 1 ? "" : "at most ";
+          $display("lookup_bound port %0d completion bank %0d: stale read %s%0d cycles later, lookup %0d to %0d cycles",
+                   port, b, exact, seen_from[b] - screened_at, least, seen_from[b] - screened_at);
+        end
+        if (least > worst)
+          worst = least;
+        if (least > bound)
+          fail($sformatf("lookup_bound: port %0d bank %0d lookup takes %0d cycles or more, bound %0d", port, b, least,
+                         bound));
+      end
+      $display("lookup_bound port %0d completion: banks%s measured", port, banks);
+      $display("lookup_bound port %0d completion: stale read %0d to %0d cycles later, lookup at least %0d, bound %0d",
+               port, fastest, slowest, worst, bound);
+    endtask
+
+    static task automatic lookup_bound();
+      host_config_t saved [HOSTS];
+      logic [7:0] saved_enable;
+      int saved_timeout;
+      int saved_round_trip [PORTS];
+      int hosts [PORTS] = '{0, 4};
+      int screened_at [PORTS];
+      int seen_from [PORTS][16];
+      int missed_at [PORTS][16];
+      int bound;
+      int reads;
+      longint start;
+      if (!$value$plusargs("lookup_bound=%d", bound))
+        bound = LOOKUP_CYCLES;
+      // four trials per bank
+      reads = 64;
+      saved = host_config;
+      saved_enable = host_enable;
+      saved_timeout = timeout_cycles;
+      saved_round_trip = round_trip;
+      $display("lookup_bound: completion read lookups of ports 0 and 1, one at a time, bound %0d cycles", bound);
+
+      // one host per port over 16 lines, one on each bank, each written once so that its reads are checked
+      timeout_cycles = 1 << 16;
+      host_enable = 8'h11;
+      foreach (hosts[p]) begin
+        int h;
+        h = hosts[p];
+        host_config[h].priv.size_log2 = 4;
+        host_config[h].priv.index_base = p == 0 ? 'h000 : 'h110;
+        host_config[h].mode = 0;
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = 0;
+        host_config[h].count = 16;
+        round_trip[p] = 10;
+      end
+      program_all();
+      initialize();
+      clear_counters();
+      set_run(1);
+      start = cycle;
+      while (headers[0][EV_WRITE] < 16 || headers[1][EV_WRITE] < 16) begin
+        cycles(8);
+        if (cycle - start > 2000) begin
+          fail($sformatf("lookup_bound: %0d/%0d of 16 writes sent", headers[0][EV_WRITE], headers[1][EV_WRITE]));
+          break;
+        end
+      end
+      set_run(0);
+      wait_idle();
+
+      // screened-out read responses, with no tag outstanding
+      foreach (hosts[p]) begin
+        hold_responses[p] = 1;
+        screened_threshold(p, screened_at[p]);
+      end
+
+      // stale reads, held by the device and answered one at a time
+      foreach (hosts[p]) begin
+        host_config[hosts[p]].write_weight = 0;
+        host_config[hosts[p]].count = reads;
+        program_stream(hosts[p]);
+        repeat (reads)
+          arm(p, FAULT_VERSION, 0);
+      end
+      set_run(1);
+      start = cycle;
+      while (headers[0][EV_READ] < reads || headers[1][EV_READ] < reads) begin
+        cycles(8);
+        if (cycle - start > 3000) begin
+          fail($sformatf("lookup_bound: %0d/%0d of %0d reads sent", headers[0][EV_READ], headers[1][EV_READ],
+                         reads));
+          break;
+        end
+      end
+      cycles(40);
+      foreach (hosts[p]) begin
+        bank_thresholds(p, hosts[p], screened_at[p], bound, reads, seen_from[p], missed_at[p]);
+        report_lookups(p, screened_at[p], bound, seen_from[p], missed_at[p]);
+      end
+
+      foreach (hosts[p]) begin
+        hold_responses[p] = 0;
+        fault_queue[p].delete();
+      end
+      set_run(0);
+      wait_idle();
+
+      host_config = saved;
+      host_enable = saved_enable;
+      timeout_cycles = saved_timeout;
+      round_trip = saved_round_trip;
+      register_write(REG_TIMEOUT, 32'(timeout_cycles));
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      foreach (hosts[p])
+        program_stream(hosts[p]);
+      command(4);
+      clear_counters();
+    endtask
+
+    static task automatic test_lookup_bound();
+      watchdog_limit = 40000;
+      power_up();
+      lookup_bound();
+      check_clean("lookup_bound");
     endtask
 
     static task automatic test_latency120();
@@ -2178,6 +2457,7 @@ package mhx_tests_pkg;
       case (name)
         "workload": test_workload();
         "strides": test_strides();
+        "lookup_bound": test_lookup_bound();
         "latency120": test_latency120();
         "conflict": test_conflict();
         "faults": test_faults();
