@@ -885,23 +885,30 @@ registers arrive together. Three parts of the structure are set by the flow arou
 and ``flow/clock_finish.tcl``):
 
 * The register files' clock pins are taken off the clock before the tree is built, since the builder would put
-  them on a macro tree of their own. Afterwards each register file gets a ``BUFx24`` of its own, fed from a net of
-  the free-running ``clk`` tree within 30 µm (never from behind a clock gate or from ``aclk``). The tap is chosen by
-  the arrival measured at the macro, aiming 60 ps ahead of the mean arrival at the ``clk`` registers, so that the
-  50 ps hold of the macro inputs is met by the clock rather than by hold buffers.
-* The builder treats the AXI clock gate as a register and pads its clock input with a chain of delay buffers up to
-  the registers' latency, with the whole ``aclk`` subtree then coming on top. The gate is moved back to the point
-  of the ``clk`` tree that lines its registers up with the ``clk`` registers, which is the root net itself, and the
-  delay buffers left without load are removed.
+  them on a macro tree of their own. Afterwards each register file gets a ``BUFx24`` of its own, hung two levels
+  above its launching registers on their own clock path, from a net within 90 µm, or else the nearest free net at
+  that depth. The macro then clocks ahead of its launching registers by the delay of the levels it skips, at every
+  corner, so that the 50 ps hold of its inputs is met by the clock rather than by hold buffers. A tap chosen by its
+  arrival at one corner (run ``route3``) left bank 8 55.5 ps from its aim and missed hold there.
+* The builder treats the AXI clock gate as a register and pads its clock input with delay buffers. The flow removes
+  them, lets the gate drive one ``BUFx24`` beside it, and hangs the gate on the clock path of the ``clk`` registers
+  that exchange data with ``aclk``, at the depth that gives the ``aclk`` registers the same number of levels and
+  the same cell types as those registers. The two branches then track across corners: a gate at the root with its
+  subtree below it, as in run ``route3``, arrived 7 ps early at SS and 48 ps early at FF.
+* Clock wires are estimated on M4 (``set_wire_rc -clock -layer M4``), since the tree routes on M4 to M7. On run
+  ``route3``'s tree this came within 14 ps of sign-off's extracted insertion at SS, and the platform's estimate
+  was 55 ps over it.
 * Each scan chain is reordered by clock leaf (``flow/scan_reorder.tcl``): it keeps its registers, and visits the
   leaf nets in the order it first reached them, with the registers of each leaf in their old order. A chain
   stitched by location alone steps between branches of the tree at random, and every such step is a hold check
   across two branches' skew.
 * The constraints are read again once the tree is built, so that the port budgets count from the mean arrival of
-  the built tree, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin.
+  the built tree, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. Hold
+  repair may use the platform's delay cells (``HB1xp67`` to ``HB4xp67``), which its don't-use list bars.
 
-Because the gate is at the root, ``aclk_en`` is captured at the clock's root latency rather than at the registers'
-mean. Its budget therefore counts from the ``clk`` pin: the clock controller's flop sits at the clock's source.
+``aclk_en`` leaves a flop of the clock controller, which sits at the clock's source, so its budget counts from the
+``clk`` pin. Since the gate now sits four levels down the tree, the enable reaches it with setup to spare and needs
+hold padding there. ``flow/report_clock.tcl`` reports the arrivals and depth by sink group, one corner a session.
 
 
 Timing budget
