@@ -871,9 +871,14 @@ the banks' own paths keep at least +15.8 ps.
    completion (cyan) with a cross at their centre. The grey macros at the core edges are the trackers, and a yellow
    line marks each macro's pin edge. Drawn by ``make golden-loop``.
 
-No bench run times a lookup, so the six-cycle bound of a lookup without bank contention is not shown at any bank by
-simulation. The bank sweep of run ``strides`` (``bank 0`` to ``bank 15``) loads each bank in turn from all eight
-lanes and checks only each lane's share of it, 125 lookups per 1,000 cycles.
+Run ``strides`` opens with a timing of the completion read lookup at every bank of both ports, at the pins: with
+one read in flight and the device holding each response to a chosen cycle, a stale read shows in ``FAILURES``
+exactly 7 cycles after a screened-out response at all 16 banks (bench on commit f829bf8). That figure is the lookup
+plus 0 or 1 cycle of verdict, since the completion pipeline does not fix whether a screened-out response passes
+both verdict stages, so the run shows each bank within one cycle of the others and at most 7, not the six-cycle
+bound itself. The issue lookups and the write-completion lookups cannot be timed at the pins, because the issue
+pipeline offers its request at pick + 15 whatever the lookup takes, and no verdict waits for a write completion's
+lookup.
 
 
 Clock tree
@@ -1060,7 +1065,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 8b5b803, after the first routed run (run ``route1``). Later changes to the RTL need a
-reason from a report, a review or a failing test, named in the commit. One change has been made since:
+reason from a report, a review or a failing test, named in the commit. Two changes have been made since:
 
 - commit d4ac1e8, ``rtl/mhx_checker.sv``: the worst setup path of run ``route2``'s sign-off (func at SS, -42.6 ps,
   from ``line_write_ptr`` to ``check_ok`` of port 0's checker) ran through the beat queue's write pointer and its
@@ -1068,7 +1073,14 @@ reason from a report, a review or a failing test, named in the commit. One chang
   of its own, and an assertion checks that the copy equals the queue line that beat 1 completes. The function is
   unchanged; bench, coverage and mutants pass on it.
 
-The frozen RTL is therefore that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
+- commit f9b6c69, ``rtl/mhx_checker.sv`` and ``rtl/mhx_expander.sv``: the worst setup path of run ``route3``'s
+  sign-off (func at SS, -4.1 ps) ran from the in-use key ``u_regs.key[50]``, a register of the register block in
+  the north, to ``check_ok`` of port 0's checker in the south band. Each checker and expander now mixes with a copy
+  of the key of its own, loaded every cycle, and an assertion in each checks that a beat is compared or expanded only
+  while the copy equals the key (section Pattern key and configuration in use). The bench passes on it.
+
+The frozen RTL is therefore that of commit f9b6c69, which synthesizes to 115,220 cells and 21,327.8 µm² (run
+``route4``, a core of 287.1 x 143.4 µm at the same 52%). The outline derived below is that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
 21,275.7 µm² of cell and macro area (the register files count 20 x 275.2 µm² by their Liberty area). At 52%
 utilization the outline follows from the floorplan formula:
 
@@ -1106,8 +1118,8 @@ Open items
      - -1.8 ps in func (run ``route1``)
    * - worst routed slack from each requester to each bank
      - six-cycle lookup loop
-     - not measured per requester and bank; the routed design's worst setup slack at SS is -4.1 ps, at a
-       checker register of port 0 (sign-off on run ``route3``)
+     - +9.7 ps setup at SS (port 0 completion to bank 15, its farthest bank) and +10.4 ps hold at FF, tables in
+       section Floorplan (``make golden-loop`` on run ``route3``)
    * - port register skew and insertion delay
      - within 30 ps of the mean
      - 9.4 ps over 1,344 link registers at a mean of 401.6 ps, 4.2 ps over 98 AXI registers, on the final
