@@ -1,0 +1,101 @@
+Fourth routed run: key copies, kept queue flops, delay cells for hold, a tree that tracks across corners
+=========================================================================================================
+
+``make flow-final`` at commit adef7a5 (RTL of commit f9b6c69), variant ``base``, NUM_CORES 8, from synthesis, with
+the stage stamps of commit 0744f51. Against run ``route3`` this run changes:
+
+- the RTL: each checker and expander mixes with its own copy of the in-use key (``route3``'s worst setup path);
+- synthesis: the crossbar's lane queues keep their constant op flops (queue bits 972 -> 1,008), so the RTL
+  comparison has a partner for every register and ``[[retimed]]`` is gone;
+- the scan stitch: chains of one clock branch differ by at most one register;
+- the clock tree (``runs/clock_tracking.rst``): the AXI clock gate hung at the depth that gives ``aclk`` the clk
+  registers' levels and cells, register-file taps two levels above their launching registers, clock wires
+  estimated on M4;
+- hold repair after the tree, at global route and after routing may use the HB delay cells;
+- detailed routing reports its markers after every pass;
+- the post-route repair swaps threshold-voltage flavours only (``flow/eco.tcl``), so that no router pass follows.
+
+DETAILED_ROUTE_ARGS was given on make's command line with ``-droute_end_iter 4`` (five passes) as well. The
+committed configuration routes without a bound; the bound was set because the run had to end, with sign-off, in the
+time the session had left, and it is a weakness of this run.
+
+Synthesis, floorplan, placement
+-------------------------------
+
+115,220 cells with 21,327.8 µm² of cell and macro area (``synth_stat.txt``), 3 min 32 s. Core 287.1 x 143.4 µm at
+52%. The scan swap made 25,163 flops SDFH. Global placement took 7 min 12 s and the whole stage about 11 minutes.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0951] tree as built: 23577 clk registers at 416.2 ps, 1586 aclk registers at 1071.1 ps
+   [INFO FLW-0957] clk registers sit 11 levels below the clk port (median)
+   [INFO FLW-0953] aclk gate hung on clk_regs at depth 4 (2959 clk registers exchange data with aclk, 11 levels
+                   deep; aclk registers 6 levels below the gate's input), 42.7 um away; 16 delay buffers removed
+   [INFO FLW-0956] u_golden.g_bank\[0\].u_bank.u_sram.u_macro hung on clknet_3_0_0_clk_regs at depth 8 (on the
+                   paths of its 57 launching registers, 11 levels deep), 53.8 um away
+   [INFO RSZ-0046] Found 4766 endpoints with hold violations.
+       final |       0 |      21 |            0 |    +2.4% | -24.352 | -227.893 | g_port[0].u_arb.ct_line[21]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The tree stage's hold repair added 5,783 ``HB4xp67`` cells (``flow/report_cells.tcl``) where run ``route3``'s
+added 17,208 ``BUFx2``. Its log again reports a smaller count (21) than the database holds. Timed at FF alone on
+the tree stage's database (clock wires on M4), 16 hold violators remain, all ``g_port[0].u_arb.ct_line`` bits
+(worst -24.3 ps): the host's ``request_line`` registers are clocked at 213.6 ps and the arbiter's ``ct_line``
+registers at 279.4 ps, two gates apart. Global route's repair met hold (+10.0 ps) with 1,781 more buffers.
+
+Local utilization in 10 µm bins (``flow/report_density.tcl``):
+
+.. code-block:: text
+
+                        3_place.odb              4_cts.odb                route3 4_cts.odb
+   region           mean   p90   max  >0.9    mean   p90   max  >0.9    mean   p90   max  >0.9
+   south band      0.582 0.714 0.743   0     0.659 0.836 0.940   3     0.688 0.903 0.967  12
+   macro channels  0.524 0.618 0.676   0     0.578 0.707 0.810   0     0.585 0.740 0.864   0
+   rest (north)    0.453 0.594 0.637   0     0.487 0.665 0.726   0     0.504 0.735 0.831   0
+
+Global route
+------------
+
+No overflow. 1,157,713 µm of wire (``route3``: 1,179,499). M2 53.3%, M3 51.0%, M4 32.8% of their adjusted
+capacity. The stage took 43 min 32 s, most of it in repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1649 endpoints with setup violations.
+       final |       5 |    2420 |      544 |     24 |   343 |    +0.2% |  -25.465 |    -1621.9 |      -92.6 |     27 | g_port\[1\].u_arb.lane_open\[0\]$_SDFF_PP1_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1171 endpoints with hold violations.
+       final |       0 |    1781 |            0 |    +0.5% |  10.017 |   0.000 | g_host[7].u_host.request_line[14]$_DFF_P_/D
+
+Setup at global route is worse than ``route3``'s (-13.5 ps on one endpoint there). The register files now clock
+ahead of their launching registers, which costs setup at their inputs, and the free and gated clk registers sit
+29 ps apart in the tree stage's estimate.
+
+Detailed route
+--------------
+
+8 threads, alone on the machine. Pin access took about 6 minutes and found an access point for every pin. The first
+pass met as many violations as run ``route3``'s:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41220.
+   [INFO DRT-0267] cpu time = 03:59:35, elapsed time = 00:31:19, memory = 38347.28 (MB), peak = 39719.55 (MB)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    443      0    328      0     32      0     14      0
+   EOL                  0   1693      0    314      0    187      0     24      0      8      0      2
+   Metal Spacing       54    869      0   1991      0    669      0    251      0     43      0      2
+   Recheck             51   9210      0   5716      0   1298      0    211      0     41      0      4
+   Short                0   2801    117    739     35    563     56    225     12    110      8      1
+   eolKeepOut           0  10965      0   1083      0    906      0    108      0     30      0      6
+
+So the clock stage's buffers were not what drove the first pass: with a third of ``route3``'s hold-buffer area and
+the south band's fullest bins at 0.94 rather than 0.97, the count moved from 41,498 to 41,220, with M2 again holding
+61% of it (25,538) and end-of-line keep-out and recheck again the largest rules. ``-drc_report_iter_step 1`` wrote
+no marker report for the first pass in this version of the router, so the first pass could not be mapped by region;
+only the final report is mapped below. The cause of the first pass's count is therefore still open: its spread over
+every region at route3's final pass and its weak rise with utilization point at the pin access of ASAP7's cells on
+M2 in general rather than at one crowded area.

@@ -75,22 +75,25 @@ cell count lies more than twice above the estimate; the reasons are in the speci
 ## Use
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD with OpenROAD-flow-scripts at
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog 13 and Python 3; `make model` also needs rumur
-(Debian package).
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout and Python 3; `make model` also needs
+rumur (Debian package), and `make mutant-proofs` SymbiYosys with Yices.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
-| `make` | the flow through the final stage: routed database, GDS and netlist under `build/flow/results/asap7/derrick_mhx/base` |
-| `make flow-eco` | the post-route repair round on the detail-routed database (`flow/eco.tcl` repairs, `flow/eco_route.tcl` routes), then fill and the final stage; not yet run to its end |
-| `make signoff` | the full `signoff run` on the routed design |
-| `make views` | the hand-off views: GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC |
+| `make ci` | reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, the pin-order check and `signoff run --early` on the placed database |
+| `make` | the flow through the final stage, post-route repair included: routed database, GDS and netlist under `build/flow/results/asap7/derrick_mhx/base` |
+| `make signoff` | `make`, then the full `signoff run`, the pin-order check, `check-targets`, `scan-sim` and `xcheck` on the final database |
+| `make views` | the hand-off views from the final database, with the LEF read back and a manifest (`build/views/manifest.txt`) |
+| `make golden-loop` | worst setup (SS) and hold (FF) of the lookup loop per requester and bank, and the macro picture |
+| `make check-pin-order DB=...` | a database's pins against the interface document's order, edge, layer and pitch |
 | `make scan-sim`, `make xcheck`, `make check-targets` | the scan shift simulation on the final netlist, the reset X check, the targets that sign-off does not measure |
+| `make mutant-proofs` | the two proofs that the equivalent surviving mutants change nothing (SymbiYosys) |
 | `make model` | both Murphi models and the reference model (outside CI, about eight minutes) |
 | `make model-faults` | each model with a deliberate fault, each expected to fail |
 | `make bench` | bench and mutants through `signoff` |
-| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | flow stages |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | flow stages; each reruns only when the content of its inputs changed (`flow/stage_stamp.tcl`) |
+| `make flow-stamp-adopt` | stamps for a build folder known to match the checkout, without running a stage |
 | `make flow-timing`, `flow-check`, `flow-picture` | placed timing in both modes, the floorplan and scan check, the layout picture |
 
 `build/` may be a link to a cache folder. Every stage rebuilds from the committed files.
@@ -105,7 +108,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | one SDC for each mode |
 | `flow/` | flow settings and scripts, the pin order, the floorplan check and the target script |
-| `tests/` | the CI script, the scan shift simulation and the reset X check |
+| `tests/` | the CI script, the scan shift simulation, the reset X check, the mutant proofs (`tests/formal/`) and the project's own test inputs (`tests/cases/`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
