@@ -2,6 +2,9 @@
 # The R, L and SL flavours of an ASAP7 cell share size and pin shapes and differ only in their implant layers, so
 # a swap leaves every wire valid and needs no routing. A round of repair with new cells would need the router over
 # the whole die again: in run route3 that pass reached 47 GB at 30% of its first iteration.
+# swapMaster in a loaded design also removes the wires of every net on the cell (122 nets open in run route4), so
+# this session only finds the swaps: it writes the routed design as DEF before any swap and the list of swaps, and
+# flow/eco_apply.tcl builds the repaired database from that DEF with the new masters.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -24,6 +27,11 @@ proc report_state {label} {
 }
 
 report_state "before"
+write_def $::env(RESULTS_DIR)/5_2_route_pre_eco.def
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # a swap marks its nets for the global router, which must hold the design's routes; the guides are not rewritten
 global_route -start_incremental
@@ -104,6 +112,20 @@ for {set round 0} {$round < 8 && [worst_slack -min] < $hold_target} {incr round}
   if {!$changed} break
 }
 report_state "after hold swaps"
-utl::info FLW 971 "ECO: $swaps threshold-voltage swaps, no cell added or moved, no wire changed"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# every master that changed, the resizer's swaps included
+set list [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+set changed_masters 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    utl::error FLW 972 "ECO: $name was added, and a swap round adds no cell"
+  }
+  if {[dict get $masters_before $name] ne $master} {
+    puts $list "$name [dict get $masters_before $name] $master"
+    incr changed_masters
+  }
+}
+close $list
+utl::info FLW 971 "ECO: $changed_masters threshold-voltage swaps, no cell added or moved"

@@ -85,9 +85,14 @@ $(FLOW_RESULTS)/5_2_route_pre_eco.odb:
 	+$(ORFS) $(LATE_CORNERS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# post-route repair (flow/eco.tcl) on the detail-routed database: threshold-voltage swaps only, so the wires stay
+# post-route repair on the detail-routed database: threshold-voltage swaps only, so the wires stay. flow/eco.tcl
+# finds the swaps and writes them with the routed DEF; flow/eco_apply.tcl builds 5_2_route.odb from that DEF with
+# the new masters, since a swap in a loaded design removes the wires of the cell's nets
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_swaps.txt
 	+$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	+$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
+	test -s $(FLOW_RESULTS)/5_2_route.odb
 
 # fill and the final stage; GDS merging depends on a phony target in ORFS and would run on every call
 $(FLOW_RESULTS)/6_final.gds:

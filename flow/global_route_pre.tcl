@@ -9,3 +9,7 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # hold repair may use the platform's delay cells, which its don't-use list bars with every xp cell: run route3's
 # clock stage built its 17,208 hold buffers as chains of up to seven BUFx2, 47% of their area in the south band
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# global route's hold repair works to its own, wider margin (flow/config.mk); ORFS reads HOLD_SLACK_MARGIN when it
+# calls the repair, after this script
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)

@@ -26,7 +26,8 @@ proc clock_root {iterm} {
   return ""
 }
 
-# next scan stage behind a net: a flop's SI, a scan output port, or nothing; buffers are passed through
+# next scan stage behind a net: a flop's SI, a scan output port, or nothing; buffers and hold delay cells are passed
+# through
 proc scan_next_stage {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
@@ -36,7 +37,7 @@ proc scan_next_stage {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match {BUF*} $master] && [$iterm isInputSignal]} {
+    if {([string match {BUF*} $master] || [string match {HB*} $master]) && [$iterm isInputSignal]} {
       set found [scan_next_stage [[[$iterm getInst] findITerm Y] getNet]]
       if {$found ne {}} { return $found }
     }

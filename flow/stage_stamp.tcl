@@ -41,7 +41,7 @@ set stages {
     results {5_2_route_pre_eco.odb}
   }
   eco {
-    inputs {flow/eco.tcl}
+    inputs {flow/eco.tcl flow/eco_apply.tcl}
     settings {}
     results {5_2_route.odb}
   }
