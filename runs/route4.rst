@@ -99,3 +99,68 @@ no marker report for the first pass in this version of the router, so the first 
 only the final report is mapped below. The cause of the first pass's count is therefore still open: its spread over
 every region at route3's final pass and its weak rise with utilization point at the pin access of ASAP7's cells on
 M2 in general rather than at one crowded area.
+
+The router wrote a marker report after passes 1 to 4 (``5_route_drc.rpt-N.rpt``) but none after the first pass.
+Each pass, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+     - peak memory (MB)
+     - ``route3``
+   * - first
+     - 41,220
+     - 31.3
+     - 39,720
+     - 41,498
+   * - 1st optimization
+     - 4,828
+     - 46.7
+     - 44,064
+     - 5,030
+   * - 2nd
+     - 3,141
+     - 32.7
+     - 44,064
+     - 3,381
+   * - 3rd
+     - 100
+     - 14.9
+     - 44,064
+     - not run
+   * - 4th
+     - 10
+     - 0.5
+     - 44,064
+     - not run
+
+The stage took 2 h 13 min with pin access, and peaked at 44.1 GB of the machine's 47, so 8 threads leave about 3 GB.
+The 3rd pass, which ``route3`` never ran, took the count from 3,141 to 100, so a bound of two more passes would
+probably have reached none; the command-line bound stopped the router at 10.
+
+Markers after the 1st optimization pass (``flow/report_markers.tcl`` on ``5_route_drc.rpt-1.rpt``) lie in every
+region at about the same density: 13.0 per 100 µm² in the south band, 12.9 in the macro channels, 15.3 in the host
+and register area, 1.6 at the macro pin edges. M2 holds 54% of them and end-of-line keep-out is the largest rule.
+All 10 markers left after the 4th pass involve a supply net (7 metal spacing, 2 end-of-line, 1 end-of-line
+keep-out), 4 in the south band, 1 in a channel and 5 in the host area.
+
+Post-route repair
+-----------------
+
+.. code-block:: text
+
+   ECO before: setup -25.4 ps, hold -31.2 ps, slew violations 4, capacitance violations 0
+   [INFO RSZ-0051] Resized 36 instances: 0 up, 0 up match, 0 down, 36 VT
+   ECO after setup swaps: setup -3.4 ps, hold -31.2 ps, slew violations 4, capacitance violations 0
+   ECO after slew swaps: setup -3.4 ps, hold -31.2 ps, slew violations 2, capacitance violations 0
+   ECO after hold swaps: setup -3.4 ps, hold -31.2 ps, slew violations 2, capacitance violations 0
+   [INFO FLW-0971] ECO: 3 threshold-voltage swaps, no cell added or moved, no wire changed
+
+The swaps need no router pass. The count in FLW-0971 leaves out the resizer's own 36 swaps, a fault of the script's
+message. Setup came within 3.4 ps; the hold miss (-31.2 ps) found no cell on its paths that a slower flavour would
+help, since the cells there are already R.
+
+Final stage: 917,542 µm of wire, 288 mW (the flow's report), fill and GDS in about 5 minutes.
