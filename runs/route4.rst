@@ -164,3 +164,38 @@ message. Setup came within 3.4 ps; the hold miss (-31.2 ps) found no cell on its
 help, since the cells there are already R.
 
 Final stage: 917,542 µm of wire, 288 mW (the flow's report), fill and GDS in about 5 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/derrick_mhx.toml -j 10 --record`` on the final database, both modes. Its build folder was lost
+with the machine before its report was copied, so only these results, read from its log during the session, stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, setup
+     - passes at SS in both modes
+   * - slack, hold
+     - fails: -16.3 ps at FF on 9 endpoints, worst ``scan_in[0]`` to ``g_port[0].u_link.m2s_hdr_valid`` (SI);
+       -8.6 ps at SS
+   * - electrical, slew
+     - fails: 2 pins at 0.3238 ns at SS
+   * - lvs
+     - fails: 122 open nets and 23 wires missing from the GDS, no short
+   * - parasitics
+     - fails on the same 122 nets
+   * - lock, size, placement, structure, bench, grid, design, crossings, coverage, equiv, corners
+     - pass
+
+The results of the other checks (rtl, sdc, drc, routing and the rest) were not read. The 122 open nets are the
+nets of the 38 cells that the repair stage swapped: ``swapMaster`` in a loaded design removed their wires, so the
+repair stage now writes the swaps and ``flow/eco_apply.tcl`` applies them to the router's DEF. The hold miss sits on
+a path that global route had repaired to +10.0 ps, so global route's hold margin is now 30 ps.
+
+The project's own scripts on the final database: ``make check-pin-order`` passes; ``make check-targets`` passes
+10 of 10 (worst link port skew 28.0 ps of 30, chains of 785 to 786 registers in the clk branch and 793 in the aclk
+branch) once the chain tracer passed through the HB delay cells, where it had stopped before; ``make xcheck``
+passes 13 of 13; ``make scan-sim`` passes on 32 chains of 785 to 793 registers.
