@@ -2,9 +2,9 @@
 # The R, L and SL flavours of an ASAP7 cell share size and pin shapes and differ only in their implant layers, so
 # a swap leaves every wire valid and needs no routing. A round of repair with new cells would need the router over
 # the whole die again: in run route3 that pass reached 47 GB at 30% of its first iteration.
-# swapMaster in a loaded design also removes the wires of every net on the cell (122 nets open in run route4), so
-# this session only finds the swaps: it writes the routed design as DEF before any swap and the list of swaps, and
-# flow/eco_apply.tcl builds the repaired database from that DEF with the new masters.
+# A swap under the incremental global router also removes the wires of every net on the cell (122 nets open in
+# run route4), so this session only finds the swaps and writes them out; flow/eco_apply.tcl applies them to the
+# router's database in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -27,7 +27,6 @@ proc report_state {label} {
 }
 
 report_state "before"
-write_def $::env(RESULTS_DIR)/5_2_route_pre_eco.def
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]

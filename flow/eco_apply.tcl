@@ -1,46 +1,22 @@
-# the repaired database: the router's DEF with the swapped masters, read into a fresh database, so that no wire is
-# lost (flow/eco.tcl)
-set swaps [dict create]
+# swapMaster in a session without the incremental global router keeps every wire
+read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
 set list [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt]
+set applied 0
 foreach line [split [read $list] "\n"] {
   if {$line eq ""} continue
-  if {[llength $line] != 3} { error "ECO: unreadable swap line '$line'" }
-  lassign $line name from to
-  # names compare without the escapes that either side may carry
-  dict set swaps [string map {\\ ""} $name] [list $from $to]
+  set fields [regexp -inline -all {\S+} $line]
+  if {[llength $fields] != 3} { error "ECO: unreadable swap line '$line'" }
+  lassign $fields name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "ECO: $name is not in the routed database" }
+  if {[[$inst getMaster] getName] ne $from} { error "ECO: $name is [[$inst getMaster] getName], not $from" }
+  set master [$db findMaster $to]
+  if {$master eq "NULL"} { error "ECO: no master $to" }
+  if {![$inst swapMaster $master]} { error "ECO: $name cannot take $to" }
+  incr applied
 }
 close $list
-
-# masters of the swapped components, in the COMPONENTS section only
-set source [open $::env(RESULTS_DIR)/5_2_route_pre_eco.def]
-set target [open $::env(RESULTS_DIR)/5_2_route_eco.def w]
-set section ""
-set applied 0
-while {[gets $source line] >= 0} {
-  if {[regexp {^COMPONENTS } $line]} { set section components }
-  if {[regexp {^END COMPONENTS} $line]} { set section "" }
-  if {$section eq "components" && [regexp {^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$} $line -> lead name gap master rest]} {
-    set key [string map {\\ ""} $name]
-    if {[dict exists $swaps $key]} {
-      lassign [dict get $swaps $key] from to
-      if {$master ne $from} { error "ECO: $key is $master in the DEF, not $from" }
-      set line "$lead$name$gap$to$rest"
-      incr applied
-    }
-  }
-  puts $target $line
-}
-close $source
-close $target
-if {$applied != [dict size $swaps]} {
-  error "ECO: $applied of [dict size $swaps] swaps found in the DEF"
-}
-
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/5_2_route_eco.def
-utl::info FLW 973 "ECO: $applied masters swapped in a database read from the routed DEF"
+utl::info FLW 973 "ECO: $applied masters swapped in the routed database"
 write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -86,8 +86,8 @@ $(FLOW_RESULTS)/5_2_route_pre_eco.odb:
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
 # post-route repair on the detail-routed database: threshold-voltage swaps only, so the wires stay. flow/eco.tcl
-# finds the swaps and writes them with the routed DEF; flow/eco_apply.tcl builds 5_2_route.odb from that DEF with
-# the new masters, since a swap in a loaded design removes the wires of the cell's nets
+# finds the swaps, and flow/eco_apply.tcl makes them on the router's database in a session without the global
+# router
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_swaps.txt
 	+$(ORFS) $(LATE_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
