@@ -53,9 +53,9 @@ export FLOW_SDC = $(SDC_FILE)
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-# global route's repair works to a wider hold margin (flow/global_route_pre.tcl): in run route4 it met +10.0 ps at
-# every endpoint, and after detailed routing sign-off read -16.3 ps at FF (scan_in[0] to its first SI pin), 26 ps
-# below global route's estimate; 30 ps covers that loss with a few picoseconds to spare
+# hold margin of the paths from the scan inputs at global route (flow/global_route_pre.tcl). In run route4 global
+# route met +10.0 ps there, and after detailed routing sign-off read -16.3 ps at FF from scan_in[0] to its first
+# register. The same margin on every endpoint left 27,276 endpoints to repair, too many for the run (release1).
 export GRT_HOLD_SLACK_MARGIN = 30
 
 # repair margins: run route2 left 176 pins over the slew limit at SS after detailed routing, where repair had

@@ -10,6 +10,17 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # clock stage built its 17,208 hold buffers as chains of up to seven BUFx2, 47% of their area in the south band
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# global route's hold repair works to its own, wider margin (flow/config.mk); ORFS reads HOLD_SLACK_MARGIN when it
-# calls the repair, after this script
-set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+# first register of each scan chain: its hold uncertainty carries the extra margin of GRT_HOLD_SLACK_MARGIN, so
+# that the repair pads the wire from the scan input further than the others
+source [file join [file dirname [info script]] scan_chains.tcl]
+set block [ord::get_db_block]
+set uncertainty [expr {8 + $::env(GRT_HOLD_SLACK_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+set scan_firsts 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  lassign [scan_next_stage [$bterm getNet]] kind first
+  if {$kind ne "flop"} { utl::error FLW 961 "[$bterm getName] reaches no register" }
+  set_clock_uncertainty -hold $uncertainty [get_pins "[$first getName]/CLK"]
+  incr scan_firsts
+}
+utl::info FLW 962 "hold uncertainty $uncertainty ps at the first register of $scan_firsts scan chains"

@@ -108,13 +108,29 @@ proc stored {stage extension} {
   return $text
 }
 
+# the settings file is hashed without its comments, so that a changed note reruns nothing
+proc file_hash {file} {
+  global root
+  if {$file ne "flow/config.mk"} {
+    return [sha2::sha256 -hex -filename [file join $root $file]]
+  }
+  set handle [open [file join $root $file]]
+  set settings {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend settings $line
+  }
+  close $handle
+  return [sha2::sha256 -hex [join $settings \n]]
+}
+
 # manifests and stamps
 set previous none
 foreach {stage spec} $stages {
   set manifest "stage $stage\nprevious $previous\n"
   foreach pattern [dict get $spec inputs] {
     foreach file [lsort [glob -directory $root -tails $pattern]] {
-      append manifest "[sha2::sha256 -hex -filename [file join $root $file]] $file\n"
+      append manifest "[file_hash $file] $file\n"
     }
   }
   foreach setting [dict get $spec settings] {
