@@ -13,3 +13,4 @@ route1,bb331e8 (RTL of 8b5b803),detailed route (stopped),-45.5,-183.9,6.7,0,"29,
 route2,d61089b (RTL of 8b5b803),final (GDS; detailed route bounded at 2 iterations),-42.6,-861.2,pass,0,5498,41013,290417 with fill,"routed database, GDS and netlist; signoff setup -42.6 ps at SS on 110 endpoints, 282 LVS shorts, 176 slew misses"
 route3,d4ac1e8,final (GDS; detailed route bounded at 3 passes),-4.1,-7.0,-7.3,0,3381,41032,"137,344 (144,156 fill besides)","full signoff: 21 pass; setup -4.1 ps on 3 endpoints, hold -7.3 ps at FF on 4, 8 slew pins at SS, 129 LVS shorts, rtl and sdc misses; post-route repair round killed for memory in its detailed route"
 route4,adef7a5 (RTL of f9b6c69),final (GDS; detailed route bounded at 5 passes on the command line),pass,,-16.3,0,10,41170,"115,220 at synthesis","full signoff: setup passes (the repair's own estimate -3.4 ps); hold -16.3 ps at FF on 9 endpoints (scan_in[0] to its first register), 2 slew pins at SS; the post-route swaps removed the wires of 122 nets (LVS opens, parasitics); own scripts pass"
+release1,482e2b5,final (GDS; detailed route unbounded, converged at 0),-6.5,-6.5,-0.9,0,0,41170,"115,220 at synthesis","full signoff FAIL: routing, drc, lvs pass; setup 1 endpoint, hold 2 at FF, port skew 3 registers, 3 slew pins, rtl 32 registers, record; own scripts pass"
