@@ -7,70 +7,40 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![routed design](doc/images/routed.png)
 
-Routed design (run `route3`, commit d4ac1e8), the flow's routing picture of the final stage; the white crosses are
-the router's unrepaired violations. The placed design by unit is `doc/images/placed.png` (run `ci_place`, commit
-a340a55).
+Routed design of release 1.0 (run `release1`, flow of commit 482e2b5), the flow's routing picture of the final stage.
 
-**Status: not signed off.** `signoff run signoff/derrick_mhx.toml -j 12 --record` ran whole, in both modes, on
-run `route3` (`runs/route3.rst`; flow and RTL of commit d4ac1e8) and ended `SIGNOFF FAIL`: 21 checks pass, and
-every miss is listed in `signoff/pending` with its figure. That run failed rather than stayed open because the
-list did not yet name the hold, rtl and sdc misses and still held the closed port-buffer row. With the list brought
-to its result, `signoff run --only sdc,rtl` and `--only slack,electrical` on the same database end `SIGNOFF
-PARTIAL` with every one of those checks open and none failed; routing, drc and lvs were already open under the same
-rows. The whole run was not repeated. `runs/signoff.csv` holds that run's figures, written by `signoff
-run --record`. The figures below come from the runs named, on the commits named.
+**Status: not signed off.** Release 1.0 is commit 43baec8 and goes out from run `release1`'s routed database.
+`make signoff` ran the full `signoff run` in both modes on it and ended `SIGNOFF FAIL` with 24 checks passing,
+routing, drc and lvs among them (`runs/release1.rst`). Five checks are open, each listed in `signoff/pending` with
+its figure. The whole run was not repeated with that list. Every figure below is from run `release1`.
 
 ## Targets and results
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock | 888.9 ps at SS with 5% OCV, 27 ps setup uncertainty | signoff: WNS -4.1 ps, 3 of 52,938 endpoints, -7.0 ps in all (pending) | route3 | d4ac1e8 |
-| hold | SS and FF, 8 ps uncertainty | signoff: -7.3 ps at FF in both modes, 4 register-file inputs, -16.6 ps in all (pending); passes at SS | route3 | d4ac1e8 |
-| AXI clock | 1,777.8 ps | signoff: worst setup slack of the aclk path group +104.9 ps at SS | route3 | d4ac1e8 |
-| scan shift | 10 ns | signoff slack passes in shift at SS; hold at FF as above | route3 | d4ac1e8 |
-| port registers | within 30 ps of their mean arrival | 9.4 ps over 1,344 link registers, 4.2 ps over 98 AXI registers (`make check-targets`, extracted parasitics) | route3 | d4ac1e8 |
-| aclk_en | 444 ps from the `clk` pin | 237.1 ps of setup slack at SS (`make check-targets`; signoff's sdc check counts from the mean arrival: pending, tool) | route3 | d4ac1e8 |
-| throughput | 500 lines per 1,000 cycles per port each way | 500 (bench FIGURE) | signoff bench | d4ac1e8 |
-| outline | 2:1 at 52% starting utilization | 286.74 x 143.10 um core, 290.82 x 147.41 um die, 2.004:1, 52.1% | route3 | d4ac1e8 |
-| cells | about 50,000 (locked plan 100,000, at most 1.5 times) | 114,685 at synthesis; 137,344 in the final netlist, 144,156 fill cells besides | route3 | d4ac1e8 |
-| pins | link channels south in transaction-layer order | 1,360 pins in the committed order | route3 | d4ac1e8 |
-| scan | 32 chains of at most 450 | 32 chains, longest 793 (pending); `make scan-sim` passes on the final netlist | route3 | d4ac1e8 |
-| Vt mix | SLVT at most 35% of instances | 6.0% | route3 | d4ac1e8 |
-| routing | M1 to M7, no overflow | global route: no overflow; detailed route after three passes: 3,381 router violations, 2,543 by signoff's count (pending), 937,632 um of wire | route3 | d4ac1e8 |
-| bench | every run passes | 15 of 15 items, on RTL; gatesim 24 of 24 on both netlists | signoff | d4ac1e8 |
-| coverage | 90% of lines and branches | passed | signoff | d4ac1e8 |
-| mutants | 26 of 30 and 14 of 20 caught | passed | signoff | d4ac1e8 |
-| reset X | no control output unknown after reset | 13 of 13 known (`make xcheck`, synthesized netlist) | route3 | d4ac1e8 |
-| LVS | no short or open | 129 shorts (pending), following the router's unrepaired shorts | route3 | d4ac1e8 |
-| DRC deck | no marker | 73 markers in six rules on 90 of the die's 450 windows (pending) | route3 | d4ac1e8 |
-| slew | Liberty's and the SDC's limits | 8 pins over 0.32 ns at SS, 15 at FF (pending); scan ports all buffered | route3 | d4ac1e8 |
-| RTL against final netlist | proof and random cycles | stops: the random cycles never move what the recoded crossbar queue feeds (pending) | route3 | d4ac1e8 |
-| power, IR drop | drop within the limit | 208.4 mW; signoff power and ir pass | route3 | d4ac1e8 |
-| other checks | | lock, size, placement, structure, grid, design, macros, crossings, equiv, parasitics, corners, clocks, constrained, exceptions, goals pass; antenna, frozen, rebuilt, levels, faults, record not applicable | route3 | d4ac1e8 |
+| target | specification | measured (run `release1`) |
+|---|---|---|
+| core clock | 888.9 ps at SS, 5% OCV | WNS -6.5 ps on 1 of 53,102 endpoints (pending) |
+| hold | SS and FF | -0.9 ps at FF on 2 endpoints (pending); passes at SS |
+| port register skew | within 30 ps of the mean | 26.6 ps link, 2.6 ps AXI (`make check-targets`); sign-off's port_skew fails on 3 crossbar registers (pending) |
+| slew | 0.32 ns | 3 pins at 0.332 ns at SS (pending) |
+| routing | M1 to M7, no violation | router converged at 0 violations; signoff routing passes |
+| DRC deck, LVS | no marker, no short or open | pass, pass |
+| RTL against final netlist | proof and random cycles | 32 of 26,987 registers differ (pending) |
+| scan | 32 chains within 2% | 785 to 793, `make scan-sim` passes |
+| outline | 2:1 at 52% | 287.1 x 143.4 um core, 2.003:1, 52.1% |
+| bench, coverage, mutants, gatesim | every run passes | pass |
+| power, IR drop | within limits | pass |
+| run record | figures against `runs/signoff.csv` | fails: the record holds run route3's wire length (pending) |
 
 ## Closed and open
 
-Closed: the specification and interface documents, the review table, the protocol and pipeline models, the full
-RTL at full size with all 20 macros, the testbench with twelve runs, the constraints of both modes, the flow
-through placement on the designed floorplan, the clock structure (register files on their own taps, the AXI
-clock gate at the root, scan reordered by clock leaf, repair at SS and FF), global routing without overflow, the
-scan shift simulation, the reset X check, the target script, and RTL freeze with the outline's die area.
+Closed: detailed routing to convergence without a bound, DRC and LVS clean, the post-route swaps applied without
+losing wires (`runs/eco_apply.rst`), the scan-input hold miss of run `route4`, stage stamps, the clock tree that
+tracks across corners, the key copy, the scan balance, the mutants' tests, the hand-off scripts (`make views`,
+`make golden-loop`, `make check-pin-order`) and the integration notes. CI passed on commit 482e2b5.
 
-Closed since: the routed database, GDS and final netlist (`make` rebuilds them); the full `signoff run` in both
-modes with its record; the scan shift simulation on the final netlist (no chain forks since the reorder moves each
-chain's port buffer); a buffer at every scan port; the worst setup path of run `route2` (RTL change at d4ac1e8,
-reason in the specification, section RTL freeze).
-
-Open, listed in `signoff/pending`: the scan chain length; router violations, deck DRC and LVS shorts from the
-bounded detailed route; setup (-4.1 ps), hold (-7.3 ps) and slew (8 and 15 pins) after routing; the RTL
-comparison's random cycles; and, as a tool limit, the sdc check's reading of the `aclk_en` budget. Still to do:
-detailed routing to convergence (alone: the router peaks at 44.5 GB of the machine's 47 GB), and the post-route
-repair stage `make flow-eco` (`flow/eco.tcl`). On run `route3`'s routed database it repaired slew, setup and
-hold against its extraction (which read the same -4.07 ps as signoff), and its detailed route was killed for memory
-three times, the last alone and in a session of its own (47.4 GB at 30% of the router's first pass, 8 threads);
-`flow/eco_route.tcl` now routes at 4 threads, untried. No repaired and routed database exists yet, and the round is
-not part of `make`. The
-cell count lies more than twice above the estimate; the reasons are in the specification, section Cell count.
+Open: setup, hold, port skew, slew, the RTL comparison and the run record, as listed in `signoff/pending`. The
+golden-loop table, the views and the integration notes still carry run `route3`'s figures; they were not rerun on
+run `release1`'s database.
 
 ## Use
 
