@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG := signoff/derrick_mhx.toml
 SIGNOFF_JOBS ?= 8
+# --record on the run whose figures runs/signoff.csv is to hold
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include flow/targets.mk
@@ -37,7 +39,7 @@ ci:
 # before it failed, and the target fails if any did
 signoff: flow-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-pin-order DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \

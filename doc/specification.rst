@@ -910,9 +910,13 @@ and ``flow/clock_finish.tcl``):
 * The constraints are read again once the tree is built, so that the port budgets count from the mean arrival of
   the built tree, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. Hold
   repair may use the platform's delay cells (``HB1xp67`` to ``HB4xp67``), which its don't-use list bars.
-* Global route's repair works to 30 ps of hold margin. In run ``route4`` it met +10.0 ps at every endpoint, and
-  sign-off read -16.3 ps at FF after detailed routing on the path from ``scan_in[0]`` to its first register, so
-  the estimate before routing ran 26 ps optimistic there.
+* Global route's repair works to 10 ps of hold margin, and to 30 ps at the first register of each scan chain,
+  whose clock pin gets 20 ps more hold uncertainty for that stage only (``flow/global_route_pre.tcl``). In run
+  ``route4``, with 10 ps everywhere, sign-off read -16.3 ps at FF after detailed routing on the path from
+  ``scan_in[0]`` to its first register, so the estimate before routing ran 26 ps optimistic there; 30 ps on every
+  endpoint left 27,276 endpoints to repair and was stopped. In OpenSTA a pin's hold uncertainty also clears the
+  clock's setup uncertainty at that pin, so global route times those 32 registers' setup 27 ps optimistic. The
+  post-route repair takes the pin uncertainty off again and times them with the constraints' values.
 
 ``aclk_en`` leaves a flop of the clock controller, which sits at the clock's source, so its budget counts from the
 ``clk`` pin. Since the gate now sits four levels down the tree, the enable reaches it with setup to spare and needs

@@ -1,4 +1,6 @@
-# post-route repair on the detail-routed database, by threshold-voltage swaps alone
+# post-route repair on the detail-routed database, by threshold-voltage swaps alone: data cells for setup, slew
+# and hold, and clock buffers and clock gates for the setup paths that the tree's skew works against and for port
+# registers clocked too far from their mean
 # The R, L and SL flavours of an ASAP7 cell share size and pin shapes and differ only in their implant layers, so
 # a swap leaves every wire valid and needs no routing. A round of repair with new cells would need the router over
 # the whole die again: in run route3 that pass reached 47 GB at 30% of its first iteration.
@@ -8,6 +10,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# The first register of each scan chain carries a wider hold uncertainty for global route's repair only
+# (flow/global_route_pre.tcl), and the saved constraints keep it. This repair times those pins as sign-off does,
+# with the clock's own uncertainty.
+set sdc_file [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+set cleared 0
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^set_clock_uncertainty -hold \S+ (\[get_pins .*\])$} $line -> pins]} {
+    eval "unset_clock_uncertainty -setup -hold $pins"
+    incr cleared
+  }
+}
+close $sdc_file
+utl::info FLW 976 "ECO: pin uncertainty taken off $cleared clock pins"
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -55,9 +71,133 @@ proc swap {inst tag} {
   return 1
 }
 
+# the database instance of a timer cell; a register's name holds brackets, which findInst would need escaped
+proc db_inst {cell} {
+  return [sta::sta_to_db_inst $cell]
+}
+
+# faster and slower flavour of a tag
+proc faster {tag} { return [dict get {R L L SL SL ""} $tag] }
+proc slower {tag} { return [dict get {SL L L R R ""} $tag] }
+
+# the clock buffers and clock gates above a register's clock pin, nearest first, up to the clock port
+proc clock_chain {clock_pin} {
+  set chain {}
+  set pin $clock_pin
+  for {set level 0} {$level < 16} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    } elseif {[string match BUF* $ref] || [string match INV* $ref]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      break
+    }
+    lappend chain $cell
+  }
+  return $chain
+}
+
+# try one swap and keep it only if the check holds
+proc try_swap {cell tag check} {
+  set inst [db_inst $cell]
+  set from [flavour [$inst getMaster]]
+  if {$tag eq "" || ![swap $inst $tag]} { return 0 }
+  if {[uplevel 1 [list expr $check]]} { return 1 }
+  swap $inst $from
+  incr ::swaps -2
+  return 0
+}
+
 # setup: the resizer's own swap move, and nothing else
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 report_state "after setup swaps"
+
+# setup, clock side: a launch clock that comes late or a capture clock that comes early. The launching register's
+# clock buffers and gate, nearest first, go to a faster flavour, and the capturing register's nearest buffer to a
+# slower one. A swap stays if the endpoint gains, the worst setup slack does not fall, and the worst hold slack
+# stays above both its value before these swaps and the target below.
+set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+set hold_floor [expr {min([worst_slack -min], $hold_target)}]
+for {set round 0} {$round < 4 && [worst_slack -max] < 0} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+    set end_pin [get_property $path endpoint]
+    set start_pin [get_property $path startpoint]
+    if {[get_cells -quiet -of_objects $end_pin] eq "" || [get_cells -quiet -of_objects $start_pin] eq ""} continue
+    set end_slack [get_property $end_pin slack_max]
+    set wns [worst_slack -max]
+    set check {[get_property $end_pin slack_max] > $end_slack + 0.5 && [worst_slack -max] >= $wns
+      && [worst_slack -min] >= $hold_floor}
+    set launch_clock [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "name == CLK"]
+    set options {}
+    if {$launch_clock ne ""} {
+      foreach cell [clock_chain $launch_clock] { lappend options $cell faster }
+    }
+    set capture_clock [get_pins -quiet -of_objects [get_cells -of_objects $end_pin] -filter "name == CLK"]
+    if {$capture_clock ne ""} {
+      foreach cell [lrange [clock_chain $capture_clock] 0 0] { lappend options $cell slower }
+    }
+    foreach {cell direction} $options {
+      set tag [$direction [flavour [[db_inst $cell] getMaster]]]
+      if {[try_swap $cell $tag $check]} {
+        incr changed
+        break
+      }
+    }
+  }
+  if {!$changed} break
+}
+report_state "after clock swaps for setup"
+
+# port registers: the flops on a path from an input or to an output, scan ports included. Sign-off holds each
+# within 5% of the period of its clock's mean arrival over them. The clock buffers and gate above one that comes
+# too late go to a faster flavour, nearest first, while setup and hold keep their worst slack.
+set skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 10}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en}} { lappend data_inputs $port }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [get_cells -quiet -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [get_cells -quiet -of_objects [get_property $path startpoint]]
+}
+set by_clock [dict create]
+foreach cell [lsort -unique [lmap c $port_registers { if {$c eq ""} continue; get_full_name $c }]] {
+  set clock_pin [get_pins -quiet $cell/CLK]
+  if {$clock_pin eq ""} continue
+  set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+  dict lappend by_clock $clock $clock_pin
+}
+proc arrival {pin} { return [get_property $pin arrival_max_rise] }
+dict for {clock pins} $by_clock {
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+  set late [lmap pin $pins { if {[arrival $pin] <= $mean + $limit - $skew_margin} continue; set pin }]
+  utl::info FLW 974 "ECO: [llength $pins] port registers on $clock, mean arrival [format %.1f $mean] ps,\
+    [llength $late] later than [format %.1f [expr {$limit - $skew_margin}]] ps after it"
+  set wns [worst_slack -max]
+  set hold_now [worst_slack -min]
+  foreach pin $late {
+    foreach cell [clock_chain $pin] {
+      if {[arrival $pin] <= $mean + $limit - $skew_margin} break
+      set before [arrival $pin]
+      set tag [faster [flavour [[db_inst $cell] getMaster]]]
+      try_swap $cell $tag {[arrival $pin] < $before - 0.5 && [worst_slack -max] >= min($wns, 0)
+        && [worst_slack -min] >= min($hold_now, $hold_target)}
+    }
+    utl::info FLW 975 "ECO: [get_full_name $pin] at [format %.1f [expr {[arrival $pin] - $mean}]] ps after the mean"
+  }
+}
+report_state "after clock swaps for port registers"
 
 # slew: the driver of each pin over its limit goes to the strongest flavour
 sta::redirect_string_begin
@@ -68,32 +208,33 @@ foreach line [split $text "\n"] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_property [get_cells -of_objects $driver] full_name]]
+    set inst [db_inst [get_cells -of_objects $driver]]
     if {$inst ne "NULL" && [flavour [$inst getMaster]] ne "SL"} { swap $inst SL }
   }
 }
 report_state "after slew swaps"
 
-# hold: cells on failing data paths go to a slower flavour while setup keeps its slack; the path's start and end
-# are left alone, since their flavour also sets every other path through them. Paths are read before any swap,
-# since a swap invalidates them.
-set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 1}]
+# hold: cells on failing data paths go to a slower flavour while setup keeps its slack, the launching register
+# last, since its flavour also sets every other path from it; the capturing register is left alone. Paths are read
+# before any swap, since a swap invalidates them.
 set setup_floor [expr {min([worst_slack -max], $::env(SETUP_SLACK_MARGIN))}]
 for {set round 0} {$round < 8 && [worst_slack -min] < $hold_target} {incr round} {
   set candidates {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
-    set names {}
+    set cells {}
     foreach point [lrange [get_property $path points] 1 end-1] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
-      lappend names [get_property [get_cells -of_objects $pin] full_name]
+      lappend cells [get_cells -of_objects $pin]
     }
-    lappend candidates [lreverse $names]
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    set inner [lmap cell $cells { if {$launch ne "" && [get_full_name $cell] eq [get_full_name $launch]} continue; set cell }]
+    lappend candidates [concat [lreverse $inner] $launch]
   }
   set changed 0
-  foreach names $candidates {
-    foreach name $names {
-      set inst [$block findInst $name]
+  foreach cells $candidates {
+    foreach cell $cells {
+      set inst [db_inst $cell]
       if {$inst eq "NULL"} continue
       set from [flavour [$inst getMaster]]
       set to [dict get {SL L L R R ""} $from]
