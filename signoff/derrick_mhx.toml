@@ -25,25 +25,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
-# The crossbar's check lanes (2 and 3 of each port's four) take their operation from the checker, which fixes
-# it: done-write on the write lane, done-read on the read lane (specification, Completion pipeline), codes 2 and 3.
-# The queue flops of the operation bits that hold 1 load a constant and synthesis removes them; the RTL keeps them
-# as free state, so the banks' read_op registers behind them rest on the random runs. In the queue, an entry is 31
-# bits with op[1] at bit 30 and op[0] at bit 29, and a lane's six entries take 186.
-[[retimed]]
-registers = [
-  "u_golden.u_xbar.queue[402]", "u_golden.u_xbar.queue[433]", "u_golden.u_xbar.queue[464]", "u_golden.u_xbar.queue[495]",
-  "u_golden.u_xbar.queue[526]", "u_golden.u_xbar.queue[557]", "u_golden.u_xbar.queue[587]", "u_golden.u_xbar.queue[588]",
-  "u_golden.u_xbar.queue[618]", "u_golden.u_xbar.queue[619]", "u_golden.u_xbar.queue[649]", "u_golden.u_xbar.queue[650]",
-  "u_golden.u_xbar.queue[680]", "u_golden.u_xbar.queue[681]", "u_golden.u_xbar.queue[711]", "u_golden.u_xbar.queue[712]",
-  "u_golden.u_xbar.queue[742]", "u_golden.u_xbar.queue[743]", "u_golden.u_xbar.queue[1146]", "u_golden.u_xbar.queue[1177]",
-  "u_golden.u_xbar.queue[1208]", "u_golden.u_xbar.queue[1239]", "u_golden.u_xbar.queue[1270]", "u_golden.u_xbar.queue[1301]",
-  "u_golden.u_xbar.queue[1331]", "u_golden.u_xbar.queue[1332]", "u_golden.u_xbar.queue[1362]", "u_golden.u_xbar.queue[1363]",
-  "u_golden.u_xbar.queue[1393]", "u_golden.u_xbar.queue[1394]", "u_golden.u_xbar.queue[1424]", "u_golden.u_xbar.queue[1425]",
-  "u_golden.u_xbar.queue[1455]", "u_golden.u_xbar.queue[1456]", "u_golden.u_xbar.queue[1486]", "u_golden.u_xbar.queue[1487]",
-]
-reason = "synthesis removes the constant-1 operation bits of the check lanes' queue entries (lanes 2, 3, 6, 7)"
-
 # drivers and loads of the port groups, as the specification derives them
 [[timing.port]]
 name = ["p0_*", "p1_*"]
