@@ -4,9 +4,9 @@ Derrick-MHX integration notes
 Derrick-MHX is placed beside the device's two-port CXL controller and abuts it along its south edge, where all four
 link channels leave in the controller's transaction-layer order. The AXI4-Lite port, the clock, both resets, the
 AXI clock phase and scan are on the north edge. The block is flat, with 20 ``fakeregfile_128x64`` macros inside,
-and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``route3`` is the routed
-database of commit d4ac1e8. Its sign-off ended with open items, among them setup, hold and slew misses after
-routing, so the block is not signed off and its figures can still change.
+and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``release2`` is the
+routed database of release 1.1 (flow of commit 3bc0baa); figures that still name run ``route3`` (commit d4ac1e8)
+were not measured again on it. The block's sign-off status is in the README.
 
 
 Outline and pins
@@ -17,11 +17,11 @@ Outline and pins
    :widths: 34 66
 
    * - Item
-     - Value (run ``route3``)
+     - Value (run ``release2``)
    * - die
-     - 290.822 x 147.411 µm, origin at the lower left corner
+     - 291.171 x 147.586 µm, origin at the lower left corner
    * - core
-     - 286.740 x 143.100 µm inside a margin of about 2 µm
+     - 287.1 x 143.4 µm inside a margin of about 2 µm
    * - signal pins
      - 1,541 on M5, each 0.024 x 0.192 µm on an M5 track, touching the die edge
    * - south edge
@@ -244,9 +244,9 @@ Hand-off views
 
 ``make views`` builds the views from the routed database into ``build/views`` (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_DEF`` and ``VIEWS_SPEF`` name other inputs). It needs the final stage's files (``make``)
-and runs four OpenROAD sessions on the full database, one at a time, about 8 minutes in all for run ``route3``.
+and runs four OpenROAD sessions on the full database, one at a time, about 7 minutes in all for run ``release2``, beside a sign-off run.
 The timing views are written in a session of their own for each corner, since with several corners loaded the
-fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``route3``. ``manifest.txt`` lists every view with its
+fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``release2``. ``manifest.txt`` lists every view with its
 size and SHA-256.
 
 .. list-table::
@@ -257,7 +257,7 @@ size and SHA-256.
      - Size
      - Content
    * - ``derrick_mhx.gds``
-     - 180.6 MB
+     - 175.5 MB
      - layout of the block. The register files are references to empty cells, since the kit gives only their
        abstract and timing views.
    * - ``derrick_mhx.lef``
@@ -267,10 +267,10 @@ size and SHA-256.
      - 1.28 MB each
      - timing view of the ports in ``func`` at SS (0.63 V, 100 °C) and FF (0.77 V, 25 °C)
    * - ``derrick_mhx.v``
-     - 17.2 MB
+     - 16.5 MB
      - routed netlist with the stitched scan chains, without fill cells
    * - ``derrick_mhx_SS.spef``, ``derrick_mhx_FF.spef``
-     - 230.3 MB each
+     - 223.0 MB each
      - parasitics extracted from the routed block with the platform's extraction rules. ASAP7 has one set of
        rules, so both files hold the same values.
    * - ``derrick_mhx_func.sdc``, ``derrick_mhx_shift.sdc``
@@ -281,7 +281,7 @@ size and SHA-256.
      - 22 kB
      - the south pins, west to east
    * - ``derrick_mhx.odb``
-     - 244.6 MB
+     - 237.5 MB
      - the routed OpenROAD database
 
 ``make views`` also checks the views, and fails on a difference:
@@ -301,7 +301,7 @@ as two-cycle paths of ``clk``. Third, the reset inputs carry setup arcs to their
 should treat as asynchronous inputs as the block does. The views are written in ``func``, where ``scan_en`` is held
 low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are constant, have none either.
 
-.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``route3``)
+.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``release2``)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -311,46 +311,46 @@ low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are c
      - View
      - View less block
    * - ``p0_s2m_hdr[0]`` to its port register
-     - 201.1 ps
-     - 249.0 ps
-     - 250.9 ps
-     - +49.8 ps
+     - 184.0 ps
+     - 233.5 ps
+     - 232.9 ps
+     - +48.8 ps
    * - ``p0_m2s_hdr_credit`` to the credit counter
-     - 39.8 ps
-     - 94.7 ps
-     - 96.1 ps
-     - +56.3 ps
+     - 24.8 ps
+     - 81.8 ps
+     - 82.9 ps
+     - +58.1 ps
    * - port register to ``p0_m2s_hdr[0]``
      - 380.7 ps
-     - 386.7 ps
-     - 392.7 ps
-     - +12.0 ps
+     - 386.6 ps
+     - 392.6 ps
+     - +11.9 ps
    * - credit register to ``p0_s2m_hdr_credit``
-     - 384.1 ps
-     - 389.9 ps
-     - 395.9 ps
-     - +11.8 ps
+     - 378.9 ps
+     - 384.9 ps
+     - 390.8 ps
+     - +11.9 ps
    * - ``aclk_en`` to the clock gate
-     - 237.1 ps
-     - 248.1 ps
-     - 250.9 ps
-     - +13.8 ps
+     - 109.4 ps
+     - 132.7 ps
+     - 131.8 ps
+     - +22.5 ps
    * - ``axi_wdata[0]`` to its register
-     - 602.0 ps
-     - 626.8 ps
-     - 618.2 ps
-     - +16.1 ps
+     - 556.5 ps
+     - 583.6 ps
+     - 574.0 ps
+     - +17.6 ps
    * - register to ``axi_rdata[0]``
-     - 668.5 ps
-     - 673.4 ps
-     - 677.5 ps
-     - +9.0 ps
+     - 659.1 ps
+     - 664.4 ps
+     - 670.5 ps
+     - +11.5 ps
 
-The view's slack lies 1.4 to 6.0 ps above the block's slack without derates on the link, ``aclk_en`` and AXI
-output paths, and 8.6 ps below it on the AXI input. Against the block's own slack the view is 9.0 to 56.3 ps
-optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through chains
-of hold buffers. A parent that times the block through its views must leave that margin, or add it as a derate on
-the views' arcs. ``liberty_compare.txt`` in the views gives the figures and the paths.
+The view's slack lies 0.6 ps below to 6.2 ps above the block's slack without derates on the link, ``aclk_en``
+and AXI output paths, and 9.6 ps below it on the AXI input. Against the block's own slack the view is 11.5 to
+58.1 ps optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through
+chains of hold buffers. A parent that times the block through its views must leave that margin, or add it as a
+derate on the views' arcs. ``liberty_compare.txt`` in the views gives the figures and the paths.
 
 
 Estimates

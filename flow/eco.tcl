@@ -157,7 +157,8 @@ report_state "after clock swaps for setup"
 
 # port registers: the flops on a path from an input or to an output, scan ports included. Sign-off holds each
 # within 5% of the period of its clock's mean arrival over them. The clock buffers and gate above one that comes
-# too late go to a faster flavour, nearest first, while setup and hold keep their worst slack.
+# too late go to a faster flavour, and above one that comes too early to a slower one, nearest first, while setup
+# and hold keep their worst slack.
 set skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 10}]
 set data_inputs {}
 foreach port [all_inputs] {
@@ -181,20 +182,25 @@ proc arrival {pin} { return [get_property $pin arrival_max_rise] }
 dict for {clock pins} $by_clock {
   set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
-  set late [lmap pin $pins { if {[arrival $pin] <= $mean + $limit - $skew_margin} continue; set pin }]
+  set reach [expr {$limit - $skew_margin}]
+  set late [lmap pin $pins { if {[arrival $pin] <= $mean + $reach} continue; set pin }]
+  set early [lmap pin $pins { if {[arrival $pin] >= $mean - $reach} continue; set pin }]
   utl::info FLW 974 "ECO: [llength $pins] port registers on $clock, mean arrival [format %.1f $mean] ps,\
-    [llength $late] later than [format %.1f [expr {$limit - $skew_margin}]] ps after it"
+    [llength $late] later and [llength $early] earlier than [format %.1f $reach] ps from it"
   set wns [worst_slack -max]
   set hold_now [worst_slack -min]
-  foreach pin $late {
+  # a late one gets faster clock cells, an early one slower ones
+  foreach pin [concat $late $early] {
+    set sign [expr {[arrival $pin] > $mean ? 1 : -1}]
+    set direction [expr {$sign > 0 ? "faster" : "slower"}]
     foreach cell [clock_chain $pin] {
-      if {[arrival $pin] <= $mean + $limit - $skew_margin} break
+      if {abs([arrival $pin] - $mean) <= $reach} break
       set before [arrival $pin]
-      set tag [faster [flavour [[db_inst $cell] getMaster]]]
-      try_swap $cell $tag {[arrival $pin] < $before - 0.5 && [worst_slack -max] >= min($wns, 0)
+      set tag [$direction [flavour [[db_inst $cell] getMaster]]]
+      try_swap $cell $tag {$sign * ($before - [arrival $pin]) > 0.5 && [worst_slack -max] >= min($wns, 0)
         && [worst_slack -min] >= min($hold_now, $hold_target)}
     }
-    utl::info FLW 975 "ECO: [get_full_name $pin] at [format %.1f [expr {[arrival $pin] - $mean}]] ps after the mean"
+    utl::info FLW 975 "ECO: [get_full_name $pin] at [format %+.1f [expr {[arrival $pin] - $mean}]] ps from the mean"
   }
 }
 report_state "after clock swaps for port registers"
