@@ -173,6 +173,8 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 }
 set by_clock [dict create]
 foreach cell [lsort -unique [lmap c $port_registers { if {$c eq ""} continue; get_full_name $c }]] {
+  # flip-flops only: a clock gate whose enable comes from a port is no port register
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells $cell] ref_name]]} continue
   set clock_pin [get_pins -quiet $cell/CLK]
   if {$clock_pin eq ""} continue
   set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
