@@ -56,7 +56,7 @@ its own tree from that pin. The link and AXI port budgets count from the mean cl
 registers, so the device's clock tree must deliver ``clk`` to the block's pin early enough that the block's port
 registers are clocked together with the controller's registers across the abutment.
 
-.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``route3``)
+.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``release2``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -65,13 +65,13 @@ registers are clocked together with the controller's registers across the abutme
      - TT
      - FF
    * - ``clk``
-     - 372.4 ps
-     - 287.5 ps
-     - 240.1 ps
+     - 380.4 ps
+     - 294.0 ps
+     - 245.8 ps
    * - ``aclk``
-     - 389.6 ps
-     - 282.8 ps
-     - 223.6 ps
+     - 379.0 ps
+     - 286.9 ps
+     - 235.9 ps
 
 These arrivals include the delay of the ``BUFx8`` that the constraints assume drives ``clk``. The Liberty views
 give the insertion delay without that driver, as the minimum and maximum clock tree path of the ``clk`` pin.
@@ -205,10 +205,10 @@ The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, 27 straps
 pitch of 10.8 µm, running from 2.151 to 145.269 µm over the core. Below them the grid has M5 and M6 straps at
 5.4 µm pitch and the M1 and M2 rails. The register files take their M4 supply pins from the M5 straps.
 
-The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``route3`` measured
+The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``release2`` measured
 the drop inside the block with every M7 strap held at its ideal voltage:
 
-.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``route3``)
+.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``release2``)
    :header-rows: 1
    :widths: 22 26 52
 
@@ -216,16 +216,16 @@ the drop inside the block with every M7 strap held at its ideal voltage:
      - Worst drop
      - Where
    * - ``VDD``
-     - 1.61% (11.2 mV)
-     - register file of golden bank 15, at (246.7, 88.8) µm
+     - 1.64% (11.5 mV)
+     - register file of golden bank 15, at (246.9, 88.8) µm
    * - ``VSS``
-     - 1.02% (7.1 mV)
-     - register file of golden bank 11, at (193.9, 88.4) µm
+     - 1.51% (10.5 mV)
+     - ``clkbuf_6_17_0_clk_regs``, at (42.9, 106.4) µm
 
-The power behind these drops is 208.4 mW at TT with the activity of the bench's workload run, 148.0 mW of it in the
+The power behind these drops is 209.2 mW at TT with the activity of the bench's workload run, 148.0 mW of it in the
 register files. The drop in the parent's grid up to the block's M7 straps adds to the drop inside the block, so
-the parent must hold its own drop at the straps within what is left of the 3%: 1.39% (9.7 mV) on ``VDD`` and
-1.98% (13.9 mV) on ``VSS`` for run ``route3``. The block's figures hold only if the parent feeds all 27 straps of
+the parent must hold its own drop at the straps within what is left of the 3%: 1.36% (9.5 mV) on ``VDD`` and
+1.49% (10.5 mV) on ``VSS`` for run ``release2``. The block's figures hold only if the parent feeds all 27 straps of
 each rail. Feeding fewer raises the drop inside the block.
 
 
@@ -235,8 +235,8 @@ Scan
 The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
 every clock gate. The chains are stitched by location after global placement and reordered by clock leaf after the
 tree is built, with the ``clk`` and ``aclk`` registers on chains of their own (two chains on ``aclk``). The RTL ties
-``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``route3`` has 25,063 scan registers on
-chains of 770 to 793, above the 450 planned, so one load takes about 7.9 µs at 100 MHz.
+``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``release2`` has 25,163 scan registers on
+chains of 785 to 793, above the 450 first planned, so one load takes about 7.9 µs at 100 MHz.
 
 
 Hand-off views
@@ -360,8 +360,8 @@ The register file ``fakeregfile_128x64`` has only a typical timing view, which t
 and at FF, and its power comes from that view. The following figures rest on it and are estimates:
 
 * the setup and hold timing of every path into and out of the register files, among them the hold misses at FF
-  that run ``route3``'s sign-off lists (-7.3 ps at four register-file inputs);
-* the register files' power of 148.0 mW and with it the total of 208.4 mW and the IR drop figures above;
+  in run ``release2``, whose sign-off passes hold at FF by +1.5 ps and setup at SS by +0.7 ps;
+* the register files' power of 148.0 mW and with it the total of 209.2 mW and the IR drop figures above;
 * the clock arrivals and insertion delays, where they include the register files' taps, and the timing views'
   arcs through them;
 * the GDS, which has no layout of the register files, so drawn design rules and layout against schematic cannot be

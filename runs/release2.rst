@@ -78,7 +78,35 @@ this database; the run was stopped before ``scan-sim`` and ``xcheck``.
 Second sign-off, at 5955e1b
 ---------------------------
 
-RESULT2
+``make signoff SIGNOFF_FLAGS=--record`` at 5955e1b, 15:38 to 16:28 UTC: repair 3.3 minutes (60 swaps, the same
+figures as on run ``release1``'s database), final stage 10 minutes, sign-off 31 minutes, own scripts 6 minutes.
+
+.. code-block:: text
+
+   SIGNOFF OPEN derrick_mhx (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+   PASS  slack        36 of 36 items passed, 528 s
+   PASS  clocks       16 of 16 items passed, 1659 s
+   PASS  electrical   13 of 13 items passed, 520 s
+   OPEN  rtl          5 of 6 items passed, 1850 s
+         fail registers: 32 of 26987 registers' next states differ from the RTL: u_golden.g_bank[0].u_bank.read_op[0], ...
+
+* setup: +0.687 ps at SS in ``func`` (``g_port[1].u_arb.lane_open[0]``), +174.5 ps at TT, +254.0 ps at FF;
+* hold: +1.5 ps at FF, +12.4 ps at TT, +20.5 ps at SS;
+* port register skew: 37.9 ps at SS (``u_golden.u_xbar.queue[50]``, limit 44.4 ps), 35.0 ps at TT, 0 of 1,411
+  registers over;
+* slew: no pin over at any corner, worst 0.3167 ns at SS against 0.32 ns;
+* routing, drc (0 markers judged; 45,416 in the 16 rules that stock blocks break), lvs, parasitics, power
+  (209.2 mW at TT), ir (1.64% on VDD, 1.51% on VSS), gatesim, bench, coverage, mutants, equiv and goals pass;
+* record: the run wrote its 15 figures to ``runs/signoff.csv`` (``--record``), so the check had nothing to compare;
+* rtl: open and listed in ``signoff/pending``, as described in ``runs/eco_clock.rst``.
+
+The project's own scripts in the same ``make signoff`` pass: pin order (1,360 link and 181 north pins),
+``check-targets`` (10 of 10: link port register skew 26.6 ps over 1,344 registers, AXI 2.6 ps, chains 785 to 786 on
+``clk`` and 793 on ``aclk``, SLVT 7.8%, utilization 52.1%, aspect 2.003:1), ``scan-sim`` (32 chains, 25,163 flops,
+857 cycles shifted) and ``xcheck`` (13 control outputs known from 8 cycles after reset). ``make signoff`` exited 0.
+
+The margins left are small: setup +0.7 ps at SS and hold +1.5 ps at FF.
 
 Hand-off scripts on the first database
 --------------------------------------

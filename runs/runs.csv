@@ -14,3 +14,4 @@ route2,d61089b (RTL of 8b5b803),final (GDS; detailed route bounded at 2 iteratio
 route3,d4ac1e8,final (GDS; detailed route bounded at 3 passes),-4.1,-7.0,-7.3,0,3381,41032,"137,344 (144,156 fill besides)","full signoff: 21 pass; setup -4.1 ps on 3 endpoints, hold -7.3 ps at FF on 4, 8 slew pins at SS, 129 LVS shorts, rtl and sdc misses; post-route repair round killed for memory in its detailed route"
 route4,adef7a5 (RTL of f9b6c69),final (GDS; detailed route bounded at 5 passes on the command line),pass,,-16.3,0,10,41170,"115,220 at synthesis","full signoff: setup passes (the repair's own estimate -3.4 ps); hold -16.3 ps at FF on 9 endpoints (scan_in[0] to its first register), 2 slew pins at SS; the post-route swaps removed the wires of 122 nets (LVS opens, parasitics); own scripts pass"
 release1,482e2b5,final (GDS; detailed route unbounded, converged at 0),-6.5,-6.5,-0.9,0,0,41170,"115,220 at synthesis","full signoff FAIL: routing, drc, lvs pass; setup 1 endpoint, hold 2 at FF, port skew 3 registers, 3 slew pins, rtl 32 registers, record; own scripts pass"
+release2,5955e1b (flow to detailed route of 0033fdb),final (GDS; detailed route unbounded, converged at 0),+0.7,0,+1.5,0,0,41164,"115,200 at synthesis","make signoff: SIGNOFF OPEN, 27 pass, rtl open (32 read_op registers behind 36 constant queue flops); own scripts pass; clock-side post-route swaps"

@@ -7,40 +7,51 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![routed design](doc/images/routed.png)
 
-Routed design of release 1.0 (run `release1`, flow of commit 482e2b5), the flow's routing picture of the final stage.
+Routed design of release 1.1 (run `release2`, flow of commit 5955e1b), the flow's routing picture of the final stage.
 
-**Status: not signed off.** Release 1.0 is commit 43baec8 and goes out from run `release1`'s routed database.
-`make signoff` ran the full `signoff run` in both modes on it and ended `SIGNOFF FAIL` with 24 checks passing,
-routing, drc and lvs among them (`runs/release1.rst`). Five checks are open, each listed in `signoff/pending` with
-its figure. The whole run was not repeated with that list. Every figure below is from run `release1`.
+**Status: not signed off; `SIGNOFF OPEN`.** Release 1.1 is the commit that adds this README's figures (after
+5955e1b) and goes out from run `release2`'s routed database. Its `make signoff` ended `SIGNOFF OPEN derrick_mhx
+(not signed off): 27 passed; open: rtl` (`runs/release2.rst`): setup, hold, port skew, slew, routing, drc and lvs
+pass in both modes; the RTL comparison is open and listed in `signoff/pending`. Run `release2` routed from an
+empty build folder at commit 0033fdb; its post-route repair and sign-off ran at 5955e1b, which changes only the
+repair script and the sign-off files, with the earlier stages kept by their stamps. Every figure below is from
+run `release2` unless it names another run.
 
 ## Targets and results
 
-| target | specification | measured (run `release1`) |
+| target | specification | measured (run `release2`) |
 |---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | WNS -6.5 ps on 1 of 53,102 endpoints (pending) |
-| hold | SS and FF | -0.9 ps at FF on 2 endpoints (pending); passes at SS |
-| port register skew | within 30 ps of the mean | 26.6 ps link, 2.6 ps AXI (`make check-targets`); sign-off's port_skew fails on 3 crossbar registers (pending) |
-| slew | 0.32 ns | 3 pins at 0.332 ns at SS (pending) |
-| routing | M1 to M7, no violation | router converged at 0 violations; signoff routing passes |
+| core clock | 888.9 ps at SS, 5% OCV | +0.7 ps WNS at SS in `func` (sign-off slack passes, 36 of 36 items) |
+| hold | SS and FF | +1.5 ps at FF, +20.5 ps at SS |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
+| slew, capacitance | 0.32 ns, Liberty | no pin over; worst 0.3167 ns at SS |
+| routing | M1 to M7, no violation | router converged at 0 violations; sign-off routing passes |
 | DRC deck, LVS | no marker, no short or open | pass, pass |
-| RTL against final netlist | proof and random cycles | 32 of 26,987 registers differ (pending) |
+| RTL against final netlist | proof and random cycles | open: 32 of 26,987 registers differ (`signoff/pending`) |
+| lookup loop | every requester to every bank | least +10.9 ps setup at SS, +5.2 ps hold at FF (`make golden-loop`, first repair of run `release2`) |
 | scan | 32 chains within 2% | 785 to 793, `make scan-sim` passes |
 | outline | 2:1 at 52% | 287.1 x 143.4 um core, 2.003:1, 52.1% |
 | bench, coverage, mutants, gatesim | every run passes | pass |
-| power, IR drop | within limits | pass |
-| run record | figures against `runs/signoff.csv` | fails: the record holds run route3's wire length (pending) |
+| power, IR drop | 3% static drop | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
+| hand-off views | `make views` | built and checked on the first repair of run `release2` |
 
 ## Closed and open
 
-Closed: detailed routing to convergence without a bound, DRC and LVS clean, the post-route swaps applied without
-losing wires (`runs/eco_apply.rst`), the scan-input hold miss of run `route4`, stage stamps, the clock tree that
-tracks across corners, the key copy, the scan balance, the mutants' tests, the hand-off scripts (`make views`,
-`make golden-loop`, `make check-pin-order`) and the integration notes. CI passed on commit 482e2b5.
+Closed: setup, hold, port register skew and slew after routing, by threshold-voltage swaps on the routed
+database that also move clock buffers and gates (`flow/eco.tcl`, `runs/eco_clock.rst`); detailed routing to
+convergence, DRC and LVS; stage stamps (run `release2` kept synthesis to detailed route across two commits); the
+golden-loop tables, views and integration notes on run `release2`; the run record (`runs/signoff.csv` written by
+run `release2`). CI passed on commit 3bc0baa (6 of 6 steps); later commits change the repair script, records and documents.
 
-Open: setup, hold, port skew, slew, the RTL comparison and the run record, as listed in `signoff/pending`. The
-golden-loop table, the views and the integration notes still carry run `route3`'s figures; they were not rerun on
-run `release1`'s database.
+Open: the RTL comparison. Synthesis removes 36 queue flops of the crossbar's check lanes that hold a constant 1
+(the fixed operation code), and the banks' `read_op` registers behind them differ from the RTL's free state.
+Listing them under `[[retimed]]` was tried and failed, since the random runs never move `read_op`. The fix is in
+the RTL (the check lanes' operation taken from the lane rather than stored) and needs a new synthesis and layout.
+
+Weaknesses: the margins are small (+0.7 ps setup, +1.5 ps hold); the clock tree has 11 levels and up to 148 ps of
+skew on a setup path, which the swaps work around rather than remove; the router's first pass leaves about 41,600
+violations, whose cause is not known; the golden-loop tables and views were made on the first repair of run
+`release2`, not on the released database; some integration-note figures still name run `route3`.
 
 ## Use
 
