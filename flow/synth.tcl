@@ -2,12 +2,6 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# The crossbar's lane queues keep every flop. A lane's requester never sets some op bits, so the flops behind them
-# load a constant and synthesis would tie them off, which leaves the bank's read operation with no register partner
-# for the RTL proof. A known start value keeps them; it is dropped again once the flops are mapped.
-yosys proc
-setundef -init -one mhx_golden_xbar*/w:queue
-
 # coarse synthesis, flat
 synth -flatten -run :fine {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 

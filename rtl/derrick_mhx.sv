@@ -339,6 +339,15 @@ module derrick_mhx
     .rt(rt)
   );
 
+  // The crossbar takes the operation's fixed bits from the lane map (4 * port + 2 * completion + read) and
+  // queues only an issue lane's read bit, so each requester keeps to it.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_map
+    localparam logic [2:0] LANE_ID = 3'(lane);
+
+    assert property (@(posedge clk) !lk_valid[lane] || lk[lane].op[1] == LANE_ID[1]);
+    assert property (@(posedge clk) !lk_valid[lane] || !LANE_ID[1] || lk[lane].op[0] == LANE_ID[0]);
+  end
+
   // ports
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic wr_valid;

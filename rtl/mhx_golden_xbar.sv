@@ -40,6 +40,12 @@ module mhx_golden_xbar
     logic [VER_W-1:0] operand;
   } payload_t;
 
+  // what a lane queue stores of a lookup; the operation is not part of it, since the lane fixes most of it
+  typedef struct packed {
+    logic [7:0] slot;
+    logic [VER_W-1:0] operand;
+  } stored_t;
+
   // assertion window
   // Flops start random, so the checks wait for a reset and for the pipelines behind it to run empty.
   // The reset is remembered in eight flops, so that a random start passes for one only by rare chance.
@@ -58,7 +64,7 @@ module mhx_golden_xbar
 
   assign checking = (&reset_mark) && settle == 4'd15 && !rst;
 
-  payload_t [LANES-1:0][DEPTH-1:0] queue;
+  stored_t [LANES-1:0][DEPTH-1:0] queue;
   logic [LANES-1:0][DEPTH-1:0][3:0] queue_bank;
   logic [LANES-1:0][2:0] head;
   logic [LANES-1:0][2:0] tail;
@@ -74,6 +80,7 @@ module mhx_golden_xbar
   // zero while the lane is empty or held, so that a win only chooses between two prepared values
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     payload_t incoming;
+    logic [1:0] head_op;
     logic [3:0] incoming_bank;
     logic [15:0] incoming_onehot;
     logic [2:0] second;
@@ -93,9 +100,30 @@ module mhx_golden_xbar
 
     always_ff @(posedge clk) begin
       if (lk_valid[lane]) begin
-        queue[lane][tail[lane]] <= incoming;
+        queue[lane][tail[lane]] <= '{slot: incoming.slot, operand: incoming.operand};
         queue_bank[lane][tail[lane]] <= incoming_bank;
       end
+    end
+
+    // The lane map (4 * port + 2 * completion + read) fixes the operation's upper bit on every lane, and its
+    // lower bit on a completion lane: a checker sends done writes on one lane and done reads on the other.
+    // Only an issue lane's read bit comes with the lookup, so only that bit is queued; a register that would
+    // hold a lane's constant does not exist.
+    localparam logic [2:0] LANE_ID = 3'(lane);
+
+    assign head_op[1] = LANE_ID[1];
+    if (LANE_ID[1]) begin : g_fixed_op
+      assign head_op[0] = LANE_ID[0];
+    end else begin : g_queued_op
+      logic [DEPTH-1:0] queue_read;
+
+      always_ff @(posedge clk) begin
+        if (lk_valid[lane]) begin
+          queue_read[tail[lane]] <= incoming.op[0];
+        end
+      end
+
+      assign head_op[0] = queue_read[head[lane]];
     end
 
     assign second = next_slot(head[lane]);
@@ -126,7 +154,8 @@ module mhx_golden_xbar
       end
     end
 
-    assign head_payload[lane] = queue[lane][head[lane]];
+    assign head_payload[lane] = '{op: head_op, slot: queue[lane][head[lane]].slot,
+                                  operand: queue[lane][head[lane]].operand};
 
     // init_start arrives late, so it gates the win instead of the request
     for (genvar bank = 0; bank < 16; bank++) begin : g_granted
