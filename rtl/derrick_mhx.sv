@@ -339,13 +339,12 @@ module derrick_mhx
     .rt(rt)
   );
 
-  // The crossbar takes the operation's fixed bits from the lane map (4 * port + 2 * completion + read) and
-  // queues only an issue lane's read bit, so each requester keeps to it.
+  // The crossbar takes each lookup's operation from its lane (4 * port + 2 * completion + read) and does not
+  // queue it, so every requester keeps to the lane map.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_map
     localparam logic [2:0] LANE_ID = 3'(lane);
 
-    assert property (@(posedge clk) !lk_valid[lane] || lk[lane].op[1] == LANE_ID[1]);
-    assert property (@(posedge clk) !lk_valid[lane] || !LANE_ID[1] || lk[lane].op[0] == LANE_ID[0]);
+    assert property (@(posedge clk) !lk_valid[lane] || lk[lane].op == LANE_ID[1:0]);
   end
 
   // ports

@@ -40,7 +40,7 @@ module mhx_golden_xbar
     logic [VER_W-1:0] operand;
   } payload_t;
 
-  // what a lane queue stores of a lookup; the operation is not part of it, since the lane fixes most of it
+  // what a lane queue stores of a lookup; the operation is not part of it, since the lane fixes it
   typedef struct packed {
     logic [7:0] slot;
     logic [VER_W-1:0] operand;
@@ -79,8 +79,13 @@ module mhx_golden_xbar
   // lane queues, circular; the bank request of the head is kept one-hot in its own register, and is
   // zero while the lane is empty or held, so that a win only chooses between two prepared values
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    payload_t incoming;
-    logic [1:0] head_op;
+    // The lane map (4 * port + 2 * completion + read) fixes a lane's operation: each requester sends its writes
+    // on one lane and its reads on the other. The operation is therefore taken from the lane and never queued, so
+    // that no register holds a lane's constant.
+    localparam logic [2:0] LANE_ID = 3'(lane);
+    localparam logic [1:0] LANE_OP = LANE_ID[1:0];
+
+    stored_t incoming;
     logic [3:0] incoming_bank;
     logic [15:0] incoming_onehot;
     logic [2:0] second;
@@ -92,38 +97,16 @@ module mhx_golden_xbar
     logic [15:0] request_stay;
     logic [15:0] granted;
 
-    assign incoming.op = lk[lane].op;
     assign incoming.slot = lk[lane].index[11:4];
-    assign incoming.operand = (lk[lane].op == OP_ISSUE_WRITE) ? VER_W'(lk[lane].writer) : lk[lane].version;
+    assign incoming.operand = (LANE_OP == OP_ISSUE_WRITE) ? VER_W'(lk[lane].writer) : lk[lane].version;
     assign incoming_bank = lk[lane].index[3:0] ^ lk[lane].index[7:4] ^ lk[lane].index[11:8];
     assign incoming_onehot = 16'd1 << incoming_bank;
 
     always_ff @(posedge clk) begin
       if (lk_valid[lane]) begin
-        queue[lane][tail[lane]] <= '{slot: incoming.slot, operand: incoming.operand};
+        queue[lane][tail[lane]] <= incoming;
         queue_bank[lane][tail[lane]] <= incoming_bank;
       end
-    end
-
-    // The lane map (4 * port + 2 * completion + read) fixes the operation's upper bit on every lane, and its
-    // lower bit on a completion lane: a checker sends done writes on one lane and done reads on the other.
-    // Only an issue lane's read bit comes with the lookup, so only that bit is queued; a register that would
-    // hold a lane's constant does not exist.
-    localparam logic [2:0] LANE_ID = 3'(lane);
-
-    assign head_op[1] = LANE_ID[1];
-    if (LANE_ID[1]) begin : g_fixed_op
-      assign head_op[0] = LANE_ID[0];
-    end else begin : g_queued_op
-      logic [DEPTH-1:0] queue_read;
-
-      always_ff @(posedge clk) begin
-        if (lk_valid[lane]) begin
-          queue_read[tail[lane]] <= incoming.op[0];
-        end
-      end
-
-      assign head_op[0] = queue_read[head[lane]];
     end
 
     assign second = next_slot(head[lane]);
@@ -154,7 +137,7 @@ module mhx_golden_xbar
       end
     end
 
-    assign head_payload[lane] = '{op: head_op, slot: queue[lane][head[lane]].slot,
+    assign head_payload[lane] = '{op: LANE_OP, slot: queue[lane][head[lane]].slot,
                                   operand: queue[lane][head[lane]].operand};
 
     // init_start arrives late, so it gates the win instead of the request
