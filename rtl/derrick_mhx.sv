@@ -339,12 +339,14 @@ module derrick_mhx
     .rt(rt)
   );
 
-  // The crossbar takes each lookup's operation from its lane (4 * port + 2 * completion + read) and does not
-  // queue it, so every requester keeps to the lane map.
+  // The crossbar takes each lookup's operation from its lane (4 * port + 2 * completion + read), and an issue
+  // write's port bit of the writer from the lane's port, and queues neither, so every requester keeps to the map.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_map
     localparam logic [2:0] LANE_ID = 3'(lane);
 
     assert property (@(posedge clk) !lk_valid[lane] || lk[lane].op == LANE_ID[1:0]);
+    assert property (@(posedge clk) !lk_valid[lane] || lk[lane].op != OP_ISSUE_WRITE
+                                    || lk[lane].writer[HOST_W-1] == LANE_ID[2]);
   end
 
   // ports

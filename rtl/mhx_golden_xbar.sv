@@ -82,8 +82,12 @@ module mhx_golden_xbar
     // The lane map (4 * port + 2 * completion + read) fixes a lane's operation: each requester sends its writes
     // on one lane and its reads on the other. The operation is therefore taken from the lane and never queued, so
     // that no register holds a lane's constant.
+    // An issue write's operand is its writer, whose upper bit is the lane's port, so that bit is not queued either.
     localparam logic [2:0] LANE_ID = 3'(lane);
     localparam logic [1:0] LANE_OP = LANE_ID[1:0];
+    localparam bit ISSUE_WRITE = LANE_OP == OP_ISSUE_WRITE;
+    localparam logic [VER_W-1:0] OPERAND_FIXED = ISSUE_WRITE ? VER_W'(LANE_ID[2]) << (HOST_W - 1) : '0;
+    localparam logic [VER_W-1:0] OPERAND_QUEUED = ISSUE_WRITE ? VER_W'({HOST_W-1{1'b1}}) : '1;
 
     stored_t incoming;
     logic [3:0] incoming_bank;
@@ -98,7 +102,7 @@ module mhx_golden_xbar
     logic [15:0] granted;
 
     assign incoming.slot = lk[lane].index[11:4];
-    assign incoming.operand = (LANE_OP == OP_ISSUE_WRITE) ? VER_W'(lk[lane].writer) : lk[lane].version;
+    assign incoming.operand = (ISSUE_WRITE ? VER_W'(lk[lane].writer) : lk[lane].version) & OPERAND_QUEUED;
     assign incoming_bank = lk[lane].index[3:0] ^ lk[lane].index[7:4] ^ lk[lane].index[11:8];
     assign incoming_onehot = 16'd1 << incoming_bank;
 
@@ -138,7 +142,7 @@ module mhx_golden_xbar
     end
 
     assign head_payload[lane] = '{op: LANE_OP, slot: queue[lane][head[lane]].slot,
-                                  operand: queue[lane][head[lane]].operand};
+                                  operand: queue[lane][head[lane]].operand | OPERAND_FIXED};
 
     // init_start arrives late, so it gates the win instead of the request
     for (genvar bank = 0; bank < 16; bank++) begin : g_granted
