@@ -361,7 +361,9 @@ A request is sent only after its golden lookup returns, because a write's data c
 snapshot must be taken before the device can see the read. Each requester (issue and completion of each port) has
 two lanes into the golden image, one for writes and one for reads, each with a six-entry queue and six credits.
 Lane 4 x port + 2 x completion + read carries one operation only, so the crossbar takes a lookup's operation from
-its lane and queues only its slot, bank and operand; the top level asserts that every requester keeps to this map.
+its lane and queues only its slot, bank and operand, and of an issue write's operand (the writer) only the host
+within the port, since the port is the lane's. The top level asserts that every requester keeps to this map, and no
+queue register holds a constant, which synthesis would remove and the RTL comparison would then miss.
 The crossbar gives each bank one lookup per cycle in round robin over the eight lanes, and a head that loses waits.
 Lookups of one lane return in order, lookups of different lanes may return out of order, and the issue path after
 P2 is elastic. A lookup returns the golden entry after its operation. Because every entry is offered at a fixed
