@@ -120,11 +120,16 @@ report_state "after setup swaps"
 
 # setup, clock side: a launch clock that comes late or a capture clock that comes early. The launching register's
 # clock buffers and gate, nearest first, go to a faster flavour, and the capturing register's nearest buffer to a
-# slower one. A swap stays if the endpoint gains, the worst setup slack does not fall, and the worst hold slack
-# stays above both its value before these swaps and the target below.
+# slower one. Where the endpoint is a clock gate's enable, the gate itself comes first, to a faster flavour: its
+# enable's setup time is part of the path, and the flavour moves only the registers below it. The gate sits high in
+# the tree (run release3: the gate of host 0's request registers was clocked 243 ps before the arbiter register
+# that drives its enable), so its enable paths are the ones that the tree's skew shortens most. A swap stays if the
+# endpoint gains, the worst setup slack does not fall, and the worst hold slack stays above both its value before
+# these swaps and the target below. A round takes one swap on each of the 20 worst endpoints; the rounds end when
+# one changes nothing.
 set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
 set hold_floor [expr {min([worst_slack -min], $hold_target)}]
-for {set round 0} {$round < 4 && [worst_slack -max] < 0} {incr round} {
+for {set round 0} {$round < 12 && [worst_slack -max] < 0} {incr round} {
   set changed 0
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
     set end_pin [get_property $path endpoint]
@@ -136,6 +141,10 @@ for {set round 0} {$round < 4 && [worst_slack -max] < 0} {incr round} {
       && [worst_slack -min] >= $hold_floor}
     set launch_clock [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "name == CLK"]
     set options {}
+    set end_cell [get_cells -of_objects $end_pin]
+    if {[string match ICG* [get_property $end_cell ref_name]]} {
+      lappend options $end_cell faster
+    }
     if {$launch_clock ne ""} {
       foreach cell [clock_chain $launch_clock] { lappend options $cell faster }
     }
