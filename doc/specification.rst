@@ -1078,7 +1078,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 8b5b803, after the first routed run (run ``route1``). Later changes to the RTL need a
-reason from a report, a review or a failing test, named in the commit. Two changes have been made since:
+reason from a report, a review or a failing test, named in the commit. Three changes have been made since:
 
 - commit d4ac1e8, ``rtl/mhx_checker.sv``: the worst setup path of run ``route2``'s sign-off (func at SS, -42.6 ps,
   from ``line_write_ptr`` to ``check_ok`` of port 0's checker) ran through the beat queue's write pointer and its
@@ -1092,8 +1092,15 @@ reason from a report, a review or a failing test, named in the commit. Two chang
   of the key of its own, loaded every cycle, and an assertion in each checks that a beat is compared or expanded only
   while the copy equals the key (section Pattern key and configuration in use). The bench passes on it.
 
-The frozen RTL is therefore that of commit f9b6c69, which synthesizes to 115,220 cells and 21,327.8 µm² (run
-``route4``, a core of 287.1 x 143.4 µm at the same 52%). The outline derived below is that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
+- commits a0b43ae and 6125523, ``rtl/mhx_golden_xbar.sv`` and ``rtl/derrick_mhx.sv``: the RTL comparison of run
+  ``release2``'s sign-off failed on 32 bank registers behind crossbar queue flops that held a lane's constant
+  (the operation code of the completion lanes), which synthesis removes. The crossbar now takes the operation, and
+  an issue write's port bit, from the lane instead of queueing them (section Issue pipeline), and the
+  top level asserts that every requester keeps to the lane map. The function is unchanged; bench, coverage and
+  mutants pass on it (run ``lane_map``).
+
+The RTL of commit f9b6c69 synthesizes to 115,220 cells and 21,327.8 µm² (run ``route4``, a core of 287.1 x
+143.4 µm at the same 52%); that of commit 6125523 to 114,193 cells and 21,211.4 µm² (run ``release3``). The outline derived below is that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
 21,275.7 µm² of cell and macro area (the register files count 20 x 275.2 µm² by their Liberty area). At 52%
 utilization the outline follows from the floorplan formula:
 
