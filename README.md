@@ -9,49 +9,58 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 Routed design of release 1.1 (run `release2`, flow of commit 5955e1b), the flow's routing picture of the final stage.
 
-**Status: not signed off; `SIGNOFF OPEN`.** Release 1.1 is the commit that adds this README's figures (after
-5955e1b) and goes out from run `release2`'s routed database. Its `make signoff` ended `SIGNOFF OPEN derrick_mhx
-(not signed off): 27 passed; open: rtl` (`runs/release2.rst`): setup, hold, port skew, slew, routing, drc and lvs
-pass in both modes; the RTL comparison is open and listed in `signoff/pending`. Run `release2` routed from an
-empty build folder at commit 0033fdb; its post-route repair and sign-off ran at 5955e1b, which changes only the
-repair script and the sign-off files, with the earlier stages kept by their stamps. Every figure below is from
-run `release2` unless it names another run.
+**Status: not signed off.** Release 1.1 (commit 5fb0b68, run `release2`) is still the release and goes out from
+run `release2`'s routed database: its `make signoff` ended `SIGNOFF OPEN derrick_mhx (not signed off): 27
+passed; open: rtl` (`runs/release2.rst`). Since then the crossbar's RTL takes each lane's constant operation from
+the lane instead of queueing it (commits a0b43ae and 6125523, `runs/rtl_lane_map.rst`), so that the RTL
+comparison can pass. The full run of that RTL, `release3` (`make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder; flow of 6125523, post-route repair and sign-off at a354d68), ended RELEASE3_LINE
+(`runs/release3.rst`): the RTL comparison now passes, but slew (121 pins on two high-fanout nets) and hold
+(scan_in[0] to its first register, -8.4 ps at FF) fail, so run `release3` is not released. Both misses are
+listed in `signoff/pending` with their cause and fix. The commit after a354d68 that adds this README's figures
+changes only records and documents.
 
 ## Targets and results
 
-| target | specification | measured (run `release2`) |
-|---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | +0.7 ps WNS at SS in `func` (sign-off slack passes, 36 of 36 items) |
-| hold | SS and FF | +1.5 ps at FF, +20.5 ps at SS |
-| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
-| slew, capacitance | 0.32 ns, Liberty | no pin over; worst 0.3167 ns at SS |
-| routing | M1 to M7, no violation | router converged at 0 violations; sign-off routing passes |
-| DRC deck, LVS | no marker, no short or open | pass, pass |
-| RTL against final netlist | proof and random cycles | open: 32 of 26,987 registers differ (`signoff/pending`) |
-| lookup loop | every requester to every bank | least +10.9 ps setup at SS, +5.2 ps hold at FF (`make golden-loop`, first repair of run `release2`) |
-| scan | 32 chains within 2% | 785 to 793, `make scan-sim` passes |
-| outline | 2:1 at 52% | 287.1 x 143.4 um core, 2.003:1, 52.1% |
-| bench, coverage, mutants, gatesim | every run passes | pass |
-| power, IR drop | 3% static drop | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
-| hand-off views | `make views` | built and checked on the first repair of run `release2` |
+| target | specification | run `release3` (main, a354d68) | run `release2` (release 1.1, 5955e1b) |
+|---|---|---|---|
+| core clock | 888.9 ps at SS, 5% OCV | SETUP3 | +0.7 ps WNS at SS in `func` |
+| hold | SS and FF | fails: -8.4 ps at FF, -3.0 ps at SS, scan_in[0] to its first register (`signoff/pending`) | +1.5 ps at FF, +20.5 ps at SS |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | SKEW3 | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
+| slew, capacitance | 0.32 ns, Liberty | fails: 121 pins over at FF, worst 0.5025 ns; 97 at SS, worst 0.4481 ns (`signoff/pending`) | no pin over; worst 0.3167 ns at SS |
+| routing | M1 to M7, no violation | ROUTING3 | router converged at 0 violations; sign-off routing passes |
+| DRC deck, LVS | no marker, no short or open | DRC3 | pass, pass |
+| RTL against final netlist | proof and random cycles | RTL3 | open: 32 of 26,987 registers differ |
+| lookup loop | every requester to every bank | least +12.4 ps setup at SS, +4.9 ps hold at FF (`make golden-loop`) | least +10.9 ps setup at SS, +5.2 ps hold at FF (first repair) |
+| scan | 32 chains within 2% | SCAN3 | 785 to 793, `make scan-sim` passes |
+| outline | 2:1 at 52% | OUTLINE3 | 287.1 x 143.4 um core, 2.003:1, 52.1% |
+| bench, coverage, mutants, gatesim | every run passes | BENCH3 | pass |
+| power, IR drop | 3% static drop | POWER3 | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
+| hand-off views | `make views` | built and checked | built and checked on the first repair |
 
 ## Closed and open
 
-Closed: setup, hold, port register skew and slew after routing, by threshold-voltage swaps on the routed
-database that also move clock buffers and gates (`flow/eco.tcl`, `runs/eco_clock.rst`); detailed routing to
-convergence, DRC and LVS; stage stamps (run `release2` kept synthesis to detailed route across two commits); the
-golden-loop tables, views and integration notes on run `release2`; the run record (`runs/signoff.csv` written by
-run `release2`). CI passed on commit 3bc0baa (6 of 6 steps); later commits change the repair script, records and documents.
+Closed: the RTL comparison's cause (the crossbar no longer queues a lane's constant; the comparison passes on run
+`release3`); setup after routing on run `release3`, where the post-route round now also speeds up a clock gate
+whose enable misses setup (`_195525_`, the gate of host 0's request registers, 243 ps early in the tree); on run
+`release2` setup, hold, port register skew and slew after routing, by threshold-voltage swaps on the routed
+database (`flow/eco.tcl`, `runs/eco_clock.rst`); detailed routing to convergence, DRC and LVS; stage stamps; the
+golden-loop tables and views on run `release3`'s final database. CI passed on CI_COMMIT.
 
-Open: the RTL comparison. Synthesis removes 36 queue flops of the crossbar's check lanes that hold a constant 1
-(the fixed operation code), and the banks' `read_op` registers behind them differ from the RTL's free state.
-Listing them under `[[retimed]]` was tried and failed, since the random runs never move `read_op`. The fix is in
-the RTL (the check lanes' operation taken from the lane rather than stored) and needs a new synthesis and layout.
+Open (`signoff/pending`, run `release3`):
+- slew: two placement-buffer nets of 124 and 102 loads (`net24705`, `net24660`) reach 0.50 ns at their far pins
+  after routing, through long M1 to M3 branches; repair at global route judged them on estimated wires. The fix is
+  a fanout limit in the constraints, so that repair splits such nets before routing; it needs a new layout.
+- hold: scan_in[0] to the first register of chain 0 misses by 8.4 ps at FF. The post-route repair timed the port
+  from the reference register saved at global route and saw +2.1 ps; sign-off's reference register on the routed
+  tree is clocked 41 ps before the capturing register at FF. The fix is a repair that takes its reference
+  registers from the routed tree.
 
-Weaknesses: the margins are small (+0.7 ps setup, +1.5 ps hold); the clock tree has 11 levels and up to 148 ps of
-skew on a setup path, which the swaps work around rather than remove; the router's first pass leaves about 41,600
-violations, whose cause is not known; the golden-loop tables and views were made on the first repair of run
-`release2`, not on the released database; some integration-note figures still name run `route3`.
+Weaknesses: the margins are small (+0.7 ps setup in both runs); the clock tree has 11 levels, and clock gates sit
+high in it, so their enable paths lose up to 243 ps, which the swaps work around rather than remove; the router's
+first pass leaves about 40,000 violations, and detailed routing peaked at 45.1 GB of the machine's 47 in run
+`release3`; the integration notes describe release 1.1's database (run `release2`) and some of their figures
+still name run `route3`.
 
 ## Use
 
