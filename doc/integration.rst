@@ -6,7 +6,10 @@ link channels leave in the controller's transaction-layer order. The AXI4-Lite p
 AXI clock phase and scan are on the north edge. The block is flat, with 20 ``fakeregfile_128x64`` macros inside,
 and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``release2`` is the
 routed database of release 1.1 (flow of commit 3bc0baa); figures that still name run ``route3`` (commit d4ac1e8)
-were not measured again on it. The block's sign-off status is in the README.
+were not measured again on it. Run ``release3`` (the crossbar change of commit 6125523) is not released, since its
+sign-off fails on slew and on one hold path; ``make views`` on its final database passed its own checks, and there
+the stand-alone constraints' reference registers lie 0.7 ps (``clk``) and 1.5 ps (``aclk``) ahead of the mean
+arrival at FF. The block's sign-off status is in the README.
 
 
 Outline and pins

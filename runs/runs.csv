@@ -15,3 +15,5 @@ route3,d4ac1e8,final (GDS; detailed route bounded at 3 passes),-4.1,-7.0,-7.3,0,
 route4,adef7a5 (RTL of f9b6c69),final (GDS; detailed route bounded at 5 passes on the command line),pass,,-16.3,0,10,41170,"115,220 at synthesis","full signoff: setup passes (the repair's own estimate -3.4 ps); hold -16.3 ps at FF on 9 endpoints (scan_in[0] to its first register), 2 slew pins at SS; the post-route swaps removed the wires of 122 nets (LVS opens, parasitics); own scripts pass"
 release1,482e2b5,final (GDS; detailed route unbounded, converged at 0),-6.5,-6.5,-0.9,0,0,41170,"115,220 at synthesis","full signoff FAIL: routing, drc, lvs pass; setup 1 endpoint, hold 2 at FF, port skew 3 registers, 3 slew pins, rtl 32 registers, record; own scripts pass"
 release2,5955e1b (flow to detailed route of 0033fdb),final (GDS; detailed route unbounded, converged at 0),+0.7,0,+1.5,0,0,41164,"115,200 at synthesis","make signoff: SIGNOFF OPEN, 27 pass, rtl open (32 read_op registers behind 36 constant queue flops); own scripts pass; clock-side post-route swaps"
+lane_map,6125523,floorplan (RTL comparison on the floorplan's netlist),,,,,,,"114,193 at synthesis","signoff --only rtl on the synthesised netlist: 16 registers differ at a0b43ae (port 1's writer bit, a constant 1 in the queue), all compared at 6125523; both lane-map assertions fail once on a bad input; bench, coverage and mutants pass"
+release3,a354d68 (flow of 6125523),final (GDS; detailed route unbounded, converged at 0),+0.7,0,-8.4,0,0,40893,"114,193 at synthesis","make signoff: SIGNOFF FAIL, 25 pass; rtl passes; failed: slack (hold scan_in[0] -8.4 ps at FF), clocks (port skew 49.5 ps at SS), electrical (slew 121 pins, 0.50 ns); pin order and check-targets pass"

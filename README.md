@@ -14,28 +14,29 @@ run `release2`'s routed database: its `make signoff` ended `SIGNOFF OPEN derrick
 passed; open: rtl` (`runs/release2.rst`). Since then the crossbar's RTL takes each lane's constant operation from
 the lane instead of queueing it (commits a0b43ae and 6125523, `runs/rtl_lane_map.rst`), so that the RTL
 comparison can pass. The full run of that RTL, `release3` (`make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder; flow of 6125523, post-route repair and sign-off at a354d68), ended RELEASE3_LINE
-(`runs/release3.rst`): the RTL comparison now passes, but slew (121 pins on two high-fanout nets) and hold
-(scan_in[0] to its first register, -8.4 ps at FF) fail, so run `release3` is not released. Both misses are
-listed in `signoff/pending` with their cause and fix. The commit after a354d68 that adds this README's figures
+build folder; flow of 6125523, post-route repair and sign-off at a354d68), ended `SIGNOFF FAIL derrick_mhx (not signed off): 25 passed; failed: slack, clocks, electrical`
+(`runs/release3.rst`): the RTL comparison now passes, but slew (121 pins on two high-fanout nets), hold
+(scan_in[0] to its first register, -8.4 ps at FF) and port register skew (49.5 ps at SS against 44.4 ps) fail, so
+run `release3` is not released. The three misses are listed in `signoff/pending` with their cause as far as it
+is known. The commit after a354d68 that adds this README's figures
 changes only records and documents.
 
 ## Targets and results
 
 | target | specification | run `release3` (main, a354d68) | run `release2` (release 1.1, 5955e1b) |
 |---|---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | SETUP3 | +0.7 ps WNS at SS in `func` |
+| core clock | 888.9 ps at SS, 5% OCV | +0.7 ps WNS at SS in `func` (sign-off setup passes) | +0.7 ps WNS at SS in `func` |
 | hold | SS and FF | fails: -8.4 ps at FF, -3.0 ps at SS, scan_in[0] to its first register (`signoff/pending`) | +1.5 ps at FF, +20.5 ps at SS |
-| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | SKEW3 | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | fails: 49.5 ps at SS, 4 of 1,411 registers over (`signoff/pending`); 29.2 ps link, 3.3 ps AXI (`make check-targets`) | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
 | slew, capacitance | 0.32 ns, Liberty | fails: 121 pins over at FF, worst 0.5025 ns; 97 at SS, worst 0.4481 ns (`signoff/pending`) | no pin over; worst 0.3167 ns at SS |
-| routing | M1 to M7, no violation | ROUTING3 | router converged at 0 violations; sign-off routing passes |
-| DRC deck, LVS | no marker, no short or open | DRC3 | pass, pass |
-| RTL against final netlist | proof and random cycles | RTL3 | open: 32 of 26,987 registers differ |
+| routing | M1 to M7, no violation | router converged at 0 violations (39,688 after the first pass); sign-off routing passes | router converged at 0 violations; sign-off routing passes |
+| DRC deck, LVS | no marker, no short or open | pass, pass | pass, pass |
+| RTL against final netlist | proof and random cycles | pass (6 of 6 items) | open: 32 of 26,987 registers differ |
 | lookup loop | every requester to every bank | least +12.4 ps setup at SS, +4.9 ps hold at FF (`make golden-loop`) | least +10.9 ps setup at SS, +5.2 ps hold at FF (first repair) |
-| scan | 32 chains within 2% | SCAN3 | 785 to 793, `make scan-sim` passes |
-| outline | 2:1 at 52% | OUTLINE3 | 287.1 x 143.4 um core, 2.003:1, 52.1% |
-| bench, coverage, mutants, gatesim | every run passes | BENCH3 | pass |
-| power, IR drop | 3% static drop | POWER3 | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
+| scan | 32 chains within 2% | 781 to 793, `make scan-sim` passes | 785 to 793, `make scan-sim` passes |
+| outline | 2:1 at 52% | 286.3 x 142.8 um core, 2.005:1, 52.1%; die 42,744 um2 | 287.1 x 143.4 um core, 2.003:1, 52.1% |
+| bench, coverage, mutants, gatesim | every run passes | pass (mutants: the same three survivors) | pass |
+| power, IR drop | 3% static drop | 208.8 mW at TT; 1.67% VDD | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
 | hand-off views | `make views` | built and checked | built and checked on the first repair |
 
 ## Closed and open
@@ -45,16 +46,19 @@ Closed: the RTL comparison's cause (the crossbar no longer queues a lane's const
 whose enable misses setup (`_195525_`, the gate of host 0's request registers, 243 ps early in the tree); on run
 `release2` setup, hold, port register skew and slew after routing, by threshold-voltage swaps on the routed
 database (`flow/eco.tcl`, `runs/eco_clock.rst`); detailed routing to convergence, DRC and LVS; stage stamps; the
-golden-loop tables and views on run `release3`'s final database. CI passed on CI_COMMIT.
+golden-loop tables and views on run `release3`'s final database. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on cffb309, which holds run `release3`'s RTL and
+flow; later commits change records, documents and the pending list.
 
 Open (`signoff/pending`, run `release3`):
 - slew: two placement-buffer nets of 124 and 102 loads (`net24705`, `net24660`) reach 0.50 ns at their far pins
-  after routing, through long M1 to M3 branches; repair at global route judged them on estimated wires. The fix is
+  on their routed wires; repair at global route judged them on estimated wires and left no miss. The fix is
   a fanout limit in the constraints, so that repair splits such nets before routing; it needs a new layout.
 - hold: scan_in[0] to the first register of chain 0 misses by 8.4 ps at FF. The post-route repair timed the port
   from the reference register saved at global route and saw +2.1 ps; sign-off's reference register on the routed
   tree is clocked 41 ps before the capturing register at FF. The fix is a repair that takes its reference
   registers from the routed tree.
+- port register skew: `g_host[5].u_host.remaining[19]` is clocked 49.5 ps after the mean at SS (limit 44.4 ps).
+  The post-route port-register round did not list it; why its view differs from sign-off's is not yet traced.
 
 Weaknesses: the margins are small (+0.7 ps setup in both runs); the clock tree has 11 levels, and clock gates sit
 high in it, so their enable paths lose up to 243 ps, which the swaps work around rather than remove; the router's
