@@ -118,7 +118,7 @@ followed in the same ``make``.
   reported 1,412 registers at a mean of 447.1 ps and swapped clock cells above five others; it did not list this
   one. The project's own figure (``make check-targets``) is 29.2 ps over the 1,344 link registers at a mean of
   447.7 ps, which passes its 30 ps limit. Why the round's set or arrivals differ from sign-off's for this register
-  was not traced in this session.
+  was not traced.
 * slew on clocks 37.0 ps worst; power 208.8 mW at TT; IR drop 1.67% on VDD; 0 router violations, 911,560 µm of
   wire; DRC 0 judged markers (44,587 in the 16 rules that stock blocks break); outline 290.391 x 147.196 µm
   (42,744 µm², inside the goal's 1% of 42,870 µm²); gatesim, bench, coverage, mutants (the three known

@@ -18,8 +18,7 @@ build folder; flow of 6125523, post-route repair and sign-off at a354d68), ended
 (`runs/release3.rst`): the RTL comparison now passes, but slew (121 pins on two high-fanout nets), hold
 (scan_in[0] to its first register, -8.4 ps at FF) and port register skew (49.5 ps at SS against 44.4 ps) fail, so
 run `release3` is not released. The three misses are listed in `signoff/pending` with their cause as far as it
-is known. The commit after a354d68 that adds this README's figures
-changes only records and documents.
+is known. Commits after a354d68 change only records, documents and the pending list.
 
 ## Targets and results
 
