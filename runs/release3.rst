@@ -3,7 +3,8 @@ Release run release3
 
 A clean clone of commit 6125523 (the crossbar change of run ``lane_map``) with an empty build folder (a link to an
 empty cache folder), NUM_CORES 8: ``make signoff SIGNOFF_FLAGS=--record``, started at 18:10 UTC, alone on the
-machine apart from short bench and RTL-comparison runs during synthesis and placement. While it ran, the clone was
+machine during global and detailed routing; bench and RTL-comparison runs shared it from synthesis to the clock
+tree, and ``make golden-loop``, ``make views`` and a CI run during sign-off. While it ran, the clone was
 moved to commit 5c68252 (the pending list emptied) and to a354d68 (the post-route repair's clock-gate move below);
 neither touches a stage before the repair, and the repair stage first ran at 21:41, after both. The sign-off and
 the own scripts therefore ran at a354d68, on the flow of 6125523 with the repair script of a354d68.
