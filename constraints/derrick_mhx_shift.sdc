@@ -30,6 +30,12 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# fanout: neither Liberty nor these constraints limited it before run release4, and in run release3 placement's
+# repair left two buffer nets of 124 and 102 loads whose routed wires (over 12 kOhm summed) gave 0.50 ns of slew
+# at FF, where repair at global route had judged them on estimated wires. With a limit, every repair stage splits
+# such nets before routing.
+set_max_fanout 32 [current_design]
+
 # drivers and loads, as in functional mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $link_inputs
 set_load 3 $link_outputs

@@ -56,7 +56,10 @@ export HOLD_SLACK_MARGIN = 10
 # hold margin of the paths from the scan inputs at global route (flow/global_route_pre.tcl). In run route4 global
 # route met +10.0 ps there, and after detailed routing sign-off read -16.3 ps at FF from scan_in[0] to its first
 # register. The same margin on every endpoint left 27,276 endpoints to repair, too many for the run (release1).
-export GRT_HOLD_SLACK_MARGIN = 30
+# With 30 ps, run release3 still read -8.4 ps there at FF: its routed tree moved the registers' mean arrival, from
+# which the scan inputs' budgets count, by about 40 ps against global route's estimate. 70 ps covers that shift;
+# the few delay cells on 32 scan-input wires cost no functional path.
+export GRT_HOLD_SLACK_MARGIN = 70
 
 # repair margins: run route2 left 176 pins over the slew limit at SS after detailed routing, where repair had
 # worked to the limit itself on global-route parasitics
