@@ -7,23 +7,17 @@
 # A swap under the incremental global router also removes the wires of every net on the cell (122 nets open in
 # run route4), so this session only finds the swaps and writes them out; flow/eco_apply.tcl applies them to the
 # router's database in a session of its own.
+# The database is read without global route's saved constraints: those hold the -reference_pin that
+# at_mean_arrival chose on global route's tree (run release3: a register clocked 41 ps after the one nearest the mean
+# on the routed tree at FF, so that this repair saw +2.1 ps of hold where sign-off saw -8.4 ps). The committed
+# constraints are read once the routed parasitics are in, and choose their reference registers on the routed tree,
+# as sign-off does. Loading follows the flow's load_design, without its read_sdc.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-
-# The first register of each scan chain carries a wider hold uncertainty for global route's repair only
-# (flow/global_route_pre.tcl), and the saved constraints keep it. This repair times those pins as sign-off does,
-# with the clock's own uncertainty.
-set sdc_file [open $::env(RESULTS_DIR)/5_1_grt.sdc]
-set cleared 0
-foreach line [split [read $sdc_file] "\n"] {
-  if {[regexp {^set_clock_uncertainty -hold \S+ (\[get_pins .*\])$} $line -> pins]} {
-    eval "unset_clock_uncertainty -setup -hold $pins"
-    incr cleared
-  }
-}
-close $sdc_file
-utl::info FLW 976 "ECO: pin uncertainty taken off $cleared clock pins"
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,6 +29,13 @@ write_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+}
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+foreach {clock name} {clk outside aclk axi_side} {
+  set words [set $name]
+  if {[llength $words] < 4} { utl::error FLW 978 "ECO: the $clock port budgets have no reference register" }
+  utl::info FLW 977 "ECO: $clock port budgets count from [get_full_name [lindex $words 3]]"
 }
 
 proc report_state {label} {
@@ -165,9 +166,13 @@ for {set round 0} {$round < 12 && [worst_slack -max] < 0} {incr round} {
 report_state "after clock swaps for setup"
 
 # port registers: the flops on a path from an input or to an output, scan ports included. Sign-off holds each
-# within 5% of the period of its clock's mean arrival over them. The clock buffers and gate above one that comes
-# too late go to a faster flavour, and above one that comes too early to a slower one, nearest first, while setup
-# and hold keep their worst slack.
+# within 5% of the period of its clock's mean arrival, at every corner. That mean is the one that the port budgets
+# count from (at_mean_arrival in the constraints): over all of the clock's registers, each register's arrival taken
+# midway between its early and late latency. In run release3 this round took the late arrival and the mean over the
+# port registers alone (447.1 ps at SS, where sign-off's mean was 398.0 ps), and so missed a register 49.5 ps late.
+# It now takes both from the constraints' own measure, at each loaded corner. The clock buffers and gate above one
+# that comes too late go to a faster flavour, and above one that comes too early to a slower one, nearest first,
+# while setup and hold keep their worst slack.
 set skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 10}]
 set data_inputs {}
 foreach port [all_inputs] {
@@ -189,29 +194,50 @@ foreach cell [lsort -unique [lmap c $port_registers { if {$c eq ""} continue; ge
   set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
   dict lappend by_clock $clock $clock_pin
 }
-proc arrival {pin} { return [get_property $pin arrival_max_rise] }
+# {corner ps}: the register's arrival, midway between early and late, as the constraints' measure takes it
+proc arrivals {pin clock} {
+  # the property brings the timer's arrivals up to date after a swap; the measure reads them as they stand
+  get_property $pin arrival_max_rise
+  get_property $pin arrival_min_rise
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} { utl::error FLW 976 "ECO: no $clock arrival at [get_full_name $pin]" }
+  return [dict map {corner seconds} [dict get $found $clock] { sta::time_sta_ui $seconds }]
+}
+# the signed distance from the mean at the corner where it is largest
+proc offset {pin clock means} {
+  set worst 0.0
+  dict for {corner time} [arrivals $pin $clock] {
+    set off [expr {$time - [dict get $means $corner]}]
+    if {abs($off) > abs($worst)} { set worst $off }
+  }
+  return $worst
+}
 dict for {clock pins} $by_clock {
   set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+  lassign [::clock_arrival::measure $clock] name all_pins seconds
+  set means [dict map {corner value} $seconds { sta::time_sta_ui $value }]
   set reach [expr {$limit - $skew_margin}]
-  set late [lmap pin $pins { if {[arrival $pin] <= $mean + $reach} continue; set pin }]
-  set early [lmap pin $pins { if {[arrival $pin] >= $mean - $reach} continue; set pin }]
-  utl::info FLW 974 "ECO: [llength $pins] port registers on $clock, mean arrival [format %.1f $mean] ps,\
-    [llength $late] later and [llength $early] earlier than [format %.1f $reach] ps from it"
+  set late [lmap pin $pins { if {[offset $pin $clock $means] <= $reach} continue; set pin }]
+  set early [lmap pin $pins { if {[offset $pin $clock $means] >= -$reach} continue; set pin }]
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, abs([offset $pin $clock $means]))}] }
+  utl::info FLW 974 "ECO: [llength $pins] port registers on $clock, mean arrival over its [dict size $all_pins]\
+    registers [join [lmap {c t} $means { format "%s %.1f ps" $c $t }] {, }]; worst [format %.1f $worst] ps from it,\
+    [llength $late] later and [llength $early] earlier than [format %.1f $reach] ps"
   set wns [worst_slack -max]
   set hold_now [worst_slack -min]
   # a late one gets faster clock cells, an early one slower ones
   foreach pin [concat $late $early] {
-    set sign [expr {[arrival $pin] > $mean ? 1 : -1}]
+    set sign [expr {[offset $pin $clock $means] > 0 ? 1 : -1}]
     set direction [expr {$sign > 0 ? "faster" : "slower"}]
     foreach cell [clock_chain $pin] {
-      if {abs([arrival $pin] - $mean) <= $reach} break
-      set before [arrival $pin]
+      if {abs([offset $pin $clock $means]) <= $reach} break
+      set before [offset $pin $clock $means]
       set tag [$direction [flavour [[db_inst $cell] getMaster]]]
-      try_swap $cell $tag {$sign * ($before - [arrival $pin]) > 0.5 && [worst_slack -max] >= min($wns, 0)
+      try_swap $cell $tag {$sign * ($before - [offset $pin $clock $means]) > 0.5 && [worst_slack -max] >= min($wns, 0)
         && [worst_slack -min] >= min($hold_now, $hold_target)}
     }
-    utl::info FLW 975 "ECO: [get_full_name $pin] at [format %+.1f [expr {[arrival $pin] - $mean}]] ps from the mean"
+    utl::info FLW 975 "ECO: [get_full_name $pin] at [format %+.1f [offset $pin $clock $means]] ps from the mean"
   }
 }
 report_state "after clock swaps for port registers"
