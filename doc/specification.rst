@@ -917,13 +917,20 @@ and ``flow/clock_finish.tcl``):
 * The constraints are read again once the tree is built, so that the port budgets count from the mean arrival of
   the built tree, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. Hold
   repair may use the platform's delay cells (``HB1xp67`` to ``HB4xp67``), which its don't-use list bars.
-* Global route's repair works to 10 ps of hold margin, and to 30 ps at the first register of each scan chain,
-  whose clock pin gets 20 ps more hold uncertainty for that stage only (``flow/global_route_pre.tcl``). In run
+* Global route's repair works to 10 ps of hold margin, and to 70 ps at the first register of each scan chain,
+  whose clock pin gets 60 ps more hold uncertainty for that stage only (``flow/global_route_pre.tcl``). In run
   ``route4``, with 10 ps everywhere, sign-off read -16.3 ps at FF after detailed routing on the path from
   ``scan_in[0]`` to its first register, so the estimate before routing ran 26 ps optimistic there; 30 ps on every
-  endpoint left 27,276 endpoints to repair and was stopped. In OpenSTA a pin's hold uncertainty also clears the
-  clock's setup uncertainty at that pin, so global route times those 32 registers' setup 27 ps optimistic. The
-  post-route repair takes the pin uncertainty off again and times them with the constraints' values.
+  endpoint left 27,276 endpoints to repair and was stopped. With 30 ps at those 32 registers, run ``release3``
+  still read -8.4 ps there: the routed tree moved the register nearest the mean arrival, from which the scan
+  inputs' budgets count, by about 40 ps against global route's. In OpenSTA a pin's hold uncertainty also clears
+  the clock's setup uncertainty at that pin, so global route times those 32 registers' setup optimistic; the scan
+  inputs' setup budget leaves over 300 ps there.
+* The post-route repair (``flow/eco.tcl``) reads the committed constraints afresh once the routed parasitics are
+  in, so that the port budgets count from the reference registers of the routed tree, as sign-off's do, and the
+  first registers of the scan chains carry the constraints' own uncertainty. Its port-register round takes the
+  mean arrival that the budgets count from: over all of a clock's registers, each taken midway between its early
+  and late latency, at each loaded corner.
 
 ``aclk_en`` leaves a flop of the clock controller, which sits at the clock's source, so its budget counts from the
 ``clk`` pin. Since the gate now sits four levels down the tree, the enable reaches it with setup to spare and needs
@@ -935,8 +942,12 @@ Timing budget
 
 The slow corner is SS, 0.63 V, 100 °C with 5% late derate on cells and nets. The SRAM has only a typical view and
 carries 10% derate. Hold is checked at SS and FF with 8 ps of uncertainty. Port delays count from the mean clock
-arrival at the port registers, so the tree's insertion delay cancels and only the port registers' skew remains,
-which must stay within 30 ps of their mean.
+arrival at the block's registers, so the tree's insertion delay cancels and only the port registers' skew remains:
+sign-off holds each port register within 5% of the period (44.4 ps) of that mean at every corner, and the
+specification's own target holds the link port registers within 30 ps of their own mean (``make check-targets``).
+The constraints limit fanout to 32 in both modes, so that every repair stage splits a high-fanout net before
+routing; in run ``release3``, without a limit, two buffer nets of 124 and 102 loads broke the 0.32 ns slew limit on
+their routed wires.
 
 .. list-table:: Stage budgets
    :header-rows: 1
