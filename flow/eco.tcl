@@ -32,6 +32,10 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+# a load set after the parasitics is timed wrongly until they are read again
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+}
 foreach {clock name} {clk outside aclk axi_side} {
   set words [set $name]
   if {[llength $words] < 4} { utl::error FLW 978 "ECO: the $clock port budgets have no reference register" }
