@@ -136,8 +136,8 @@ source and ``aclk_en`` feeds only the gate at the root of the block's tree.
 The hold margin at every port uses a minimum delay outside of 0 ps. In the constraints a delay that counts from the
 mean arrival is a delay relative to one register's clock pin (``-reference_pin``), the register whose arrival lies
 nearest the mean. The stand-alone constraints of the hand-off views name the register that sign-off picks at SS.
-At FF sign-off picks other registers, and the registers named lie 2.6 ps (``clk``) and 0.5 ps (``aclk``) behind the
-mean arrival there (``make views``, run ``route3``), so at FF the stand-alone constraints differ from sign-off's by
+At FF sign-off picks other registers, and the registers named lie 3.7 ps (``clk``) and 1.3 ps (``aclk``) ahead of the
+mean arrival there (``make views``, run ``release4``), so at FF the stand-alone constraints differ from sign-off's by
 that much.
 
 On run ``route3``, ``make check-targets`` measured 237.1 ps of setup slack at SS on ``aclk_en`` with its delay
@@ -247,9 +247,9 @@ Hand-off views
 
 ``make views`` builds the views from the routed database into ``build/views`` (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_DEF`` and ``VIEWS_SPEF`` name other inputs). It needs the final stage's files (``make``)
-and runs four OpenROAD sessions on the full database, one at a time, about 7 minutes in all for run ``release2``, beside a sign-off run.
+and runs four OpenROAD sessions on the full database, one at a time, about 7 minutes in all for run ``release4``, beside a sign-off run.
 The timing views are written in a session of their own for each corner, since with several corners loaded the
-fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``release2``. ``manifest.txt`` lists every view with its
+fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``release4``. ``manifest.txt`` lists every view with its
 size and SHA-256.
 
 .. list-table::
@@ -260,7 +260,7 @@ size and SHA-256.
      - Size
      - Content
    * - ``derrick_mhx.gds``
-     - 175.5 MB
+     - 173.5 MB
      - layout of the block. The register files are references to empty cells, since the kit gives only their
        abstract and timing views.
    * - ``derrick_mhx.lef``
@@ -270,21 +270,21 @@ size and SHA-256.
      - 1.28 MB each
      - timing view of the ports in ``func`` at SS (0.63 V, 100 °C) and FF (0.77 V, 25 °C)
    * - ``derrick_mhx.v``
-     - 16.5 MB
+     - 16.4 MB
      - routed netlist with the stitched scan chains, without fill cells
    * - ``derrick_mhx_SS.spef``, ``derrick_mhx_FF.spef``
-     - 223.0 MB each
+     - 219.3 MB each
      - parasitics extracted from the routed block with the platform's extraction rules. ASAP7 has one set of
        rules, so both files hold the same values.
    * - ``derrick_mhx_func.sdc``, ``derrick_mhx_shift.sdc``
-     - 5.8 kB, 4.8 kB
+     - 6.3 kB, 5.3 kB
      - the block's constraints of each mode, standing alone, with every delay a number and each register that a
        budget counts from named
    * - ``link_pin_order.txt``
      - 22 kB
      - the south pins, west to east
    * - ``derrick_mhx.odb``
-     - 237.5 MB
+     - 235.4 MB
      - the routed OpenROAD database
 
 ``make views`` also checks the views, and fails on a difference:
@@ -304,7 +304,7 @@ as two-cycle paths of ``clk``. Third, the reset inputs carry setup arcs to their
 should treat as asynchronous inputs as the block does. The views are written in ``func``, where ``scan_en`` is held
 low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are constant, have none either.
 
-.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``release2``)
+.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``release4``)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -314,44 +314,44 @@ low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are c
      - View
      - View less block
    * - ``p0_s2m_hdr[0]`` to its port register
-     - 184.0 ps
-     - 233.5 ps
-     - 232.9 ps
-     - +48.8 ps
+     - 187.9 ps
+     - 238.4 ps
+     - 236.9 ps
+     - +49.1 ps
    * - ``p0_m2s_hdr_credit`` to the credit counter
-     - 24.8 ps
-     - 81.8 ps
-     - 82.9 ps
-     - +58.1 ps
+     - 26.0 ps
+     - 83.3 ps
+     - 82.6 ps
+     - +56.5 ps
    * - port register to ``p0_m2s_hdr[0]``
-     - 380.7 ps
-     - 386.6 ps
-     - 392.6 ps
-     - +11.9 ps
+     - 376.1 ps
+     - 382.3 ps
+     - 389.3 ps
+     - +13.1 ps
    * - credit register to ``p0_s2m_hdr_credit``
-     - 378.9 ps
-     - 384.9 ps
-     - 390.8 ps
-     - +11.9 ps
+     - 357.3 ps
+     - 364.4 ps
+     - 371.3 ps
+     - +14.0 ps
    * - ``aclk_en`` to the clock gate
-     - 109.4 ps
-     - 132.7 ps
-     - 131.8 ps
-     - +22.5 ps
+     - 176.1 ps
+     - 198.6 ps
+     - 197.0 ps
+     - +20.9 ps
    * - ``axi_wdata[0]`` to its register
-     - 556.5 ps
-     - 583.6 ps
-     - 574.0 ps
-     - +17.6 ps
+     - 568.6 ps
+     - 594.8 ps
+     - 584.1 ps
+     - +15.5 ps
    * - register to ``axi_rdata[0]``
-     - 659.1 ps
-     - 664.4 ps
-     - 670.5 ps
-     - +11.5 ps
+     - 653.2 ps
+     - 658.8 ps
+     - 666.3 ps
+     - +13.0 ps
 
-The view's slack lies 0.6 ps below to 6.2 ps above the block's slack without derates on the link, ``aclk_en``
-and AXI output paths, and 9.6 ps below it on the AXI input. Against the block's own slack the view is 11.5 to
-58.1 ps optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through
+The view's slack lies 1.6 ps below to 7.4 ps above the block's slack without derates on the link, ``aclk_en``
+and AXI output paths, and 10.7 ps below it on the AXI input. Against the block's own slack the view is 13.0 to
+56.5 ps optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through
 chains of hold buffers. A parent that times the block through its views must leave that margin, or add it as a
 derate on the views' arcs. ``liberty_compare.txt`` in the views gives the figures and the paths.
 
