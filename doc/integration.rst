@@ -4,12 +4,9 @@ Derrick-MHX integration notes
 Derrick-MHX is placed beside the device's two-port CXL controller and abuts it along its south edge, where all four
 link channels leave in the controller's transaction-layer order. The AXI4-Lite port, the clock, both resets, the
 AXI clock phase and scan are on the north edge. The block is flat, with 20 ``fakeregfile_128x64`` macros inside,
-and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``release2`` is the
-routed database of release 1.1 (flow of commit 3bc0baa); figures that still name run ``route3`` (commit d4ac1e8)
-were not measured again on it. Run ``release3`` (the crossbar change of commit 6125523) is not released, since its
-sign-off fails on slew and on one hold path; ``make views`` on its final database passed its own checks, and there
-the stand-alone constraints' reference registers lie 0.7 ps (``clk``) and 1.5 ps (``aclk``) ahead of the mean
-arrival at FF. The block's sign-off status is in the README.
+and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``release4`` is the
+routed database of release 1.2 (flow of commit 01109a0, post-route repair of 58b4139); figures that name run
+``route3`` (commit d4ac1e8) were not measured again on it. The block's sign-off status is in the README.
 
 
 Outline and pins
@@ -20,11 +17,11 @@ Outline and pins
    :widths: 34 66
 
    * - Item
-     - Value (run ``release2``)
+     - Value (run ``release4``)
    * - die
-     - 291.171 x 147.586 µm, origin at the lower left corner
+     - 290.391 x 147.196 µm, origin at the lower left corner
    * - core
-     - 287.1 x 143.4 µm inside a margin of about 2 µm
+     - 286.3 x 142.8 µm inside a margin of about 2 µm
    * - signal pins
      - 1,541 on M5, each 0.024 x 0.192 µm on an M5 track, touching the die edge
    * - south edge
@@ -36,8 +33,8 @@ Outline and pins
      - ``VDD`` and ``VSS``, 27 vertical M7 straps each
 
 The link pins follow the order given in the interface document, section Pin order: port 0 M2S, port 0 S2M, port 1
-M2S and port 1 S2M from west to east. Port 0's pins run from x = 7.500 µm to 137.868 µm (pin centres), and port 1's
-pins repeat port 0's pattern translated by 145.392 µm, from 152.892 µm to 283.260 µm. The hand-off views include
+M2S and port 1 S2M from west to east. Port 0's pins run from x = 7.404 µm to 137.772 µm (pin centres), and port 1's
+pins repeat port 0's pattern translated by 145.200 µm, from 152.604 µm to 282.972 µm (run ``release4``). The hand-off views include
 the order as a list of pin names, west to east. The controller's pins must follow the same order and the same
 pitch so that every link net runs straight across the abutment on M5.
 
@@ -59,7 +56,7 @@ its own tree from that pin. The link and AXI port budgets count from the mean cl
 registers, so the device's clock tree must deliver ``clk`` to the block's pin early enough that the block's port
 registers are clocked together with the controller's registers across the abutment.
 
-.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``release2``)
+.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``release4``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -68,13 +65,13 @@ registers are clocked together with the controller's registers across the abutme
      - TT
      - FF
    * - ``clk``
-     - 380.4 ps
-     - 294.0 ps
-     - 245.8 ps
+     - 386.4 ps
+     - 297.9 ps
+     - 248.4 ps
    * - ``aclk``
-     - 379.0 ps
-     - 286.9 ps
-     - 235.9 ps
+     - 392.7 ps
+     - 296.5 ps
+     - 243.5 ps
 
 These arrivals include the delay of the ``BUFx8`` that the constraints assume drives ``clk``. The Liberty views
 give the insertion delay without that driver, as the minimum and maximum clock tree path of the ``clk`` pin.
@@ -208,10 +205,10 @@ The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, 27 straps
 pitch of 10.8 µm, running from 2.151 to 145.269 µm over the core. Below them the grid has M5 and M6 straps at
 5.4 µm pitch and the M1 and M2 rails. The register files take their M4 supply pins from the M5 straps.
 
-The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``release2`` measured
+The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``release4`` measured
 the drop inside the block with every M7 strap held at its ideal voltage:
 
-.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``release2``)
+.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``release4``)
    :header-rows: 1
    :widths: 22 26 52
 
@@ -219,16 +216,16 @@ the drop inside the block with every M7 strap held at its ideal voltage:
      - Worst drop
      - Where
    * - ``VDD``
-     - 1.64% (11.5 mV)
-     - register file of golden bank 15, at (246.9, 88.8) µm
+     - 1.56% (10.9 mV)
+     - register file of golden bank 15, at (246.5, 88.8) µm
    * - ``VSS``
-     - 1.51% (10.5 mV)
-     - ``clkbuf_6_17_0_clk_regs``, at (42.9, 106.4) µm
+     - 1.67% (11.7 mV)
+     - register file of golden bank 15, at (246.5, 88.4) µm
 
-The power behind these drops is 209.2 mW at TT with the activity of the bench's workload run, 148.0 mW of it in the
+The power behind these drops is 208.5 mW at TT with the activity of the bench's workload run, 147.9 mW of it in the
 register files. The drop in the parent's grid up to the block's M7 straps adds to the drop inside the block, so
-the parent must hold its own drop at the straps within what is left of the 3%: 1.36% (9.5 mV) on ``VDD`` and
-1.49% (10.5 mV) on ``VSS`` for run ``release2``. The block's figures hold only if the parent feeds all 27 straps of
+the parent must hold its own drop at the straps within what is left of the 3%: 1.44% (10.1 mV) on ``VDD`` and
+1.33% (9.3 mV) on ``VSS`` for run ``release4``. The block's figures hold only if the parent feeds all 27 straps of
 each rail. Feeding fewer raises the drop inside the block.
 
 
@@ -238,8 +235,8 @@ Scan
 The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
 every clock gate. The chains are stitched by location after global placement and reordered by clock leaf after the
 tree is built, with the ``clk`` and ``aclk`` registers on chains of their own (two chains on ``aclk``). The RTL ties
-``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``release2`` has 25,163 scan registers on
-chains of 785 to 793, above the 450 first planned, so one load takes about 7.9 µs at 100 MHz.
+``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``release4`` has 25,019 scan registers on
+chains of 781 to 793, above the 450 first planned, so one load takes about 7.9 µs at 100 MHz.
 
 
 Hand-off views
@@ -362,9 +359,9 @@ Estimates
 The register file ``fakeregfile_128x64`` has only a typical timing view, which the constraints derate by 10% at SS
 and at FF, and its power comes from that view. The following figures rest on it and are estimates:
 
-* the setup and hold timing of every path into and out of the register files, among them the hold misses at FF
-  in run ``release2``, whose sign-off passes hold at FF by +1.5 ps and setup at SS by +0.7 ps;
-* the register files' power of 148.0 mW and with it the total of 209.2 mW and the IR drop figures above;
+* the setup and hold timing of every path into and out of the register files; run ``release4``'s sign-off passes
+  hold at FF by +3.9 ps and setup at SS by +10.1 ps;
+* the register files' power of 147.9 mW and with it the total of 208.5 mW and the IR drop figures above;
 * the clock arrivals and insertion delays, where they include the register files' taps, and the timing views'
   arcs through them;
 * the GDS, which has no layout of the register files, so drawn design rules and layout against schematic cannot be

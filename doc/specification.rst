@@ -642,8 +642,8 @@ layer and track of every pin of a placed or routed database, the order of the li
 channel in field order, their pitch and the translation of port 1, and the grouping of the north-edge pins. It fails
 on any difference and on any table that it cannot read. On run ``route3`` (commit d4ac1e8) it passes on the placed
 and on the final database, with 1,360 link pins in the document's order at 0.192 µm, port 1 moved by 145.392 µm, and
-181 north pins. On run ``release3`` it passes on the final database with port 1 moved by 145.200 µm, since that
-synthesis is smaller and the core 0.8 µm narrower.
+181 north pins. On runs ``release3`` and ``release4`` it passes on the final database with port 1 moved by 145.200 µm,
+since that synthesis is smaller and the core 0.8 µm narrower.
 
 The supply grid uses the M1 and M2 rails, M5 and M6 straps at 5.4 µm pitch, and M7 straps at 10.8 µm, which are the
 supply pins. The macros take their M4 supply pins from the M5 straps above them.
