@@ -1137,14 +1137,14 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 114,685 cells at the RTL of commit d4ac1e8; 137,344 in the final netlist, with 144,156 fill cells
-       besides (run ``route3``)
+     - 114,193 cells at the RTL of commit 6125523; 127,509 placed in the final netlist (sign-off, run
+       ``release4``)
    * - ``CONFLICT_DEPTH``
      - 16 to 48
      - 16 (run ``synth_depth``)
    * - outline W x H
      - Floorplan formula
-     - 286.740 x 143.100 µm core, 290.822 x 147.411 µm die (run ``route3``)
+     - 286.308 x 142.830 µm core, 290.391 x 147.196 µm die (run ``release4``)
    * - placed worst slack at SS
      - at least -44 ps
      - -1.8 ps in func (run ``route1``)
@@ -1154,11 +1154,12 @@ Open items
        completion to bank 12), tables in section Floorplan (``make golden-loop`` on run ``release4``)
    * - port register skew and insertion delay
      - within 30 ps of the mean
-     - 9.4 ps over 1,344 link registers at a mean of 401.6 ps, 4.2 ps over 98 AXI registers, on the final
-       database's extraction at SS (``make check-targets``, run ``route3``)
+     - 21.0 ps over 1,344 link registers at a mean of 438.7 ps, 4.3 ps over 98 AXI registers, on the final
+       database's extraction at SS (``make check-targets``, run ``release4``); sign-off's port skew 34.3 ps at
+       SS against its mean over all registers (limit 44.4 ps)
    * - scan chain balance
      - 32 chains, each within 2% of its clock branch's mean length
-     - 25,063 registers: 30 clk chains of 770 to 783 (1.61%), 2 aclk chains of 793 (run ``route3``, placed
+     - 25,019 registers: 30 clk chains of 781 to 782 (0.12%), 2 aclk chains of 793 (run ``release4``, final
        database)
    * - ``FIGURE lines_per_kcycle``
      - 500 or more
@@ -1168,8 +1169,8 @@ Open items
      - 464 for the lower kind, 482.5 writes on port 0 (bench run ``workload``, commit 1632ec0)
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
-     - VDD 1.61% (11.2 mV), VSS 1.02% (7.1 mV), static, fed over the 27 pin shapes of each rail on M7
-       (sign-off on run ``route3``)
+     - VDD 1.56% (10.9 mV), VSS 1.67% (11.7 mV), static, fed over the 27 pin shapes of each rail on M7
+       (sign-off on run ``release4``)
    * - results of the Murphi models ``mhx_protocol`` and ``mhx_pipeline``
      - ordering and pipeline rules above
      - no error in the four model runs, every fault variant stopped on its error

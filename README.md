@@ -7,63 +7,53 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![routed design](doc/images/routed.png)
 
-Routed design of release 1.1 (run `release2`, flow of commit 5955e1b), the flow's routing picture of the final stage.
+Routed design of release 1.2 (run `release4`), the flow's routing picture of the final stage.
 
-**Status: not signed off.** Release 1.1 (commit 5fb0b68, run `release2`) is still the release and goes out from
-run `release2`'s routed database: its `make signoff` ended `SIGNOFF OPEN derrick_mhx (not signed off): 27
-passed; open: rtl` (`runs/release2.rst`). Since then the crossbar's RTL takes each lane's constant operation from
-the lane instead of queueing it (commits a0b43ae and 6125523, `runs/rtl_lane_map.rst`), so that the RTL
-comparison can pass. The full run of that RTL, `release3` (`make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder; flow of 6125523, post-route repair and sign-off at a354d68), ended `SIGNOFF FAIL derrick_mhx (not signed off): 25 passed; failed: slack, clocks, electrical`
-(`runs/release3.rst`): the RTL comparison now passes, but slew (121 pins on two high-fanout nets), hold
-(scan_in[0] to its first register, -8.4 ps at FF) and port register skew (49.5 ps at SS against 44.4 ps) fail, so
-run `release3` is not released. The three misses are listed in `signoff/pending` with their cause as far as it
-is known. Commits after a354d68 change only records, documents and the pending list.
+**Status: signed off.** Release 1.2 is commit RELEASE_COMMIT and goes out from run `release4`'s routed database:
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone (flow to detailed routing at
+01109a0, post-route repair at 58b4139) ended `SIGNOFF_LINE` on commit a6eb9a6, and the project's own
+scripts (pin order, `check-targets`, `scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). The
+figures below come from that run at a6eb9a6; later commits change records and documents only.
 
 ## Targets and results
 
-| target | specification | run `release3` (main, a354d68) | run `release2` (release 1.1, 5955e1b) |
+| target | specification | run `release4` (release 1.2, a6eb9a6) | run `release3` (a354d68, not released) |
 |---|---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | +0.7 ps WNS at SS in `func` (sign-off setup passes) | +0.7 ps WNS at SS in `func` |
-| hold | SS and FF | fails: -8.4 ps at FF, -3.0 ps at SS, scan_in[0] to its first register (`signoff/pending`) | +1.5 ps at FF, +20.5 ps at SS |
-| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | fails: 49.5 ps at SS, 4 of 1,411 registers over (`signoff/pending`); 29.2 ps link, 3.3 ps AXI (`make check-targets`) | 37.9 ps at SS over 1,411 registers (sign-off passes); 26.6 ps link, 2.6 ps AXI (`make check-targets`) |
-| slew, capacitance | 0.32 ns, Liberty | fails: 121 pins over at FF, worst 0.5025 ns; 97 at SS, worst 0.4481 ns (`signoff/pending`) | no pin over; worst 0.3167 ns at SS |
-| routing | M1 to M7, no violation | router converged at 0 violations (39,688 after the first pass); sign-off routing passes | router converged at 0 violations; sign-off routing passes |
+| core clock | 888.9 ps at SS, 5% OCV | +10.1 ps WNS at SS in `func`; +642.6 ps in `shift` | +0.7 ps WNS at SS in `func` |
+| hold | SS and FF | +3.9 ps at FF, +18.7 ps at SS | -8.4 ps at FF (scan_in[0] to its first register) |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | 34.3 ps at SS, 32.6 ps at TT, 33.5 ps at FF over 1,411 registers (limit 44.4 ps); 21.0 ps link, 4.3 ps AXI (`make check-targets`) | 49.5 ps at SS, 4 registers over |
+| slew, capacitance, fanout | 0.32 ns, Liberty, 32 (constraints) | worst 0.3031 ns at SS; 17.8 fF; fanout 32 | 121 pins over at FF, worst 0.5025 ns; no fanout limit |
+| routing | M1 to M7, no violation | router converged at 0 violations (38,861 after the first pass); sign-off routing passes | converged at 0 |
 | DRC deck, LVS | no marker, no short or open | pass, pass | pass, pass |
-| RTL against final netlist | proof and random cycles | pass (6 of 6 items) | open: 32 of 26,987 registers differ |
-| lookup loop | every requester to every bank | least +12.4 ps setup at SS, +4.9 ps hold at FF (`make golden-loop`) | least +10.9 ps setup at SS, +5.2 ps hold at FF (first repair) |
-| scan | 32 chains within 2% | 781 to 793, `make scan-sim` passes | 785 to 793, `make scan-sim` passes |
-| outline | 2:1 at 52% | 286.3 x 142.8 um core, 2.005:1, 52.1%; die 42,744 um2 | 287.1 x 143.4 um core, 2.003:1, 52.1% |
+| RTL against final netlist | proof and random cycles | pass (6 of 6 items) | pass |
+| lookup loop | every requester to every bank | least +20.4 ps setup at SS, +9.1 ps hold at FF (`make golden-loop`) | least +12.4 ps setup, +4.9 ps hold |
+| scan | 32 chains within 2% | 781 to 793, `make scan-sim` passes | 781 to 793, passes |
+| outline | 2:1 at 52% | 286.3 x 142.8 um core, 2.005:1, 52.1%; die 42,744 um2 (goal: within 1% of 42,870) | the same |
 | bench, coverage, mutants, gatesim | every run passes | pass (mutants: the same three survivors) | pass |
-| power, IR drop | 3% static drop | 208.8 mW at TT; 1.67% VDD | 209.2 mW at TT; 1.64% VDD, 1.51% VSS |
-| hand-off views | `make views` | built and checked | built and checked on the first repair |
+| power, IR drop | 3% static drop | 208.5 mW at TT; 1.56% VDD, 1.67% VSS | 208.8 mW; 1.67% |
+| hand-off views | `make views` | built and checked | built and checked |
 
 ## Closed and open
 
-Closed: the RTL comparison's cause (the crossbar no longer queues a lane's constant; the comparison passes on run
-`release3`); setup after routing on run `release3`, where the post-route round now also speeds up a clock gate
-whose enable misses setup (`_195525_`, the gate of host 0's request registers, 243 ps early in the tree); on run
-`release2` setup, hold, port register skew and slew after routing, by threshold-voltage swaps on the routed
-database (`flow/eco.tcl`, `runs/eco_clock.rst`); detailed routing to convergence, DRC and LVS; stage stamps; the
-golden-loop tables and views on run `release3`'s final database. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on cffb309, which holds run `release3`'s RTL and
-flow; later commits change records, documents and the pending list.
+Closed on run `release4`: the three misses of run `release3`, each at its cause. Slew: the constraints limit
+fanout to 32, so that placement's repair splits the high-fanout buffer nets whose routed wires broke the limit.
+Hold at the scan inputs: global route's hold margin at the first register of each chain is 70 ps, and the
+post-route repair reads the committed constraints on the routed parasitics, so that its port budgets count from the
+routed tree's reference registers as sign-off's do. Port register skew: the post-route repair's port-register round
+takes sign-off's mean (all of a clock's registers, midway between early and late) at each loaded corner. Earlier
+runs closed the RTL comparison, detailed routing to convergence, DRC and LVS, stage stamps, and the hand-off
+scripts, which ran on run `release4`'s final database (golden-loop tables in the specification, `make views`,
+integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed CI_LINE.
 
-Open (`signoff/pending`, run `release3`):
-- slew: two placement-buffer nets of 124 and 102 loads (`net24705`, `net24660`) reach 0.50 ns at their far pins
-  on their routed wires; repair at global route judged them on estimated wires and left no miss. The fix is
-  a fanout limit in the constraints, so that repair splits such nets before routing; it needs a new layout.
-- hold: scan_in[0] to the first register of chain 0 misses by 8.4 ps at FF. The post-route repair timed the port
-  from the reference register saved at global route and saw +2.1 ps; sign-off's reference register on the routed
-  tree is clocked 41 ps before the capturing register at FF. The fix is a repair that takes its reference
-  registers from the routed tree.
-- port register skew: `g_host[5].u_host.remaining[19]` is clocked 49.5 ps after the mean at SS (limit 44.4 ps).
-  The post-route port-register round did not list it; why its view differs from sign-off's is not yet traced.
+Open: nothing in `signoff/pending`.
 
-Weaknesses: the margins are small (+0.7 ps setup in both runs); the clock tree has 11 levels, and clock gates sit
-high in it, so their enable paths lose up to 243 ps, which the swaps work around rather than remove; the router's
-first pass leaves about 40,000 violations, and detailed routing peaked at 45.1 GB of the machine's 47 in run
-`release3`; the integration notes describe release 1.1's database (run `release2`) and some of their figures
-still name run `route3`.
+Weaknesses: the margins are small (+10.1 ps setup at SS, +3.9 ps hold at FF), and paths through the register
+files rest on their typical-only view; the clock tree has 11 levels (run `release3`), and clock gates sit high in it, so their
+enable paths lose up to 243 ps, which the post-route swaps work around rather than remove; the tree stage's hold
+repair varies widely from run to run (81 buffers here, 2,308 in run `release3`); the router's first pass leaves
+about 39,000 violations, and detailed routing peaked at 45.1 GB of the machine's 47; the worst fanout equals the
+limit; `make check-targets` measures the specification's 30 ps port-skew target on late arrivals against the port
+registers' own mean, a different basis from sign-off's.
 
 ## Use
 
