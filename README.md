@@ -9,11 +9,12 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 Routed design of release 1.2 (run `release4`), the flow's routing picture of the final stage.
 
-**Status: signed off.** Release 1.2 is commit RELEASE_COMMIT and goes out from run `release4`'s routed database:
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone (flow to detailed routing at
-01109a0, post-route repair at 58b4139) ended `SIGNOFF_LINE` on commit a6eb9a6, and the project's own
-scripts (pin order, `check-targets`, `scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). The
-figures below come from that run at a6eb9a6; later commits change records and documents only.
+**Status: signed off.** Release 1.2 goes out from run `release4`'s routed database, signed off at commit
+a6eb9a6: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone (flow to detailed
+routing at 01109a0, post-route repair at 58b4139) ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts (pin order, `check-targets`,
+`scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). The figures below come from that run at
+a6eb9a6; the commits after it change records and documents only.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ routed tree's reference registers as sign-off's do. Port register skew: the post
 takes sign-off's mean (all of a clock's registers, midway between early and late) at each loaded corner. Earlier
 runs closed the RTL comparison, detailed routing to convergence, DRC and LVS, stage stamps, and the hand-off
 scripts, which ran on run `release4`'s final database (golden-loop tables in the specification, `make views`,
-integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed CI_LINE.
+integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on a6eb9a6 (about 20 minutes).
 
 Open: nothing in `signoff/pending`.
 
