@@ -118,7 +118,10 @@ the same database, and the own scripts followed in the same ``make``, which ende
    PASS  clocks       16 of 16 items passed, 1656 s
    PASS  lvs          7 of 7 items passed, 420 s
 
-The run wrote its 15 figures to ``runs/signoff.csv`` (``--record``). Both sign-offs read the same database, and every figure in
+The run wrote its 15 figures to ``runs/signoff.csv`` (``--record``). ``signoff run signoff/derrick_mhx.toml
+--release -j 8 --out build/signoff_release`` then ran on the same database at commit 09269f5 (which holds those
+figures), from 04:02 to 04:28 UTC, and ended ``SIGNOFF PASS derrick_mhx: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, the record check comparing the figures with the committed ones. Both sign-offs read the same database, and every figure in
 their reports is the same but the RTL simulation's run time.
 
 Figures of that database (sign-off, ``report.json``):

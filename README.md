@@ -13,7 +13,8 @@ Routed design of release 1.2 (run `release4`), the flow's routing picture of the
 a6eb9a6: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone (flow to detailed
 routing at 01109a0, post-route repair at 58b4139) ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts (pin order, `check-targets`,
-`scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). The figures below come from that run at
+`scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). `signoff run --release` on that database at commit 09269f5
+ended `SIGNOFF PASS derrick_mhx: 29 passed`. The figures below come from that run at
 a6eb9a6; the commits after it change records and documents only.
 
 ## Targets and results
@@ -44,7 +45,7 @@ routed tree's reference registers as sign-off's do. Port register skew: the post
 takes sign-off's mean (all of a clock's registers, midway between early and late) at each loaded corner. Earlier
 runs closed the RTL comparison, detailed routing to convergence, DRC and LVS, stage stamps, and the hand-off
 scripts, which ran on run `release4`'s final database (golden-loop tables in the specification, `make views`,
-integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on a6eb9a6 (about 20 minutes).
+integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on a6eb9a6 and on 09269f5 (about 20 minutes each).
 
 Open: nothing in `signoff/pending`.
 
