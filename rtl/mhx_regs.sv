@@ -103,6 +103,7 @@ module mhx_regs
       TIMEOUT: return 32'd4096;
       DRAIN: return 32'd1024;
       HOST_ENABLE: return 32'h0000_00FF;
+      SHARED_BASE_LO: return 32'h0008_0000;
       SHARED_CFG: return 32'h0C00_000A;
       default: return 32'h0000_0000;
     endcase
