@@ -208,6 +208,7 @@ module derrick_mhx
   logic epoch_tick;
   logic [1:0] issue_idle;
   logic [1:0] tracker_idle;
+  logic [1:0] tags_spent;
   logic [1:0] checker_idle;
   logic ct_dead;
   logic [1:0] ev_write_issued;
@@ -295,6 +296,8 @@ module derrick_mhx
   // conflict table
   logic [1:0] ct_valid;
   logic [1:0][LINE_W-1:0] ct_line;
+  logic [1:0][2:0] ct_host;
+  logic [1:0] ct_drop;
   logic [1:0][1:0] ct_result;
   logic [1:0][CT_ID_W-1:0] ct_entry;
   logic [1:0] ct_full;
@@ -310,6 +313,7 @@ module derrick_mhx
     .rst(rst_issue),
     .lookup_valid(ct_valid),
     .lookup_line(ct_line),
+    .lookup_host(ct_host),
     .result(ct_result),
     .entry(ct_entry),
     .full(ct_full),
@@ -317,6 +321,8 @@ module derrick_mhx
     .release_entry(ct_release_entry),
     .fail_valid(ct_fail),
     .fail_entry(ct_fail_entry),
+    .host_run(host_run),
+    .drop(ct_drop),
     .dead(ct_dead)
   );
 
@@ -398,6 +404,7 @@ module derrick_mhx
       .host_result(host_result[p]),
       .ct_valid(ct_valid[p]),
       .ct_line(ct_line[p]),
+      .ct_host(ct_host[p]),
       .ct_result(ct_result[p]),
       .ct_entry(ct_entry[p]),
       .ct_full(ct_full[p]),
@@ -412,6 +419,9 @@ module derrick_mhx
       .rd_valid(rd_valid),
       .rd_ready(rd_ready),
       .rd(rd),
+      .tags_spent(tags_spent[p]),
+      .flush(init_start),
+      .dropped(ct_drop[p]),
       .idle(issue_idle[p]),
       .ev_retry(ev_retry[p]),
       .ev_skip(ev_skip[p]),
@@ -440,7 +450,8 @@ module derrick_mhx
       .timeout_valid(timeout_valid),
       .timeout_tag(timeout_tag),
       .timeout_take(timeout_take),
-      .idle(tracker_idle[p])
+      .idle(tracker_idle[p]),
+      .spent(tags_spent[p])
     );
 
     mhx_expander u_expander (

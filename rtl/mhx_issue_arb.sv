@@ -16,6 +16,7 @@ module mhx_issue_arb
   // conflict check in P1
   output logic ct_valid,
   output logic [LINE_W-1:0] ct_line,
+  output logic [2:0] ct_host,
   input  logic [1:0] ct_result,
   input  logic [CT_ID_W-1:0] ct_entry,
   input  logic ct_full,
@@ -34,6 +35,11 @@ module mhx_issue_arb
   output logic rd_valid,
   input  logic rd_ready,
   output mhx_issue_t rd,
+
+  // tags of the port all quarantined, and the initialization that drops what waits for them
+  input  logic tags_spent,
+  input  logic flush,
+  output logic dropped,
 
   output logic idle,
   output logic ev_retry,
@@ -221,6 +227,7 @@ module mhx_issue_arb
   // conflict check, result registered in the table
   assign ct_valid = p1_shared_write;
   assign ct_line = p1_entry.line;
+  assign ct_host = {PORT[0], p1_entry.host};
 
   logic rejected;
   logic send;
@@ -269,6 +276,17 @@ module mhx_issue_arb
   logic [1:0][SLOT_W:0] pop_pointer;
   logic [1:0] ready;
   logic [1:0][COUNT_W-1:0] released;
+  logic [1:0] settled;
+
+  // Requests that wait for a tag when every tag of the port is quarantined would hold the initialization off
+  // until a core reset, so the pipeline counts as idle once they have all returned from the golden image, and the
+  // initialization drops them.
+  logic stranded;
+  logic drop;
+
+  assign stranded = tags_spent & !p1_valid & !p2_valid & (&settled);
+  assign drop = flush & stranded;
+  assign dropped = drop;
   entry_t [1:0] head_entry;
   logic [1:0][VER_W-1:0] head_version;
 
@@ -312,7 +330,7 @@ module mhx_issue_arb
     assign release_now = push_delay[RELEASE-4];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || drop) begin
         push_delay <= '0;
         released[lane] <= '0;
       end else begin
@@ -329,8 +347,10 @@ module mhx_issue_arb
     assign credit_next[lane] = credit[lane] - 4'(take[lane]) + 4'(lk_pop[lane]) + 4'(give_back[lane]);
     assign reserved_next[lane] = reserved[lane] + COUNT_W'(take[lane]) - COUNT_W'(leave[lane]) - COUNT_W'(give_back[lane]);
 
+    assign settled[lane] = (credit[lane] == 4'(CREDITS)) && (push_delay == '0) && (return_pointer[lane] == push_pointer[lane]);
+
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || drop) begin
         push_pointer[lane] <= '0;
         return_pointer[lane] <= '0;
         pop_pointer[lane] <= '0;
@@ -442,7 +462,7 @@ module mhx_issue_arb
     if (rst) begin
       idle <= 1'b1;
     end else begin
-      idle <= (reserved_next == '0);
+      idle <= (reserved_next == '0) | (stranded & !picked);
     end
   end
 

@@ -33,7 +33,8 @@ module mhx_tag_tracker
   output logic [TAG_W-1:0] timeout_tag,
   input  logic timeout_take,
 
-  output logic idle
+  output logic idle,
+  output logic spent
 );
 
   localparam int TAGS = 1 << TAG_W;
@@ -189,6 +190,9 @@ module mhx_tag_tracker
       idle <= outstanding_next == '0;
     end
   end
+
+  // every tag quarantined: only a core reset gives one back
+  assign spent = &quarantined;
 
   // record rows
   logic [63:0] read_low;
