@@ -21,13 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # functional mode: scan multiplexers select D and every clock gate follows its own enable
 # The flow leaves scan_en free instead (FLOW_SCAN_FREE), because the resizer neither buffers a net under case
-# analysis nor repairs hold on the shift paths; the enable then has to reach every SE pin within the cycle.
-# The tester changes scan_en only between shift and capture, with clk stopped, so its hold to the SE pins and clock
-# gates is no functional path; timing it would make the resizer pad every SE pin by an insertion delay.
-if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-} else {
+# analysis nor repairs hold on the shift paths. Its delays are then set with the scan ports below.
+set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
+if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -96,3 +92,10 @@ set_input_delay {*}$outside -max 356 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 356 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# in the flow's reading scan_en has shift mode's minimum delay, so that its hold to every SE pin and clock gate is
+# repaired, and reaches them within the core cycle, well inside its 5 ns budget at the tester clock
+if {$scan_free} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

@@ -10,7 +10,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en holds every clock gate open, so aclk follows clk edge for edge
+# aclk follows clk edge for edge while scan_en holds every clock gate open, and capture cycles are timed on the
+# same edges, which is the tighter case
 create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 [get_pins u_aclk_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
@@ -18,9 +19,6 @@ set_clock_uncertainty -hold 8 [get_clocks aclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# shift mode: every scan multiplexer selects SI
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -49,10 +47,12 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports axi_aresetn]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}]
 set_load 5 [get_ports scan_out]
 
-# scan chains
+# scan chains and their enable
+# scan_en is no constant here: it switches between shift and capture at the tester clock within its own budget,
+# so its paths to every SE pin and clock gate are timed for setup and hold like those of scan_in
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 5000 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
