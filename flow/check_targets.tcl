@@ -58,8 +58,8 @@ proc logic_cell {master} {
 puts "database $target_db"
 
 # utilization at the floorplan
-# The outline is sized on the synthesized netlist, before the scan swap: that is the figure held to the limit. The
-# floorplan's own figure, with scan flops, is printed beside it.
+# The netlist that placement starts from, scan flops included, is held to the limit. The synthesized netlist's
+# figure, before the scan swap, is printed beside it.
 set utilization_limit [limit UTILIZATION_LIMIT 52]
 set synthesized_db [file join [file dirname $floorplan_db] 1_synth.odb]
 if {[file exists $floorplan_db] && [file exists $synthesized_db]} {
@@ -84,10 +84,10 @@ if {[file exists $floorplan_db] && [file exists $synthesized_db]} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy])}]
-  set utilization [expr {100.0 * $synthesized_area / $core_area}]
-  set scanned [expr {100.0 * ($cells + $macros) / $core_area}]
+  set synthesized [expr {100.0 * $synthesized_area / $core_area}]
+  set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
   judge utilization "utilization at the floorplan" \
-    "[format %.1f $utilization]% of the synthesized netlist ([format %.1f $scanned]% with scan flops)" "$utilization_limit% +-1" \
+    "[format %.1f $utilization]% with scan flops ([format %.1f $synthesized]% of the synthesized netlist)" "$utilization_limit% +-1" \
     [expr {abs($utilization - $utilization_limit) <= 1.0 ? "pass" : "miss"}]
   odb::dbDatabase_destroy $floorplan
 } else {

@@ -24,10 +24,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
+# the scan swap runs ahead of the sizing, so that the 52% holds for the netlist that placement starts from
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

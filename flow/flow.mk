@@ -4,7 +4,7 @@ FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/derrick_mhx/$(FLOW_VARIANT)
 
-# DFFHQx4 has no scan twin, so registers map to DFFHQN and are swapped for SDFH after the floorplan.
+# DFFHQx4 has no scan twin, so registers map to DFFHQN and are swapped for SDFH ahead of the floorplan's sizing.
 # The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
