@@ -61,8 +61,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["rst_n", "axi_aresetn"]
+name = "rst_n"
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_aresetn"
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "clk"
