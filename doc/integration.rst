@@ -80,8 +80,8 @@ give the insertion delay without that driver, as the minimum and maximum clock t
 that ends on a rising edge of the management processor's 562.5 MHz clock, and low in every other cycle, so that it
 is high in exactly every second core cycle. It must keep toggling whenever ``clk`` runs, during both resets too,
 because the AXI reset synchronizer runs on the gated clock. A high ``aclk_en`` in two successive cycles would clock
-the AXI logic at the core rate, which its 980 ps port budget does not allow. In ``shift`` ``scan_en`` opens the gate
-and ``aclk_en`` has no effect.
+the AXI logic at the core rate, which its 980 ps port budget does not allow. While ``scan_en`` is high the gate is
+open and ``aclk_en`` has no effect.
 
 
 Timing at the boundary
@@ -126,8 +126,9 @@ source and ``aclk_en`` feeds only the gate at the root of the block's tree.
      - at most 888 ps from the pin to the first synchronizer stage, no hold check
      - ``BUFx4``, ``BUFx8``
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 5 ns
-     - mean arrival of ``clk`` at 100 MHz in ``shift``
+     - 5 ns, min 0
+     - mean arrival of ``clk`` at 100 MHz in ``shift``, where ``scan_en`` is timed to every SE pin and clock gate
+       for setup and hold (``func`` holds it low)
      - ``BUFx4_ASAP7_75t_R``, 5 fF
 
 The hold margin at every port uses a minimum delay outside of 0 ps. In the constraints a delay that counts from the
@@ -233,7 +234,8 @@ Scan
 ----
 
 The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
-every clock gate. The chains are stitched by location after global placement and reordered by clock leaf after the
+every clock gate. ``scan_en`` is timed in ``shift`` against its 5 ns budget with a minimum delay of 0, so the tester
+can switch between shift and capture with the tester clock running. The chains are stitched by location after global placement and reordered by clock leaf after the
 tree is built, with the ``clk`` and ``aclk`` registers on chains of their own (two chains on ``aclk``). The RTL ties
 ``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``release4`` has 25,019 scan registers on
 chains of 781 to 793, above the 450 first planned, so one load takes about 7.9 µs at 100 MHz.

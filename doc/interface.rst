@@ -208,7 +208,7 @@ edge. The edge column gives the side of the block that carries the pin.
      - in
      - ``clk``
      - north
-     - scan shift enable, opens every clock gate, low in ``func``
+     - scan shift enable, opens every clock gate, low in ``func``, timed at the tester clock in ``shift``
    * - ``scan_in``
      - 32
      - in
@@ -845,14 +845,18 @@ Where requests meet
    * - Case
      - Outcome
    * - both ports write one shared line in the same P1 cycle
-     - The port holding the tie priority is accepted and the other retries, unless the line's entry is live or
-       failed or the table is full. The priority starts at port 0 and passes to the other port after each such
-       cycle.
+     - The port holding the tie priority is accepted and the other retries, unless the table holds the line or is
+       full. The priority starts at port 0 and passes to the other port after each cycle in which it decided an
+       acceptance.
    * - both ports insert different lines and one entry is free
      - The port holding the tie priority gets the entry, and the other retries and counts a full cycle. The
        priority then passes to the other port.
+   * - a shared write waits on a line that another host's write holds
+     - At the release the line goes to the waiting host that comes first after the last writer in host order
+       (0 to 7, then 0), unless that host has stopped running. A waiting write is accepted within seven releases
+       of its line, and at the first when two hosts contend.
    * - a shared write compares in the cycle its line's entry is released
-     - Retry or accept, the order is free.
+     - Retry, or accept if no other host claimed the line. The order is free.
    * - a read and a write to one line in flight together
      - The read passes with any version in ``[lo, hi]``. Whether the device returns the old or the new data is
        free.

@@ -99,8 +99,9 @@ launched on ``aclk`` is seen by ``clk`` for two core cycles, and a one-cycle pul
 ``aclk``. Commands from the register block to the core are therefore toggles, which the core acts on once, and
 events from the core to the register block are counts or flags held until read or cleared.
 
-The block has two modes. In ``func`` ``scan_en`` is held low. In ``shift`` ``scan_en`` forces every clock gate
-open, so ``aclk`` equals ``clk``, and 32 scan chains shift at 100 MHz. The chains are stitched by location after
+The block has two modes. In ``func`` ``scan_en`` is held low. In ``shift`` the tester clock runs at 100 MHz and
+``scan_en`` switches between shift and capture within its 5 ns budget, so it is timed to every SE pin and clock gate
+like ``scan_in``. While it is high every clock gate is open, ``aclk`` equals ``clk``, and 32 scan chains shift. The chains are stitched by location after
 global placement. Registers on ``clk`` and on ``aclk`` go on chains of their own, in proportion to their numbers,
 so no chain changes clock branch at the root and none needs a lockup latch there. The chains of one branch must lie
 within 2% of their mean length. The stitch gives them lengths that differ by at most one register, about 790 at the
@@ -184,6 +185,9 @@ then, and its own initialization and drain take another 1,152 cycles before the 
 A software initialization (``COMMAND.init``) runs the same 128 cycles and drain without a reset. It starts only
 when ``CONTROL.run`` is clear, the issue and completion pipelines are empty and no tag is outstanding
 (quarantined tags excepted). Until then it is held pending (``STATUS.init_pending``) and the hosts stay stopped.
+Requests that wait in a port's lane buffers for a tag when every tag of the port is quarantined would wait until a
+core reset, so they count as empty once their golden lookups have returned. The initialization drops them and frees
+the conflict entries of the shared writes among them.
 
 A command that the register block holds as a toggle is acted on by the core only when the core's copy of the toggle
 differs from it. While either reset or the initialization is in progress the core's copy follows the toggle without
@@ -442,8 +446,9 @@ Conflict table
 --------------
 
 The conflict table holds ``CONFLICT_DEPTH`` entries (default 16, legal 16 to 48) of shared-window writes in flight,
-each with its 40-bit line address and a valid and failed bit. In P1 a port's shared write compares its line with
-every valid entry and with the other port's P1 shared write. The first case in the table that applies decides.
+each with its 40-bit line address, a valid, a failed and a held bit, the host that owns the entry and the host that
+claims it. In P1 a port's shared write compares its line with every valid entry and with the other port's P1 shared
+write. The first case in the table that applies decides.
 
 .. list-table:: Conflict decision in P1
    :header-rows: 1
@@ -455,7 +460,10 @@ every valid entry and with the other port's P1 shared write. The first case in t
    * - line matches a failed entry, or every entry has failed
      - SKIP
      - ``SKIPS``
-   * - line matches a live entry
+   * - line matches a held entry that the host claims
+     - ACCEPT, into that entry
+     - 
+   * - line matches a live or held entry
      - RETRY
      - ``RETRIES``
    * - both ports on one line this cycle, the other port holds the tie
@@ -468,10 +476,20 @@ every valid entry and with the other port's P1 shared write. The first case in t
      - ACCEPT, inserted into a free entry in P1
      - 
 
-Port 0 takes the lowest free entry and port 1 the highest. When both ports present a shared write and only one
-entry is free, it goes to the port that holds the tie. The tie starts with port 0 after a core reset and passes to
-the other port after every cycle in which both ports present a shared write and either their lines are equal or
-only one entry is free.
+Port 0 takes the lowest free entry and port 1 the highest. When both ports present a shared write to lines that no
+entry holds and only one entry is free, it goes to the port that holds the tie. The tie starts with port 0 after a
+core reset and passes to the other port after every cycle in which it decided which port took an entry, that is,
+both ports presented such writes, their lines were equal or only one entry was free, and one was accepted.
+
+A host whose write retries on a live entry claims the entry unless it owns it. Of several waiting hosts the claim
+goes to the one that comes first after the owner in host order (0 to 7, then 0), and a host nearer the owner takes
+the claim over. When the write in flight completes, a claimed entry is not freed but held: it keeps its line, every
+other write to the line retries, and the claimant's next write to the line is accepted into it and becomes its new
+owner. A held entry is freed if the claimant's run condition falls. Each release thus hands the line on to a host
+that comes before every other waiting host after the previous owner, so a write that waits on a line is accepted
+within seven of its releases, and at the first when no third host writes the line. This holds between hosts of
+either port, provided the waiting host keeps its run condition. An entry that was never claimed is freed at the
+release as before, and the first lookup after it wins.
 
 The result is registered and reaches the host in P2, two cycles after the pick. A RETRY returns the request to its
 host, which presents the same request again later, while the arbiter moves on. ACCEPT and SKIP advance the host's
@@ -481,8 +499,8 @@ in P1, no two valid entries ever hold one line.
 
 An entry is released in the cycle after its write's completion has been checked against the record and its golden
 lookup sent. The order of that lookup and the next writer's issue lookup at the bank does not matter, because the
-distance update takes a minimum. If the write times out instead, the entry is marked failed and stays valid until
-the next core reset. Later writes to that line are skipped and counted rather than retried for ever. When every
+distance update takes a minimum. If the write times out instead, the entry is marked failed, loses its claim and stays
+valid until the next core reset. Later writes to that line are skipped and counted rather than retried for ever. When every
 entry has failed, ``STATUS.ct_dead`` is set and every shared write is skipped.
 
 
