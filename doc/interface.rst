@@ -435,7 +435,7 @@ S2M header
    * - 3:1
      - ``opcode``
      - 2 to 4
-     - must be 0 (MemData for ``drs`` = 1, Cmp for ``drs`` = 0), else code 7
+     - must be 0 (MemData for ``drs`` = 1, Cmp for ``drs`` = 0), else it fails the screen with code 7
    * - 5:4
      - ``meta_field``
      - 5 to 6
@@ -525,9 +525,8 @@ AXI4-Lite slave
 ---------------
 
 The slave accepts the write address and write data independently or together and performs the write when it has
-both. It holds at most one write and one read at a time, so ``awready`` and ``wready`` stay low from the acceptance
-of a write until its response has been taken, and ``arready`` from the acceptance of a read until its data has been
-taken. ``bresp`` and ``rresp`` are always OKAY. ``axi_wstrb`` is honoured per byte. A read of an unmapped address
+both. It performs one write and one read at a time. While a response waits to be taken it can accept one more
+transfer of that kind, which it performs after the response has been taken. ``bresp`` and ``rresp`` are always OKAY. ``axi_wstrb`` is honoured per byte. A read of an unmapped address
 returns 0, a write to one is ignored, and both complete normally. Register bits not listed read 0, and writes to
 them are ignored. The protection bits of the last write performed are kept in ``STATUS[10:8]``, and a read of
 ``STATUS`` returns its own protection bits in ``STATUS[13:11]``.
@@ -536,8 +535,9 @@ them are ignored. The protection bits of the last write performed are kept in ``
 Register map
 ------------
 
-Registers are 32 bits at byte addresses. RW registers read back what was written. The last column says when a
-written value takes effect: at once (live), when a host's run rises (start), or at the next initialization (init).
+Registers are 32 bits at byte addresses. An address that is not a multiple of 4 is unmapped. RW registers read
+back what was written. The last column says when a written value takes effect: at once (live), when a host's run
+rises (start), at the next initialization (init), or when the next drain starts (drain).
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -595,8 +595,8 @@ written value takes effect: at once (live), when a host's run rises (start), or 
      - ``DRAIN``
      - RW
      - 0x00000400
-     - [15:0] drain length in core cycles
-     - init
+     - [15:0] drain length in core cycles, read at the end of the golden initialization
+     - drain
    * - 0x020
      - ``HOST_ENABLE``
      - RW
@@ -825,7 +825,9 @@ its two LFSRs are loaded and its request count is cleared. It issues at most one
 Both LFSRs are 16-bit Galois LFSRs with the polynomial x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1,
 stepped as ``s = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0)``. The address LFSR starts at ``SEED`` and the mix LFSR at
 ``SEED ^ 16'hACE1``, and a start value of 0 is replaced by 1. A request uses the current offset and LFSR values,
-which then step once. A request returned for a retry is presented again unchanged, and nothing steps.
+which then step once: the mix LFSR for every request, the address LFSR only for a request in LFSR mode, and the
+offset of the request's kind and region only in sequential or strided mode. A request returned for a retry is
+presented again unchanged, and nothing steps.
 
 The host counts a private request or a read when it is picked, and a shared write when it is accepted or
 skipped. After ``COUNT`` requests it stops until its run condition rises again. After a shared write the host
@@ -873,6 +875,8 @@ Where requests meet
      - It is logged and counted.
    * - a counter event in the cycle the counter clear takes effect
      - It is not counted.
+   * - one ``COMMAND`` write that issues both clears
+     - A failure is either logged and counted or neither.
    * - a response and the time-out of its tag
      - A response that reaches the screen before the time-out is processed completes normally. Otherwise the tag
        times out (code 9) and the response is an unknown tag (code 6). A time-out waits for a cycle in which the
@@ -899,4 +903,5 @@ Where requests meet
    * - a window, size or index base write under traffic
      - takes effect at the next initialization
    * - a ``STREAM``, ``STRIDE`` or ``*_OPS`` write while the host runs
-     - Applies from one of the next requests. Which one is free.
+     - Each field applies from one of the next requests, not necessarily the same one, since the write/read and
+       shared decisions are planned one request ahead of the offset. Which one is free.

@@ -133,7 +133,8 @@ toggling while ``axi_aresetn`` is low.
      - configuration registers, and the in-use copies of key and windows are taken again from them
      - golden image, in-use copies, counters, first-failure log, traffic in flight
    * - link ports
-     - all valid and credit outputs low until the initialization ends
+     - all valid and credit outputs low from the fourth rising edge of ``clk`` after ``rst_n`` falls at the pin
+       (the fifth if the first synchronizer stage misses the fall) until the initialization ends
      - stay open, responses in flight are checked and counted
    * - AXI port
      - accepts transfers, a ``COMMAND`` write is ignored, core registers read their reset values
@@ -402,7 +403,8 @@ Completion pipeline
        first word and the key in use, and the checker keeps only word 0 and one match bit per line
    * - header stage
      - 1 or more
-     - the screen checks the tag against the tracker's per-tag flops (outstanding, epoch, kind), a read response
+     - the screen checks the tag against the tracker's per-tag flops (outstanding, epoch, kind) and the opcode
+       (0), a read response
        waits for its two beats, a read-lane credit and a context slot, and a write completion waits for a
        write-lane credit
    * - screen result
@@ -434,7 +436,7 @@ a completion context. A write completion, a time-out or a screened-out response 
 after its record check, and the head of the read FIFO waits for that cycle.
 
 The screen holds in flops which tags are outstanding, with their epoch and kind. A response whose tag is not
-outstanding, carries the wrong epoch, or is of the wrong kind, and a duplicate, is logged as a protocol failure and
+outstanding, carries the wrong epoch, is of the wrong kind or has a non-zero opcode, and a duplicate, is logged as a protocol failure and
 dropped before it reaches the tracker record, the golden image, the conflict table or the free list. Its tag stays
 as it was. Responses that pass the screen release their tag at the tracker read, since the pipeline carries what it
 read. A response whose header fields differ from the record, and a poisoned write completion, are taken as the
@@ -557,10 +559,11 @@ The workload figure is measured with strict write and read alternation in every 
 the private windows, because the target is defined for one write and one read every two cycles per port. The
 testbench reports the lowest rate over both ports and both directions as ``FIGURE lines_per_kcycle N``, and the
 target is 500 or more. Random opcode order (write weight 8) is measured as well and reported as
-``random opcode order lines_per_kcycle N``. Its rate is set by the hosts' own draws: when one kind runs ahead, the
-link carries at most 500 writes, so the other kind cannot reach 500 (port 0's hosts drew 51.2% writes in the
-measured window, which caps its reads near 477). The run therefore requires the leading kind to reach 475 and the
-header lane 930 headers per 1,000 cycles on each port.
+``random opcode order lines_per_kcycle N``. Neither kind is capped by the other at this mix, and the rates follow
+the hosts' draws, so no figure holds for every seed. The bench run ``workload`` measures it with the seeds
+0x1000 + 977 x ``h``, LFSR lines of the 256-line private windows, a device round trip of 100 cycles, 600 cycles of
+warm-up and a window of 4,000 cycles. With those it requires, on each port, the leading kind to reach 475 and the
+header lane 930 headers per 1,000 cycles.
 
 
 Bank mapping and strides
@@ -1183,8 +1186,9 @@ Open items
      - 500 or more
      - 500 (bench run ``workload``, commit 1632ec0)
    * - ``random opcode order lines_per_kcycle``
-     - leading kind 475, headers 930 per 1,000 cycles
-     - 464 for the lower kind, 482.5 writes on port 0 (bench run ``workload``, commit 1632ec0)
+     - leading kind 475, headers 930 per 1,000 cycles, on the bench's seeds and window (Throughput)
+     - 464 for the lower kind; port 0 482.5 writes and 466.0 reads, port 1 479.7 writes and 471.5 reads (bench run
+       ``workload``, commit 3277d9b)
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
      - VDD 1.56% (10.9 mV), VSS 1.67% (11.7 mV), static, fed over the 27 pin shapes of each rail on M7
