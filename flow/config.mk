@@ -24,9 +24,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# the scan swap runs ahead of the sizing, so that the 52% holds for the netlist that placement starts from
+# The scan swap runs ahead of the sizing, so that the utilization holds for the netlist that placement starts from.
+# At 52.0 the die came out at 46,807 um2 (run release5's first floorplan), above the specification's die-area band
+# of 45,750 to 46,680 um2, which was derived before this release's RTL added 238 um2 to the synthesized netlist.
+# 52.3 keeps the die in the band and the utilization within the target's tolerance of one point.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export CORE_UTILIZATION = 52
+export CORE_UTILIZATION = 52.3
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
