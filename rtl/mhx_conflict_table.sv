@@ -243,7 +243,7 @@ module mhx_conflict_table
     assign claimed[e] = claim[e] != owner[e];
     assign claiming[e] = (claims[0] & hit_entry[0][e]) | (claims[1] & hit_entry[1][e]);
     assign hold[e] = release_hit[e] & (claimed[e] | claiming[e]) & !failed[e] & !fail_hit[e];
-    assign give_up[e] = held[e] & !host_run[claim[e]];
+    assign give_up[e] = held[e] & !host_run[claim[e]] & !retake_first[e] & !retake_second[e];
     assign discard[e] = valid[e] & !failed[e] & !held[e] & drop[owner[e][2]];
   end
 
