@@ -58,13 +58,13 @@
       "+test=workload",
       "+test=strides",
       "+test=latency120",
-      "+test=conflict",
+      "+test=conflict,conflict_fairness",
       "+test=faults",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=commands",
-      "+test=regs",
-      "+test=timeout_shared",
+      "+test=regs,shared_base_reset",
+      "+test=timeout_shared,init_quarantine",
       "+test=windows_key",
       "+test=credit_skew"
     ]

@@ -198,8 +198,8 @@ module derrick_mhx_tb;
     cycle++;
 
   always @(posedge clk)
-    if (cycle > watchdog_limit) begin
-      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+    if (cycle - test_start > watchdog_limit) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle - test_start);
       $finish;
     end
 
@@ -222,7 +222,7 @@ module derrick_mhx_tb;
       test_name = "workload";
     @(negedge clk);
 
-    mhx_tests::run(test_name);
+    mhx_tests::run_list(test_name);
 
     $display("SUMMARY %s: %0d cycles, %0d register accesses, %0d faults injected, %0d errors", test_name, cycle,
              axi_accesses, fault_log.size(), error_count);

@@ -114,6 +114,8 @@ module mhx_axil_driver
         data_now = axi_wvalid && axi_wready;
         response_now = axi_bvalid && axi_bready;
         response = axi_bresp;
+        if (address_now)
+          axi_write_address_cycle = cycle;
         if (response_now && !(address_done && data_done))
           fail($sformatf("AXI write response to %h before its address and data", request.address));
         after_edge();

@@ -308,6 +308,7 @@ module mhx_device_model
     end
 
     if (request.is_write) begin
+      write_log.push_back('{host: host, line: request.line, cycle: cycle});
       if (shared) begin
         if (shared_line_pending.exists(request.line) && shared_line_pending[request.line] > 0)
           fail($sformatf("%s while another write of the shared line is in flight", where));
@@ -391,10 +392,17 @@ module mhx_device_model
   function automatic void schedule(response_t request);
     int delay;
     int index;
+    index = int'(request.tag[6:0]);
     delay = round_trip[PORT];
     if (jitter[PORT] > 0)
       delay += $urandom_range(jitter[PORT], 0);
-    index = int'(request.tag[6:0]);
+
+    // completion timed from the header
+    if (request.is_write && write_latency[PORT] > 0) begin
+      delay = int'(tag_sent[index] + write_latency[PORT] - cycle);
+      if (delay < 1)
+        delay = 1;
+    end
 
     // every response lost, so that every tag of the port times out
     if (drop_all[PORT]) begin
@@ -501,8 +509,10 @@ module mhx_device_model
         record_fault(request, 0);
       else if (request.generation == generation && !request.copy)
         headers[PORT][EV_NDR]++;
-      if (request.generation == generation && !request.copy)
+      if (request.generation == generation && !request.copy) begin
+        host_completions[request.host]++;
         count_event(EV_NDR);
+      end
 
       // sent within one epoch of its request, so no time-out can have taken the tag first
       if (request.generation == generation && !request.copy && request.fault inside {FAULT_NONE, FAULT_DELAY}

@@ -178,6 +178,13 @@ package mhx_tb_pkg;
     bit copy;
   } response_t;
 
+  // write header at the pins
+  typedef struct {
+    int host;
+    logic [39:0] line;
+    longint cycle;
+  } write_record_t;
+
   typedef struct {
     logic [11:0] address;
     logic [31:0] data;
@@ -194,6 +201,7 @@ package mhx_tb_pkg;
   bit axi_reset_n;
   string test_name;
   longint watchdog_limit;
+  longint test_start;
   longint cycle;
   int error_count;
 
@@ -221,6 +229,7 @@ package mhx_tb_pkg;
 
   // device controls
   int round_trip [PORTS];
+  int write_latency [PORTS];
   int jitter [PORTS];
   int header_depth [PORTS];
   int beat_depth [PORTS];
@@ -251,6 +260,8 @@ package mhx_tb_pkg;
   int header_host [HOSTS];
   longint host_first_header [HOSTS];
   longint host_last_header [HOSTS];
+  int host_completions [HOSTS];
+  write_record_t write_log [$];
   int shared_writes;
   int devload_count [PORTS];
   int failed_reads [PORTS];
@@ -279,6 +290,7 @@ package mhx_tb_pkg;
   int axi_reads_done;
   logic [31:0] axi_read_results [$];
   longint axi_read_address_cycle;
+  longint axi_write_address_cycle;
   event axi_write_kick;
   event axi_read_kick;
   int axi_accesses;
@@ -399,13 +411,20 @@ package mhx_tb_pkg;
   function automatic void clear_bench_state();
     cycle = 0;
     error_count = 0;
-    measuring = 0;
+    test_start = 0;
     axi_writes_queued = 0;
     axi_writes_done = 0;
     axi_reads_queued = 0;
     axi_reads_done = 0;
     axi_accesses = 0;
     axi_read_address_cycle = 0;
+    axi_write_address_cycle = 0;
+    clear_test_state();
+  endfunction
+
+  // state of each test
+  function automatic void clear_test_state();
+    measuring = 0;
     host_enable_changed = 0;
     default_ops_allowed = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -428,12 +447,16 @@ package mhx_tb_pkg;
       drop_all[p] = 0;
       release_write[p].delete();
       held_writes[p] = 0;
+      hold_write[p].delete();
+      fault_queue[p].delete();
+      extra_header[p].delete();
       for (int k = 0; k < 4; k++) begin
         event_count[p][k] = 0;
         event_first[p][k] = 0;
         event_last[p][k] = 0;
       end
     end
+    fault_log.delete();
     clear_observations();
     reset_streams();
   endfunction
@@ -450,9 +473,11 @@ package mhx_tb_pkg;
       header_host[h] = 0;
       host_first_header[h] = 0;
       host_last_header[h] = 0;
+      host_completions[h] = 0;
     end
     shared_writes = 0;
     write_lines.delete();
+    write_log.delete();
   endfunction
 
   function automatic void reset_streams();

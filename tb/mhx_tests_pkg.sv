@@ -105,6 +105,7 @@ package mhx_tests_pkg;
 
       for (int p = 0; p < PORTS; p++) begin
         round_trip[p] = 100;
+        write_latency[p] = 0;
         jitter[p] = 0;
         header_depth[p] = 16;
         beat_depth[p] = 32;
@@ -1277,6 +1278,120 @@ package mhx_tests_pkg;
       check_clean("conflict throughput");
     endtask
 
+    // contenders for one shared line
+    // Host 0 writes the line without end and each joining host 8 times. The joining hosts are enabled with the run,
+    // or about `delay` cycles after it, and each must have its writes completed within `limit` cycles of that.
+    static task automatic fairness_trial(logic [7:0] joining, int latency, int delay, int limit);
+      string name;
+      longint enabled;
+      longint took;
+      int done;
+      logic [7:0] writers;
+      writers = joining | 8'h01;
+      name = $sformatf("conflict_fairness hosts %b latency %0d", writers, latency);
+      for (int p = 0; p < PORTS; p++)
+        write_latency[p] = latency;
+      for (int h = 0; h < HOSTS; h++)
+        if (writers[h]) begin
+          host_config[h].mode = 0;
+          host_config[h].alternation = 0;
+          host_config[h].write_weight = 16;
+          host_config[h].shared_weight = 16;
+          host_config[h].count = h == 0 ? 0 : 8;
+          program_stream(h);
+        end
+      host_enable = delay == 0 ? writers : 8'h01;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      initialize();
+      clear_counters();
+      set_run(1);
+      enabled = axi_write_address_cycle;
+
+      // late enable
+      if (delay > 0) begin
+        while (cycle < enabled + delay - 1)
+          @(tick);
+        host_enable = writers;
+        register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+        name = $sformatf("%s enabled %0d cycles after host 0", name, axi_write_address_cycle - enabled);
+        enabled = axi_write_address_cycle;
+      end
+
+      do begin
+        cycles(4);
+        done = 0;
+        for (int h = 1; h < HOSTS; h++)
+          if (joining[h] && host_completions[h] >= 8)
+            done++;
+      end while (done < $countones(joining) && cycle - enabled < limit);
+      took = cycle - enabled;
+      set_run(0);
+      for (int h = 1; h < HOSTS; h++)
+        if (joining[h] && host_completions[h] < 8)
+          fail($sformatf("%s: host %0d has %0d of 8 writes completed after %0d cycles, host 0 wrote %0d", name, h,
+                         host_completions[h], took, header_host[0]));
+      $display("%s: %0d cycles, host 0 wrote the line %0d times", name, took, header_host[0]);
+      wait_idle();
+      check_counters();
+      check_clean(name);
+      check_waits(joining, enabled, $countones(writers) - 1, name);
+    endtask
+
+    // other hosts' writes during each wait
+    // Writes of one line leave in the order they were accepted, so a wait spans the host's previous header to its
+    // next. The first wait counts from the enable and may take in the write then in flight.
+    static function automatic void check_waits(logic [7:0] joining, longint enabled, int bound, string name);
+      for (int h = 1; h < HOSTS; h++) begin
+        int others;
+        int longest;
+        int own;
+        if (!joining[h])
+          continue;
+        others = 0;
+        longest = 0;
+        own = 0;
+        foreach (write_log[i]) begin
+          if (write_log[i].cycle <= enabled)
+            continue;
+          if (write_log[i].host != h) begin
+            others++;
+            continue;
+          end
+          if (others > bound)
+            fail($sformatf("%s: write %0d of host %0d waited for %0d writes of other hosts, bound %0d", name, own + 1,
+                           h, others, bound));
+          if (others > longest)
+            longest = others;
+          others = 0;
+          own++;
+          if (own == 8)
+            break;
+        end
+        $display("%s: host %0d sent %0d writes, longest wait %0d writes of other hosts", name, h, own, longest);
+      end
+    endfunction
+
+    static task automatic test_conflict_fairness();
+      int alone [5] = '{5, 6, 7, 11, 12};
+      watchdog_limit = 100000;
+      shared_window.size_log2 = 0;
+      host_enable = 8'h00;
+      power_up();
+
+      // host 4 starts with host 0
+      foreach (alone[i])
+        fairness_trial(8'h10, alone[i], 0, 3000);
+
+      // late joiners, both ports
+      for (int latency = 1; latency <= 12; latency++) begin
+        fairness_trial(8'h10, latency, 40 + 2 * (latency % 4), 3200);
+        fairness_trial(8'h02, latency, 40 + 2 * ((latency + 2) % 4), 3200);
+      end
+
+      // eight writers
+      fairness_trial(8'hFE, 5, 0, 6000);
+    endtask
+
     static task automatic clear_log();
       command(4);
       cycles(8);
@@ -2064,6 +2179,95 @@ package mhx_tests_pkg;
       expect_register(REG_STATUS, 32'h08, 32'h3F7F, "STATUS after an AXI reset");
     endtask
 
+    // reset values as configuration
+    static function automatic void reset_config();
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].priv = '{base: 40'(h << 16), size_log2: 8, index_base: h * 384};
+        host_config[h].mode = 0;
+        host_config[h].alternation = 1;
+        host_config[h].write_weight = 8;
+        host_config[h].shared_weight = 0;
+        host_config[h].stride = 1;
+        host_config[h].count = 0;
+        host_config[h].seed = 0;
+        host_config[h].priv_ops = '{read_opcode: 4'h1, write_opcode: 4'h1, snp_type: 3'd0, meta_field: 2'd0,
+                                    meta_value: 2'd0};
+        host_config[h].shared_ops = host_config[h].priv_ops;
+        host_config[h].ld_id = 4'd0;
+      end
+      shared_window = '{base: 40'h00_0008_0000, size_log2: 10, index_base: 'hC00};
+      key = 64'd0;
+      host_enable = 8'hFF;
+      timeout_cycles = 4096;
+      drain_cycles = 1024;
+    endfunction
+
+    static task automatic expect_reset_values();
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_register(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset");
+      expect_register(REG_COMMAND, 0, 32'hFFFF_FFFF, "COMMAND reset");
+      expect_register(REG_STATUS, 32'h08, 32'hFFFF_FFFF, "STATUS after power-up");
+      expect_register(REG_KEY_LO, 0, 32'hFFFF_FFFF, "KEY_LO reset");
+      expect_register(REG_KEY_HI, 0, 32'hFFFF_FFFF, "KEY_HI reset");
+      expect_register(REG_TIMEOUT, 32'h1000, 32'hFFFF_FFFF, "TIMEOUT reset");
+      expect_register(REG_DRAIN, 32'h400, 32'hFFFF_FFFF, "DRAIN reset");
+      expect_register(REG_HOST_ENABLE, 32'hFF, 32'hFFFF_FFFF, "HOST_ENABLE reset");
+      expect_register(REG_SHARED_BASE_LO, 32'h0008_0000, 32'hFFFF_FFFF, "SHARED_BASE_LO reset");
+      expect_register(REG_SHARED_BASE_HI, 0, 32'hFFFF_FFFF, "SHARED_BASE_HI reset");
+      expect_register(REG_SHARED_CFG, 32'h0C00_000A, 32'hFFFF_FFFF, "SHARED_CFG reset");
+      for (int h = 0; h < HOSTS; h++) begin
+        expect_register(host_register(h, HOST_PRIV_BASE_LO), 32'(h << 16), 32'hFFFF_FFFF, "PRIV_BASE_LO reset");
+        expect_register(host_register(h, HOST_PRIV_BASE_HI), 0, 32'hFFFF_FFFF, "PRIV_BASE_HI reset");
+        expect_register(host_register(h, HOST_PRIV_CFG), (32'(384 * h) << 16) + 8, 32'hFFFF_FFFF, "PRIV_CFG reset");
+        expect_register(host_register(h, HOST_STREAM), 32'h0810, 32'hFFFF_FFFF, "STREAM reset");
+        expect_register(host_register(h, HOST_COUNT), 0, 32'hFFFF_FFFF, "COUNT reset");
+        expect_register(host_register(h, HOST_SEED), 0, 32'hFFFF_FFFF, "SEED reset");
+        expect_register(host_register(h, HOST_PRIV_OPS), 32'h11, 32'hFFFF_FFFF, "PRIV_OPS reset");
+        expect_register(host_register(h, HOST_SHARED_OPS), 32'h11, 32'hFFFF_FFFF, "SHARED_OPS reset");
+        expect_register(host_register(h, HOST_STRIDE), 1, 32'hFFFF_FFFF, "STRIDE reset");
+      end
+    endtask
+
+    static task automatic test_shared_base_reset();
+      int wanted [HOSTS];
+      int first;
+      watchdog_limit = 20000;
+      reset_config();
+      power_up(0);
+      wait_until_ready();
+      expect_reset_values();
+
+      // host 4, default shared window
+      host_enable = 8'h10;
+      host_config[4].alternation = 1;
+      host_config[4].write_weight = 0;
+      host_config[4].shared_weight = 16;
+      host_config[4].count = 8;
+      key = 64'h6A09_E667_F3BC_C908;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      program_stream(4);
+      expect_register(host_register(4, HOST_STREAM), 32'h0010_0010, 32'hFFFF_FFFF, "host 4 STREAM");
+      initialize();
+      clear_observations();
+      set_run(1);
+      wanted = '{0, 0, 0, 0, 8, 0, 0, 0};
+      wait_hosts_done(wanted, 2000, "host 4 on the default shared window");
+
+      // first write at the base
+      first = -1;
+      foreach (write_log[i])
+        if (first < 0 && write_log[i].host == 4)
+          first = i;
+      if (first < 0)
+        fail("shared_base_reset: host 4 sent no write");
+      else if (write_log[first].line != 40'h00_0008_0000)
+        fail($sformatf("shared_base_reset: first shared write of host 4 to line %h, expected 0000080000",
+                       write_log[first].line));
+      stop_and_drain();
+      check_counters();
+      check_clean("shared_base_reset");
+    endtask
+
     static task automatic test_timeout_shared();
       int values [PORTS][COUNTERS];
       int dropped [PORTS];
@@ -2292,6 +2496,81 @@ package mhx_tests_pkg;
       check_clean("responses just inside the time-out");
     endtask
 
+    static task automatic test_init_quarantine();
+      logic [31:0] status;
+      int failures;
+      int wanted [HOSTS];
+      int values [PORTS][COUNTERS];
+      bit started;
+      longint start;
+      watchdog_limit = 20000;
+      timeout_cycles = 40;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 20;
+      host_enable = 8'h01;
+      host_config[0].mode = 2;
+      host_config[0].alternation = 0;
+      host_config[0].write_weight = 0;
+      host_config[0].count = 0;
+      power_up();
+
+      // port 0 never answers
+      drop_all[0] = 1;
+      set_run(1);
+      start = cycle;
+      do begin
+        cycles(64);
+        read_counter(0, FAILURES, failures);
+      end while (failures < TAGS && cycle - start < 3000);
+      expect_equal("init_quarantine: port 0 requests sent", headers[0][EV_READ] + headers[0][EV_WRITE], TAGS);
+      expect_equal("init_quarantine: port 0 FAILURES", failures, TAGS);
+      expect_equal("init_quarantine: port 0 tags quarantined", quarantined_tags[0], TAGS);
+      expect_log("init_quarantine", CODE_TIMEOUT, 0, 0, -1, {1'b1, 40'd0}, -1, -1, -1);
+
+      // run off, key, COMMAND.init
+      set_run(0);
+      drop_all[0] = 0;
+      cycles(32);
+      key = 64'hBB67_AE85_84CA_A73B;
+      write_key();
+      command(1);
+      take_into_use();
+      start = cycle;
+      started = 0;
+      do begin
+        read_status(status);
+        if (status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY])
+          started = 1;
+      end while ((!started || status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY] || status[ST_INIT_PENDING])
+                 && cycle - start < 3000);
+      if (!started || status[ST_INIT_PENDING] || status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY]) begin
+        fail($sformatf("init_quarantine: COMMAND.init not carried out %0d cycles after it was written, status %h",
+                       cycle - start, status));
+        return;
+      end
+      $display("init_quarantine: initialization done %0d cycles after COMMAND.init, status %h", cycle - start,
+               status);
+      if (status[ST_KEY_STALE])
+        fail($sformatf("init_quarantine: key stale after the initialization, status %h", status));
+
+      // host 4 on port 1
+      host_enable = 8'h10;
+      host_config[4].count = 16;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      program_stream(4);
+      clear_counters();
+      set_run(1);
+      wanted = '{0, 0, 0, 0, 16, 0, 0, 0};
+      wait_hosts_done(wanted, 2000, "init_quarantine host 4");
+      stop_and_drain();
+      check_counters();
+      check_failures(0, 0, "init_quarantine after the initialization");
+      read_counters(values);
+      expect_equal("init_quarantine: port 1 WR_DONE", values[1][WR_DONE], 8);
+      expect_equal("init_quarantine: port 0 requests after the initialization",
+                   headers[0][EV_READ] + headers[0][EV_WRITE], 0);
+    endtask
+
     static task automatic test_windows_key();
       logic [31:0] status;
       int seen;
@@ -2468,8 +2747,29 @@ package mhx_tests_pkg;
         "timeout_shared": test_timeout_shared();
         "windows_key": test_windows_key();
         "credit_skew": test_credit_skew();
+        "shared_base_reset": test_shared_base_reset();
+        "conflict_fairness": test_conflict_fairness();
+        "init_quarantine": test_init_quarantine();
         default: fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    // comma-separated test lists
+    // The sign-off takes at most twelve runs, so related tests share one. Each test after the first starts from the
+    // bench defaults, with its own watchdog.
+    static task automatic run_list(string names);
+      int from;
+      from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          if (from > 0) begin
+            clear_test_state();
+            default_config();
+            test_start = cycle;
+          end
+          run(names.substr(from, i - 1));
+          from = i + 1;
+        end
     endtask
 
   endclass
