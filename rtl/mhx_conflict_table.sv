@@ -78,26 +78,24 @@ module mhx_conflict_table
 
   assign same_line = (&lookup_valid) & (lookup_line[0] == lookup_line[1]);
 
-  // the entry that each lookup hits, its owner and claim
+  // the entry that each lookup hits, and a held entry that it claims
   logic [1:0][DEPTH-1:0] hit_entry;
+  logic [1:0][DEPTH-1:0] held_for;
   logic [1:0] hit_live;
-  logic [1:0] hit_held;
-  logic [1:0][2:0] hit_owner;
-  logic [1:0][2:0] hit_claim;
+  logic [1:0] take_held;
   logic [1:0][CT_ID_W-1:0] hit_id;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       hit_entry[p] = match[p] & valid;
+      for (int e = 0; e < DEPTH; e++) begin
+        held_for[p][e] = held[e] & (claim[e] == lookup_host[p]);
+      end
       hit_live[p] = |(hit_entry[p] & ~failed & ~held);
-      hit_held[p] = |(hit_entry[p] & held);
-      hit_owner[p] = '0;
-      hit_claim[p] = '0;
+      take_held[p] = lookup_valid[p] & !dead & (|(match[p] & held_for[p]));
       hit_id[p] = '0;
       for (int e = 0; e < DEPTH; e++) begin
         if (hit_entry[p][e]) begin
-          hit_owner[p] = hit_owner[p] | owner[e];
-          hit_claim[p] = hit_claim[p] | claim[e];
           hit_id[p] = hit_id[p] | CT_ID_W'(e);
         end
       end
@@ -107,24 +105,59 @@ module mhx_conflict_table
   // claims
   // A host that retries on a live entry claims its line when it comes sooner after the owner in host order than
   // the present claimant. Each release then hands the line on by at least one host, so a waiting write is
-  // accepted within seven releases, and at the first when two hosts contend.
+  // accepted within seven releases, and at the first when two hosts contend. The claim is decided in the cycle
+  // after the lookup, from registered copies, to keep it off the compare path.
+  logic [1:0] retried;
+  logic [1:0][DEPTH-1:0] retried_entry;
+  logic [1:0][2:0] retried_host;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retried <= '0;
+    end else begin
+      retried <= lookup_valid & {2{!dead}} & hit_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retried_entry <= hit_entry;
+    retried_host <= lookup_host;
+  end
+
+  logic [1:0] still_live;
+  logic [1:0][2:0] retried_owner;
+  logic [1:0][2:0] retried_claim;
   logic [1:0][2:0] distance;
   logic [1:0][2:0] claim_distance;
   logic [1:0] sooner;
   logic [1:0] claims;
-  logic [1:0] take_held;
+  logic same_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      still_live[p] = |(retried_entry[p] & valid & ~failed & ~held);
+      retried_owner[p] = '0;
+      retried_claim[p] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (retried_entry[p][e]) begin
+          retried_owner[p] = retried_owner[p] | owner[e];
+          retried_claim[p] = retried_claim[p] | claim[e];
+        end
+      end
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_claim
-    assign distance[p] = lookup_host[p] - hit_owner[p];
-    assign claim_distance[p] = hit_claim[p] - hit_owner[p];
-    assign sooner[p] = lookup_valid[p] & !dead & hit_live[p] & (distance[p] != 3'd0)
+    assign distance[p] = retried_host[p] - retried_owner[p];
+    assign claim_distance[p] = retried_claim[p] - retried_owner[p];
+    assign sooner[p] = retried[p] & still_live[p] & (distance[p] != 3'd0)
                        & ((claim_distance[p] == 3'd0) | (distance[p] < claim_distance[p]));
-    assign take_held[p] = lookup_valid[p] & !dead & hit_held[p] & (hit_claim[p] == lookup_host[p]);
   end
 
   // both ports may claim one entry in a cycle, and the one sooner after the owner keeps it
-  assign claims[0] = sooner[0] & !(same_line & sooner[1] & (distance[1] < distance[0]));
-  assign claims[1] = sooner[1] & !(same_line & claims[0]);
+  assign same_entry = (retried_entry[0] & retried_entry[1]) != '0;
+  assign claims[0] = sooner[0] & !(same_entry & sooner[1] & (distance[1] < distance[0]));
+  assign claims[1] = sooner[1] & !(same_entry & claims[0]);
 
   // tie between two lookups of one free line
   logic [1:0] lose;
@@ -234,14 +267,14 @@ module mhx_conflict_table
   assign insert_first = write_first & {DEPTH{accept[0] & !take_held[0]}};
   assign insert_second = write_second & {DEPTH{accept[1] & !take_held[1]}};
   assign insert = insert_first | insert_second;
-  assign retake_first = hit_entry[0] & {DEPTH{take_held[0]}};
-  assign retake_second = hit_entry[1] & {DEPTH{take_held[1]}};
+  assign retake_first = match[0] & held_for[0] & {DEPTH{take_held[0]}};
+  assign retake_second = match[1] & held_for[1] & {DEPTH{take_held[1]}};
   assign failed_next = valid & ~release_hit & (failed | fail_hit);
 
   // a released line stays held for its claimant, unless the write in flight had timed out
   for (genvar e = 0; e < DEPTH; e++) begin : g_hold
     assign claimed[e] = claim[e] != owner[e];
-    assign claiming[e] = (claims[0] & hit_entry[0][e]) | (claims[1] & hit_entry[1][e]);
+    assign claiming[e] = (claims[0] & retried_entry[0][e]) | (claims[1] & retried_entry[1][e]);
     assign hold[e] = release_hit[e] & (claimed[e] | claiming[e]) & !failed[e] & !fail_hit[e];
     assign give_up[e] = held[e] & !host_run[claim[e]] & !retake_first[e] & !retake_second[e];
     assign discard[e] = valid[e] & !failed[e] & !held[e] & drop[owner[e][2]];
@@ -285,10 +318,10 @@ module mhx_conflict_table
         claim[e] <= lookup_host[1];
       end else if (fail_hit[e]) begin
         claim[e] <= owner[e];
-      end else if (claims[0] & hit_entry[0][e]) begin
-        claim[e] <= lookup_host[0];
-      end else if (claims[1] & hit_entry[1][e]) begin
-        claim[e] <= lookup_host[1];
+      end else if (claims[0] & retried_entry[0][e]) begin
+        claim[e] <= retried_host[0];
+      end else if (claims[1] & retried_entry[1][e]) begin
+        claim[e] <= retried_host[1];
       end
     end
   end
