@@ -485,13 +485,14 @@ both ports presented such writes, their lines were equal or only one entry was f
 
 A host whose write retries on a live entry claims the entry unless it owns it. Of several waiting hosts the claim
 goes to the one that comes first after the owner in host order (0 to 7, then 0), and a host nearer the owner takes
-the claim over. When the write in flight completes, a claimed entry is not freed but held: it keeps its line, every
+the claim over. The claim is decided in the cycle after the retry, so a retry in the cycle of the release claims
+nothing. When the write in flight completes, a claimed entry is not freed but held: it keeps its line, every
 other write to the line retries, and the claimant's next write to the line is accepted into it and becomes its new
 owner. A held entry is freed if the claimant's run condition falls. Each release thus hands the line on to a host
 that comes before every other waiting host after the previous owner, so a write that waits on a line is accepted
 within seven of its releases, and at the first when no third host writes the line. This holds between hosts of
 either port, provided the waiting host keeps its run condition. An entry that was never claimed is freed at the
-release as before, and the first lookup after it wins.
+release, and the first lookup after it wins.
 
 The result is registered and reaches the host in P2, two cycles after the pick. A RETRY returns the request to its
 host, which presents the same request again later, while the arbiter moves on. ACCEPT and SKIP advance the host's
