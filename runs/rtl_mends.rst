@@ -10,14 +10,15 @@ tests share bench runs with older ones, since sign-off allows twelve: ``+test=re
 so it reset to 0 and the default shared window (lines 0 to 1,023) covered host 0's default private window. The
 other reset values of the register map agree with the interface document's tables.
 
-Shared-line fairness (commits 3277d9b and 491cf62). The tie between the ports passed in every cycle in which both
+Shared-line fairness (commits 3277d9b, 491cf62 and 01dfa0a). The tie between the ports passed in every cycle in which both
 looked up one line, also while both only retried on a live entry, and a waiting write had no claim on the line at
 its release. A fixed device latency then locked one host's retry rhythm to its own acceptances, and the other host
 never got in. Now a waiting host claims the entry, a released claimed entry is held for the claimant, and the tie
 passes only when it decided an acceptance (specification, Conflict table). The first version of the mend freed a
 held entry in the cycle its claimant's write was accepted into it when the claimant's run fell in that cycle; the
 completion of that write then named a free entry, and the table's assertion stopped the bench. Commit 491cf62
-mends that.
+mends that. Commit 01dfa0a decides the claim a cycle after the retry, from registered copies, because the first
+placement of run ``release5`` started at -86.5 ps with the claim registers behind the 40-bit compare.
 
 Initialization with a fully quarantined port (commit 3277d9b). The run control starts ``COMMAND.init`` only when
 both issue arbiters are idle, and an arbiter stayed busy while requests waited in its lane buffers for a tag. Once
@@ -30,7 +31,7 @@ from the golden image, and the initialization drops them and frees their conflic
 
    * - Test
      - RTL of 3c30dd3
-     - RTL of 491cf62 (bench at b0e9ce7)
+     - RTL of 01dfa0a
    * - ``shared_base_reset``
      - ``SHARED_BASE_LO reset at 024: read 00000000, expected 00080000``; host 4's first shared write to line
        0x0000000000
@@ -38,15 +39,15 @@ from the golden image, and the initialization drops them and frees their conflic
    * - ``conflict_fairness``
      - 24 errors: host 4 had 0 of 8 writes after 3,001 cycles at latency 5 while host 0 wrote 100; host 1 had 0
        of 8 after 3,201 cycles at latency 4; with all eight hosts, host 7 waited for 64 writes of others
-     - pass: every two-host trial at most one write of the other host per wait, 393 to 577 cycles for host B's
-       8 writes; eight hosts at most 7
+     - pass: in every two-host trial at most one write of the other host per wait, 393 to 577 cycles for host B's
+       8 writes; with eight hosts at most 7 (1,857 cycles)
    * - ``init_quarantine``
      - ``COMMAND.init not carried out 3000 cycles after it was written, status 00000060``
      - pass: initialization done 198 cycles after ``COMMAND.init``
 
 The mend of 3277d9b alone stopped ``conflict_fairness`` in its second trial (latency 6) on the completion
-assertion, which is how the fault mended by 491cf62 was found. With both, the full bench passed 15 of 15 items
-and coverage 3 of 3. The mutation check failed at that point: 25 of 30 drawn mutants caught (83.3%, at least 85%
+assertion, which is how the fault mended by 491cf62 was found. At 491cf62 the full bench passed 15 of 15 items and
+coverage 3 of 3, and at 01dfa0a the bench passed again. The mutation check failed at 491cf62: 25 of 30 drawn mutants caught (83.3%, at least 85%
 required). Two of the survivors lie in the new claim logic (the owner's port bit as read at a lookup, and the
 claimed compare of entry 1), one in control logic (the quarantine condition of the stranded requests), and three
 are the survivors known before. The tests that catch the new ones are recorded below.
