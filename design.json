@@ -58,13 +58,13 @@
       "+test=workload",
       "+test=strides",
       "+test=latency120",
-      "+test=conflict,conflict_fairness",
+      "+test=conflict,conflict_fairness,conflict_finished_owner",
       "+test=faults",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=commands",
       "+test=regs,shared_base_reset",
-      "+test=timeout_shared,init_quarantine",
+      "+test=timeout_shared,init_quarantine,init_held_credits",
       "+test=windows_key",
       "+test=credit_skew"
     ]

@@ -1279,15 +1279,15 @@ package mhx_tests_pkg;
     endtask
 
     // contenders for one shared line
-    // Host 0 writes the line without end and each joining host 8 times. The joining hosts are enabled with the run,
-    // or about `delay` cycles after it, and each must have its writes completed within `limit` cycles of that.
-    static task automatic fairness_trial(logic [7:0] joining, int latency, int delay, int limit);
+    // One host writes the line without end and each joining host 8 times. The joining hosts are enabled with the
+    // run, or about `delay` cycles after it, and each must have its writes completed within `limit` cycles of that.
+    static task automatic fairness_trial(logic [7:0] joining, int latency, int delay, int limit, int unlimited = 0);
       string name;
       longint enabled;
       longint took;
       int done;
       logic [7:0] writers;
-      writers = joining | 8'h01;
+      writers = joining | 8'(1 << unlimited);
       name = $sformatf("conflict_fairness hosts %b latency %0d", writers, latency);
       for (int p = 0; p < PORTS; p++)
         write_latency[p] = latency;
@@ -1297,10 +1297,10 @@ package mhx_tests_pkg;
           host_config[h].alternation = 0;
           host_config[h].write_weight = 16;
           host_config[h].shared_weight = 16;
-          host_config[h].count = h == 0 ? 0 : 8;
+          host_config[h].count = h == unlimited ? 0 : 8;
           program_stream(h);
         end
-      host_enable = delay == 0 ? writers : 8'h01;
+      host_enable = delay == 0 ? writers : 8'(1 << unlimited);
       register_write(REG_HOST_ENABLE, {24'd0, host_enable});
       initialize();
       clear_counters();
@@ -1313,24 +1313,24 @@ package mhx_tests_pkg;
           @(tick);
         host_enable = writers;
         register_write(REG_HOST_ENABLE, {24'd0, host_enable});
-        name = $sformatf("%s enabled %0d cycles after host 0", name, axi_write_address_cycle - enabled);
+        name = $sformatf("%s enabled %0d cycles after host %0d", name, axi_write_address_cycle - enabled, unlimited);
         enabled = axi_write_address_cycle;
       end
 
       do begin
         cycles(4);
         done = 0;
-        for (int h = 1; h < HOSTS; h++)
+        for (int h = 0; h < HOSTS; h++)
           if (joining[h] && host_completions[h] >= 8)
             done++;
       end while (done < $countones(joining) && cycle - enabled < limit);
       took = cycle - enabled;
       set_run(0);
-      for (int h = 1; h < HOSTS; h++)
+      for (int h = 0; h < HOSTS; h++)
         if (joining[h] && host_completions[h] < 8)
-          fail($sformatf("%s: host %0d has %0d of 8 writes completed after %0d cycles, host 0 wrote %0d", name, h,
-                         host_completions[h], took, header_host[0]));
-      $display("%s: %0d cycles, host 0 wrote the line %0d times", name, took, header_host[0]);
+          fail($sformatf("%s: host %0d has %0d of 8 writes completed after %0d cycles, host %0d wrote %0d", name, h,
+                         host_completions[h], took, unlimited, header_host[unlimited]));
+      $display("%s: %0d cycles, host %0d wrote the line %0d times", name, took, unlimited, header_host[unlimited]);
       wait_idle();
       check_counters();
       check_clean(name);
@@ -1341,7 +1341,7 @@ package mhx_tests_pkg;
     // Writes of one line leave in the order they were accepted, so a wait spans the host's previous header to its
     // next. The first wait counts from the enable and may take in the write then in flight.
     static function automatic void check_waits(logic [7:0] joining, longint enabled, int bound, string name);
-      for (int h = 1; h < HOSTS; h++) begin
+      for (int h = 0; h < HOSTS; h++) begin
         int others;
         int longest;
         int own;
@@ -1373,7 +1373,7 @@ package mhx_tests_pkg;
 
     static task automatic test_conflict_fairness();
       int alone [5] = '{5, 6, 7, 11, 12};
-      watchdog_limit = 100000;
+      watchdog_limit = 200000;
       shared_window.size_log2 = 0;
       host_enable = 8'h00;
       power_up();
@@ -1390,6 +1390,111 @@ package mhx_tests_pkg;
 
       // eight writers
       fairness_trial(8'hFE, 5, 0, 6000);
+
+      // roles swapped across the ports
+      for (int latency = 1; latency <= 12; latency++)
+        for (int delay = 40; delay <= 46; delay += 2)
+          fairness_trial(8'h01, latency, delay, 3200, 4);
+
+      // roles swapped on port 1
+      for (int latency = 1; latency <= 12; latency++)
+        fairness_trial(8'h10, latency, 40 + 2 * ((latency + 1) % 4), 3200, 5);
+
+      // port 1 inserting into entry 11
+      fail_high_entries(4);
+      for (int latency = 1; latency <= 12; latency++)
+        for (int delay = 40; delay <= 46; delay += 2)
+          fairness_trial(8'h01, latency, delay, 3200, 4);
+    endtask
+
+    // Shared writes of host 5 to other lines time out, and their entries stay valid and failed until a core reset.
+    // Port 1 takes the highest free entry, so its next inserts land below them.
+    static task automatic fail_high_entries(int count);
+      window_t window;
+      longint start;
+      int failures;
+      window = shared_window;
+      shared_window = '{base: window.base + 40'h10_0000, size_log2: 4, index_base: window.index_base};
+      host_config[5].mode = 0;
+      host_config[5].alternation = 0;
+      host_config[5].write_weight = 16;
+      host_config[5].shared_weight = 16;
+      host_config[5].count = count;
+      program_stream(5);
+      timeout_cycles = 64;
+      program_all();
+      host_enable = 8'h20;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      initialize();
+      clear_counters();
+      repeat (count)
+        arm(1, FAULT_DROP, 1, 1, 5);
+      set_run(1);
+      start = cycle;
+      do begin
+        cycles(32);
+        read_counter(1, FAILURES, failures);
+      end while (failures < count && cycle - start < 2000);
+      set_run(0);
+      wait_idle();
+      check_failures(0, count, "shared writes of host 5 timed out");
+      expect_equal("shared writes of host 5 sent", header_host[5], count);
+      shared_window = window;
+      timeout_cycles = 4096;
+      program_all();
+      clear_log();
+    endtask
+
+    // Host 1 writes lines A and B of a two-line window twice each, and B goes into entry 1 while A is in flight in
+    // entry 0. Host 1 keeps its run after its count, so a line held for it at a release would never be freed.
+    static task automatic test_conflict_finished_owner();
+      int wanted [HOSTS];
+      longint enabled;
+      logic [39:0] line;
+      watchdog_limit = 20000;
+      shared_window.size_log2 = 1;
+      for (int h = 0; h < HOSTS; h++) begin
+        host_config[h].mode = 0;
+        host_config[h].alternation = 0;
+        host_config[h].write_weight = 16;
+        host_config[h].shared_weight = 16;
+      end
+      host_config[1].count = 4;
+      host_config[4].count = 8;
+      host_enable = 8'h02;
+      power_up();
+      for (int p = 0; p < PORTS; p++)
+        write_latency[p] = 30;
+
+      set_run(1);
+      wanted = '{0, 4, 0, 0, 0, 0, 0, 0};
+      wait_hosts_done(wanted, 1000, "conflict_finished_owner host 1");
+      enabled = cycle;
+      while (host_completions[1] < 4 && cycle - enabled < 1000)
+        cycles(4);
+      cycles(40);
+
+      // host 4 joins while host 1 stays enabled
+      host_enable = 8'h12;
+      register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+      enabled = axi_write_address_cycle;
+      while (host_completions[4] < 8 && cycle - enabled < 2000)
+        cycles(4);
+      if (host_completions[4] < 8)
+        fail($sformatf("conflict_finished_owner: host 4 has %0d of 8 writes completed after %0d cycles",
+                       host_completions[4], cycle - enabled));
+      else
+        $display("conflict_finished_owner: host 4 finished its 8 writes in %0d cycles", cycle - enabled);
+      set_run(0);
+      wait_idle();
+      check_counters();
+      check_clean("conflict_finished_owner");
+      for (int i = 0; i < 2; i++) begin
+        line = shared_window.base + 40'(i);
+        if (!write_lines.exists(line) || write_lines[line] != 6)
+          fail($sformatf("conflict_finished_owner: shared line %h written %0d times, expected 6", line,
+                         write_lines.exists(line) ? write_lines[line] : 0));
+      end
     endtask
 
     static task automatic clear_log();
@@ -2571,6 +2676,86 @@ package mhx_tests_pkg;
                    headers[0][EV_READ] + headers[0][EV_WRITE], 0);
     endtask
 
+    // The device holds back M2S credits of one port, header credits on port 1 and beat credits on port 0, so that
+    // requests of its host wait in the issue pipeline with tags free. COMMAND.init must stay pending until they have
+    // left and completed.
+    static task automatic test_init_held_credits();
+      logic [31:0] status;
+      longint start;
+      bit started;
+      int sent;
+      int waited;
+      string name;
+      watchdog_limit = 20000;
+      for (int p = 0; p < PORTS; p++)
+        round_trip[p] = 40;
+      power_up();
+      for (int port = PORTS - 1; port >= 0; port--) begin
+        name = $sformatf("init_held_credits port %0d", port);
+        host_enable = 8'(1 << (4 * port));
+        register_write(REG_HOST_ENABLE, {24'd0, host_enable});
+        clear_counters();
+        set_run(1);
+        cycles(200);
+
+        // credits run out, then the run stops
+        if (port == 1)
+          starve_headers[port] = 1;
+        else
+          starve_beats[port] = 1;
+        start = cycle;
+        while ((port == 1 ? block_header_credits[port] != 0 : block_beat_credits[port] >= 2) && cycle - start < 1000)
+          cycles(1);
+        cycles(100);
+        set_run(0);
+        start = cycle;
+        while ((outstanding[port] != 0 || pending_responses[port] != 0) && cycle - start < 1000)
+          cycles(4);
+        cycles(40);
+        sent = headers[port][EV_WRITE] + headers[port][EV_READ];
+
+        // held pending
+        write_key();
+        command(1);
+        start = cycle;
+        do begin
+          read_status(status);
+          if (!status[ST_INIT_PENDING] || status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY]) begin
+            fail($sformatf("%s: initialization started %0d cycles after COMMAND.init, with requests waiting, status %h",
+                           name, cycle - start, status));
+            break;
+          end
+        end while (cycle - start < 500);
+        waited = headers[port][EV_WRITE] + headers[port][EV_READ] - sent;
+        if (waited != 0)
+          fail($sformatf("%s: %0d requests sent with the credits held", name, waited));
+
+        // credits returned
+        starve_headers[port] = 0;
+        starve_beats[port] = 0;
+        start = cycle;
+        do begin
+          read_status(status);
+          started = !status[ST_INIT_PENDING] || status[ST_INIT_BUSY] || status[ST_DRAIN_BUSY];
+        end while (!started && cycle - start < 2000);
+        waited = headers[port][EV_WRITE] + headers[port][EV_READ] - sent;
+        $display("%s: %0d requests left after the credits came back, initialization seen %0d cycles later", name,
+                 waited, cycle - last_header_cycle[port]);
+        if (!started)
+          fail($sformatf("%s: COMMAND.init not carried out %0d cycles after the credits came back, status %h", name,
+                         cycle - start, status));
+        if (waited == 0)
+          fail($sformatf("%s: no request waited for the credits", name));
+        if (outstanding[port] != 0 || pending_responses[port] != 0)
+          fail($sformatf("%s: initialization started with %0d requests outstanding", name, outstanding[port]));
+        take_into_use();
+        wait_until_ready();
+        wait_idle();
+        check_counters();
+        check_clean(name);
+      end
+    endtask
+
     static task automatic test_windows_key();
       logic [31:0] status;
       int seen;
@@ -2750,6 +2935,8 @@ package mhx_tests_pkg;
         "shared_base_reset": test_shared_base_reset();
         "conflict_fairness": test_conflict_fairness();
         "init_quarantine": test_init_quarantine();
+        "conflict_finished_owner": test_conflict_finished_owner();
+        "init_held_credits": test_init_held_credits();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
