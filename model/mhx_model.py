@@ -210,6 +210,11 @@ class Tracker:
         self.release(tag)
         self.quarantined.add(tag)
 
+    @property
+    def spent(self):
+        """Every tag quarantined: only a core reset gives one back."""
+        return len(self.quarantined) == 1 << TAG_BITS
+
 
 def screen(tracker, header):
     """(accepted, code). A response with code 6 or 7 is dropped and its tag stays as it was."""
@@ -228,61 +233,133 @@ def screen(tracker, header):
 
 # conflict table
 
+HOSTS = 1 << HOST_BITS
+
+
+def host_port(host):
+    return host >> 2
+
+
 class ConflictTable:
+    """Shared-line entries with owner and claim. The claim equals the owner while no other host waits."""
+
     def __init__(self, depth=32):
         self.depth = depth
         self.entries = [None] * depth
         self.failed = [False] * depth
+        self.held = [False] * depth
+        self.owner = [0] * depth
+        self.claim = [0] * depth
         self.tie_port = 0
 
     @property
     def dead(self):
         return all(self.failed)
 
-    def _live(self, line):
-        return any(e == line and not f for e, f in zip(self.entries, self.failed))
+    def find(self, line):
+        for i, e in enumerate(self.entries):
+            if e == line:
+                return i
+        return None
 
-    def _failed(self, line):
-        return any(e == line and f for e, f in zip(self.entries, self.failed))
+    def live(self, entry):
+        return entry is not None and not self.failed[entry] and not self.held[entry]
 
-    def decide(self, lines):
-        """One P1 cycle. lines[p] is port p's shared-write line or None. Returns [(result, entry, full)]."""
-        results = [None, None]
+    def _claim(self, entry, host):
+        distance = (host - self.owner[entry]) % HOSTS
+        claim_distance = (self.claim[entry] - self.owner[entry]) % HOSTS
+        if distance != 0 and (claim_distance == 0 or distance < claim_distance):
+            self.claim[entry] = host
+
+    def _take(self, entry, line, host):
+        self.entries[entry] = line
+        self.failed[entry] = False
+        self.held[entry] = False
+        self.owner[entry] = host
+        self.claim[entry] = host
+
+    def decide(self, lines, hosts=(0, 4)):
+        """One P1 cycle. lines[p] is port p's shared-write line or None, hosts[p] its host.
+
+        Returns [(result, entry, full)] per port.
+        """
+        present = [line is not None for line in lines]
+        found = [self.find(line) if line is not None else None for line in lines]
+        same_line = all(present) and lines[0] == lines[1]
         free = [i for i, e in enumerate(self.entries) if e is None]
-        wants = []
+        single = len(free) == 1
+        results = [None, None]
+        need = []
         for p in (0, 1):
-            line = lines[p]
-            if line is None:
+            if not present[p]:
                 continue
-            if self.dead or self._failed(line):
+            e = found[p]
+            if self.dead or (e is not None and self.failed[e]):
                 results[p] = (SKIP, None, False)
-            elif self._live(line):
+            elif e is not None and self.held[e] and self.claim[e] == hosts[p]:
+                results[p] = (ACCEPT, e, False)
+            elif e is not None:
                 results[p] = (RETRY, None, False)
-            elif not free:
-                results[p] = (RETRY, None, True)
+            elif same_line and p != self.tie_port:
+                results[p] = (RETRY, None, False)
             else:
-                wants.append(p)
+                need.append(p)
 
-        # same line, or one free entry left for two lines: the tie port wins and the tie port alternates
-        if len(wants) == 2 and (lines[0] == lines[1] or len(free) == 1):
+        # the last free entry goes to the tie port, among the ports that need one
+        if len(need) == 2 and single:
             loser = 1 - self.tie_port
-            results[loser] = (RETRY, None, lines[0] != lines[1])
-            wants.remove(loser)
-            self.tie_port = loser
+            results[loser] = (RETRY, None, True)
+            need.remove(loser)
 
-        for p in wants:
-            entry = free.pop(0) if p == 0 else free.pop()
-            self.entries[entry] = lines[p]
-            results[p] = (ACCEPT, entry, False)
+        accepted = False
+        for p in need:
+            if free:
+                results[p] = (ACCEPT, free.pop(0) if p == 0 else free.pop(), False)
+                accepted = True
+            else:
+                results[p] = (RETRY, None, True)
+
+        # the tie passes only when it decided which port took an entry
+        contest = all(present) and not self.dead and found == [None, None] and (same_line or single)
+        if contest and accepted:
+            self.tie_port = 1 - self.tie_port
+
+        # claims are made against the owner before this cycle's acceptances
+        for p in (0, 1):
+            if present[p] and not self.dead and self.live(found[p]):
+                self._claim(found[p], hosts[p])
+
+        for p in (0, 1):
+            if results[p] is not None and results[p][0] == ACCEPT:
+                self._take(results[p][1], lines[p], hosts[p])
         return results
 
     def release(self, entry):
-        assert self.entries[entry] is not None and not self.failed[entry]
-        self.entries[entry] = None
+        """Completion of the write in flight: the entry is held for its claimant or freed."""
+        assert self.entries[entry] is not None and not self.failed[entry] and not self.held[entry]
+        if self.claim[entry] != self.owner[entry]:
+            self.held[entry] = True
+        else:
+            self.entries[entry] = None
 
     def fail(self, entry):
-        assert self.entries[entry] is not None
+        assert self.entries[entry] is not None and not self.held[entry]
         self.failed[entry] = True
+        self.claim[entry] = self.owner[entry]
+
+    def stop(self, host):
+        """The run condition of host falls: lines held for it are given up."""
+        for e in range(self.depth):
+            if self.held[e] and self.claim[e] == host:
+                self.entries[e] = None
+                self.held[e] = False
+
+    def drop(self, port):
+        """Initialization of a port whose tags are all quarantined: its stranded writes give up their entries."""
+        for e in range(self.depth):
+            if self.entries[e] is not None and not self.failed[e] and not self.held[e] \
+                    and host_port(self.owner[e]) == port:
+                self.entries[e] = None
 
 
 def main():

@@ -1,3 +1,4 @@
+import random
 import unittest
 
 import mhx_model as m
@@ -179,6 +180,78 @@ class ScreenTest(unittest.TestCase):
         self.assertEqual(header >> 89, 0x7F)
 
 
+class FirstComer(m.ConflictTable):
+    """The rule before claims: a released entry is freed and the first lookup after it wins."""
+
+    def _claim(self, entry, host):
+        pass
+
+
+def look(table, line, group):
+    """Shared writes of up to two hosts, of different ports, in one P1 cycle."""
+    lines = [None, None]
+    hosts = [0, 4]
+    for h in group:
+        lines[m.host_port(h)] = line
+        hosts[m.host_port(h)] = h
+    results = table.decide(lines, hosts=tuple(hosts))
+    return {h: results[m.host_port(h)] for h in group}
+
+
+def pairs(hosts, rng):
+    """Groups of lookups for one stretch of cycles, with hosts of the two ports paired at random."""
+    order = list(hosts)
+    rng.shuffle(order)
+    groups = []
+    while order:
+        h = order.pop()
+        mate = next((g for g in order if m.host_port(g) != m.host_port(h)), None)
+        if mate is not None and rng.random() < 0.5:
+            order.remove(mate)
+            groups.append((h, mate))
+        else:
+            groups.append((h,))
+    return groups
+
+
+def contend(table, hosts, releases, rng, line=0x80):
+    """Hosts write one line again and again, and each waiting host retries at least once while the line is live.
+
+    Returns the releases that each accepted write waited from its first retry. The release of the host's own
+    write does not count, since a write that retries behind its own host's write claims nothing.
+    """
+    waited = []
+    waiting = {}
+    owner = hosts[0]
+    entry = look(table, line, (owner,))[owner][1]
+    for _ in range(releases):
+        # a host with no write to the line starts one now and then, the owner included
+        joining = [h for h in hosts if h not in waiting and rng.random() < 0.5]
+        retrying = list(waiting) + joining + rng.sample(hosts, 2)
+        for group in pairs(retrying, rng):
+            for h, result in look(table, line, group).items():
+                assert result[0] == m.RETRY, (h, result)
+                waiting.setdefault(h, 0)
+        table.release(entry)
+        for h in waiting:
+            if h != owner:
+                waiting[h] += 1
+        taken = None
+        while taken is None:
+            for group in pairs(rng.sample(hosts, rng.randint(1, len(hosts))), rng):
+                for h, result in look(table, line, group).items():
+                    if result[0] == m.ACCEPT:
+                        assert taken is None
+                        taken, entry = h, result[1]
+                    else:
+                        waiting.setdefault(h, 0)
+                if taken is not None:
+                    break
+        waited.append(waiting.pop(taken, 0))
+        owner = taken
+    return waited
+
+
 class ConflictTableTest(unittest.TestCase):
     def test_same_cycle_tie_alternates(self):
         ct = m.ConflictTable(depth=4)
@@ -208,6 +281,24 @@ class ConflictTableTest(unittest.TestCase):
         self.assertEqual(ct.decide([0x20, 0x30]), [(m.ACCEPT, 1, False), (m.RETRY, None, True)])
         self.assertEqual(ct.tie_port, 1)
 
+    def test_last_free_entry_only_among_ports_that_need_one(self):
+        ct = m.ConflictTable(depth=2)
+        ct.decide([0x10, None])
+        self.assertEqual(ct.decide([0x10, 0x20], hosts=(1, 4)), [(m.RETRY, None, False), (m.ACCEPT, 1, False)])
+        self.assertEqual(ct.tie_port, 0)
+
+    def test_tie_passes_only_when_it_decided_an_entry(self):
+        ct = m.ConflictTable(depth=2)
+        ct.decide([0x10, None])
+        ct.decide([0x10, 0x10], hosts=(1, 4))
+        self.assertEqual(ct.tie_port, 0)
+        ct.decide([None, 0x20])
+        self.assertEqual(ct.decide([0x30, 0x30]), [(m.RETRY, None, True), (m.RETRY, None, False)])
+        self.assertEqual(ct.tie_port, 0)
+        ct = m.ConflictTable(depth=4)
+        ct.decide([0x10, 0x20])
+        self.assertEqual(ct.tie_port, 0)
+
     def test_failed_entry_skips_and_dead_table(self):
         ct = m.ConflictTable(depth=2)
         a = ct.decide([0x10, None])[0][1]
@@ -217,6 +308,131 @@ class ConflictTableTest(unittest.TestCase):
         ct.fail(b)
         self.assertTrue(ct.dead)
         self.assertEqual(ct.decide([0x30, 0x40]), [(m.SKIP, None, False), (m.SKIP, None, False)])
+
+
+class ClaimTest(unittest.TestCase):
+    def hammer(self, ct, releases=20):
+        """Host 0 writes one line back to back and comes first after every release, host 5 waits."""
+        entry = look(ct, 0x40, (0,))[0][1]
+        for release in range(1, releases + 1):
+            self.assertEqual(look(ct, 0x40, (5,))[5][0], m.RETRY)
+            ct.release(entry)
+            own = look(ct, 0x40, (0,))[0]
+            if look(ct, 0x40, (5,))[5][0] == m.ACCEPT:
+                self.assertEqual(own[0], m.RETRY)
+                return release
+            entry = own[1]
+        return None
+
+    def test_first_comer_starves_and_claim_hands_over(self):
+        self.assertIsNone(self.hammer(FirstComer(depth=4)))
+        self.assertEqual(self.hammer(m.ConflictTable(depth=4)), 1)
+
+    def test_nearest_after_owner_takes_the_claim(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (2,))[2][1]
+        for h, claimant in ((7, 7), (5, 5), (1, 5), (3, 3), (6, 3), (2, 3)):
+            self.assertEqual(look(ct, 0x40, (h,))[h][0], m.RETRY)
+            self.assertEqual(ct.claim[entry], claimant)
+        ct.release(entry)
+        self.assertTrue(ct.held[entry])
+        self.assertEqual(look(ct, 0x40, (5, 2)), {5: (m.RETRY, None, False), 2: (m.RETRY, None, False)})
+        self.assertEqual(look(ct, 0x40, (3,))[3], (m.ACCEPT, entry, False))
+        self.assertEqual((ct.owner[entry], ct.claim[entry], ct.held[entry]), (3, 3, False))
+
+    def test_same_cycle_claims_keep_the_nearer(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (2,))[2][1]
+        look(ct, 0x40, (3, 5))
+        self.assertEqual(ct.claim[entry], 3)
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (2,))[2][1]
+        look(ct, 0x40, (1, 4))
+        self.assertEqual(ct.claim[entry], 4)
+
+    def test_owner_does_not_claim_and_unclaimed_entry_is_freed(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (6,))[6][1]
+        self.assertEqual(look(ct, 0x40, (6,))[6][0], m.RETRY)
+        ct.release(entry)
+        self.assertIsNone(ct.find(0x40))
+
+    def test_time_out_drops_the_claim(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (0,))[0][1]
+        look(ct, 0x40, (4,))
+        ct.fail(entry)
+        self.assertEqual(ct.claim[entry], ct.owner[entry])
+        self.assertEqual(look(ct, 0x40, (4,))[4][0], m.SKIP)
+
+    def test_stopped_claimant_gives_the_line_up(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (0,))[0][1]
+        look(ct, 0x40, (4,))
+        ct.release(entry)
+        self.assertEqual(look(ct, 0x40, (5,))[5][0], m.RETRY)
+        ct.stop(4)
+        self.assertIsNone(ct.find(0x40))
+        self.assertEqual(look(ct, 0x40, (5,))[5][0], m.ACCEPT)
+
+    def test_seven_releases_at_worst(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (1,))[1][1]
+        owners = []
+        while not owners or owners[-1] != 0:
+            for h in (0, 2, 3, 4, 5, 6, 7, 1):
+                if h != ct.owner[entry]:
+                    look(ct, 0x40, (h,))
+            ct.release(entry)
+            owners.append(ct.claim[entry])
+            entry = look(ct, 0x40, (owners[-1],))[owners[-1]][1]
+        self.assertEqual(owners, [2, 3, 4, 5, 6, 7, 0])
+
+    def test_own_line_waits_one_release_more(self):
+        ct = m.ConflictTable(depth=4)
+        entry = look(ct, 0x40, (1,))[1][1]
+        owners = []
+        while not owners or owners[-1] != 1:
+            for h in range(m.HOSTS):
+                look(ct, 0x40, (h,))
+            ct.release(entry)
+            owners.append(ct.claim[entry])
+            entry = look(ct, 0x40, (owners[-1],))[owners[-1]][1]
+        self.assertEqual(owners, [2, 3, 4, 5, 6, 7, 0, 1])
+
+    def test_wait_bound_under_random_contention(self):
+        rng = random.Random(21)
+        everyone = list(range(m.HOSTS))
+        self.assertLessEqual(max(contend(m.ConflictTable(depth=4), everyone, 3000, rng)), 7)
+        self.assertEqual(max(contend(m.ConflictTable(depth=4), [1, 6], 500, rng)), 1)
+        self.assertEqual(max(contend(m.ConflictTable(depth=4), [2, 3], 500, rng)), 1)
+        self.assertGreater(max(contend(FirstComer(depth=4), everyone, 3000, rng)), 7)
+
+
+class InitializationTest(unittest.TestCase):
+    def test_spent_port(self):
+        tracker = m.Tracker()
+        for tag in range(1 << m.TAG_BITS):
+            tracker.allocate(tag, m.Tag(read=False, line=tag))
+            self.assertFalse(tracker.spent)
+            tracker.time_out(tag)
+        self.assertTrue(tracker.spent)
+
+    def test_drop_frees_only_the_stranded_writes_of_the_port(self):
+        ct = m.ConflictTable(depth=4)
+        stranded = look(ct, 0x10, (5,))[5][1]
+        self.assertEqual(stranded, 3)
+        timed_out = look(ct, 0x20, (6,))[6][1]
+        ct.fail(timed_out)
+        other_port = look(ct, 0x30, (0,))[0][1]
+        handed = look(ct, 0x40, (4,))[4][1]
+        look(ct, 0x40, (1,))
+        ct.release(handed)
+        ct.drop(1)
+        self.assertIsNone(ct.find(0x10))
+        self.assertEqual([ct.find(line) for line in (0x20, 0x30, 0x40)], [timed_out, other_port, handed])
+        ct.stop(1)
+        self.assertIsNone(ct.find(0x40))
 
 
 if __name__ == "__main__":
