@@ -5,8 +5,9 @@ CFLAGS_MODEL = -O2 -mcx16
 TIME_LIMIT = 300
 
 PROTOCOL_RUNS = protocol protocol-timeouts
-PIPELINE_RUNS = pipeline
-FAULT_RUNS = protocol-fault1 protocol-fault2 pipeline-fault1 pipeline-fault2
+PIPELINE_RUNS = pipeline pipeline-spent
+FAULT_RUNS = protocol-fault1 protocol-fault2 pipeline-fault1 pipeline-fault2 pipeline-fault3 \
+	pipeline-spent-fault4 pipeline-spent-fault5 pipeline-spent-fault6
 
 .PHONY: model model-liveness model-faults reference clean
 .SECONDARY:
@@ -39,6 +40,12 @@ $(BUILD)/pipeline.m: mhx_pipeline.m
 $(BUILD)/pipeline-fault%.m: mhx_pipeline.m
 	mkdir -p $(BUILD)
 	sed -e 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
+$(BUILD)/pipeline-spent.m: mhx_pipeline.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  SPENT: false;/  SPENT: true;/' $< > $@
+$(BUILD)/pipeline-spent-fault%.m: mhx_pipeline.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  FAULT: 0;/  FAULT: $*;/' -e 's/^  SPENT: false;/  SPENT: true;/' $< > $@
 
 # the pipeline clock always runs, so a cycle that changes nothing counts as a deadlock there
 $(BUILD)/%.c: $(BUILD)/%.m

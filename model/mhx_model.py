@@ -335,7 +335,10 @@ class ConflictTable:
         return results
 
     def release(self, entry):
-        """Completion of the write in flight: the entry is held for its claimant or freed."""
+        """Completion of the write in flight, a cycle or more after the lookups so far: held for its claimant or freed.
+
+        A retry in the cycle of the release claims nothing, since the claim is decided in the next cycle.
+        """
         assert self.entries[entry] is not None and not self.failed[entry] and not self.held[entry]
         if self.claim[entry] != self.owner[entry]:
             self.held[entry] = True

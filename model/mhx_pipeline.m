@@ -1,5 +1,6 @@
 const
   FAULT: 0;
+  SPENT: false;
   PORTS: 2;
   HOSTS: 3;
   TAGS: 2;
@@ -18,6 +19,7 @@ type
   line_t: 0..1;
   tag_t: 0..TAGS-1;
   entry_id_t: 0..ENTRIES-1;
+  entry_fill_t: 0..ENTRIES;
   slot_t: 0..DEPTH-1;
   fill_t: 0..DEPTH;
   tag_fill_t: 0..TAGS;
@@ -104,6 +106,9 @@ var
   p1: array [port_t] of p1_t;
   tie_port: port_t;
   entry_valid: array [entry_id_t] of boolean;
+  entry_held: array [entry_id_t] of boolean;
+  entry_owner: array [entry_id_t] of host_t;
+  entry_claim: array [entry_id_t] of host_t;
   reserved: array [lane_t] of fill_t;
   lanes: array [lane_t] of queue_t;
   crossbar: lane_t;
@@ -120,6 +125,11 @@ var
   memory: array [line_t] of data_t;
   golden: array [line_t] of entry_t;
   shared_in_flight: 0..HOSTS;
+  run: boolean;
+  retried: array [port_t] of boolean;
+  retried_host: array [port_t] of host_t;
+  waiting: array [host_t] of boolean;
+  waited: array [host_t] of 0..HOSTS;
 
 -- lanes: 4 * port + 2 * completion + read
 
@@ -136,6 +146,22 @@ end;
 function age(newest: version_t; v: version_t): version_t;
 begin
   return (newest + VERSIONS - v) % VERSIONS;
+end;
+
+-- host order after the owner, 0 for the owner itself
+function distance(owner: host_t; h: host_t): host_t;
+begin
+  return (h + HOSTS - owner) % HOSTS;
+end;
+
+function held_for(h: host_t): boolean;
+begin
+  for e: entry_id_t do
+    if entry_held[e] then
+      if entry_claim[e] = h then return true; endif;
+    end;
+  end;
+  return false;
 end;
 
 procedure push(var q: queue_t; l: lookup_t);
@@ -172,6 +198,14 @@ begin
   end;
   c.count := c.count - 1;
   undefine c.slot[c.count];
+end;
+
+procedure free_entry(e: entry_id_t);
+begin
+  entry_valid[e] := false;
+  entry_held[e] := false;
+  undefine entry_owner[e];
+  undefine entry_claim[e];
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -320,9 +354,28 @@ begin
   end;
 end;
 
+-- release of the shared line: held for its claimant, else freed
+
+procedure release_line(e: entry_fill_t);
+begin
+  assert e < ENTRIES "release without a live entry";
+  assert !entry_held[e] "release of a held entry";
+  for h: host_t do
+    if waiting[h] & h != entry_owner[e] & waited[h] < HOSTS then
+      waited[h] := waited[h] + 1;
+    end;
+  end;
+  -- the first-comer fault frees a claimed entry, the rule before claims
+  if entry_claim[e] != entry_owner[e] & FAULT != 3 then
+    entry_held[e] := true;
+  else
+    free_entry(e);
+  end;
+end;
+
 -- completion path: screen, tracker read and release, completion lookup
 
-procedure completion_cycle(p: port_t);
+procedure completion_cycle(p: port_t; var released: boolean);
 var m: message_t;
 var r: tag_record_t;
 var l: lookup_t;
@@ -344,9 +397,7 @@ begin
       if m.kind = WRITE then
         l.op := DONE_WRITE;
         if r.line = 0 then
-          for e: entry_id_t do
-            entry_valid[e] := false;
-          end;
+          released := true;
           shared_in_flight := shared_in_flight - 1;
         end;
       else
@@ -363,6 +414,7 @@ end;
 
 function free_tag(p: port_t): tag_fill_t;
 begin
+  if SPENT & p = 1 then return TAGS; endif;
   for t: tag_t do
     if !tags[p][t].busy then
       return t;
@@ -415,9 +467,22 @@ begin
   return p1[p].valid & p1[p].request.kind = WRITE & p1[p].request.line = 0;
 end;
 
-procedure p1_cycle();
+-- a retry on a live entry claims it when the host comes sooner after the owner than the claimant
+procedure claim(e: entry_id_t; h: host_t);
+begin
+  if distance(entry_owner[e], h) != 0 then
+    if entry_claim[e] = entry_owner[e] | distance(entry_owner[e], h) < distance(entry_owner[e], entry_claim[e]) then
+      cover entry_claim[e] != entry_owner[e] "claim taken over by a nearer host";
+      entry_claim[e] := h;
+    end;
+  end;
+end;
+
+procedure p1_cycle(released: boolean);
 var result: array [port_t] of result_t;
-var hit: boolean;
+var give_up: array [entry_id_t] of boolean;
+var taken: boolean;
+var found: entry_fill_t;
 var full: boolean;
 var tie: boolean;
 var inserted: boolean;
@@ -425,16 +490,38 @@ var l: lookup_t;
 var h: host_t;
 var n: lane_t;
 begin
-  hit := false;
+  found := ENTRIES;
   full := true;
   for e: entry_id_t do
-    if entry_valid[e] then hit := true; else full := false; endif;
+    if entry_valid[e] then found := e; else full := false; endif;
+    give_up[e] := entry_held[e] & !run;
   end;
 
-  tie := shared_write(0) & shared_write(1) & !hit & !full;
+  -- claims of the retries of the cycle before, while their entry is still live
+  if found < ENTRIES then
+    if !entry_held[found] then
+      for p: port_t do
+        if retried[p] then
+          claim(found, retried_host[p]);
+        end;
+      end;
+    end;
+  end;
+  for p: port_t do
+    retried[p] := false;
+    undefine retried_host[p];
+  end;
+
+  tie := shared_write(0) & shared_write(1) & found = ENTRIES & !full;
   for p: port_t do
     if shared_write(p) then
-      if hit | full then
+      if found < ENTRIES then
+        if entry_held[found] & entry_claim[found] = p1[p].host then
+          result[p] := ACCEPT;
+        else
+          result[p] := RETRY;
+        end;
+      elsif full then
         result[p] := RETRY;
       elsif tie & FAULT != 1 & tie_port != p then
         result[p] := RETRY;
@@ -447,22 +534,46 @@ begin
     tie_port := 1 - tie_port;
   end;
 
+  -- the table sees the release at the edge, so the lookups of this cycle still hit the released entry
+  if released then
+    release_line(found);
+  end;
+
   for p: port_t do
     if p1[p].valid then
       h := p1[p].host;
       n := lane_of(p, false, p1[p].request.kind);
       if shared_write(p) & result[p] = RETRY then
         reserved[n] := reserved[n] - 1;
+        waiting[h] := run;
+        if found < ENTRIES then
+          if !entry_held[found] | released then
+            retried[p] := true;
+            retried_host[p] := h;
+          end;
+        end;
       else
         if shared_write(p) then
-          inserted := false;
-          for e: entry_id_t do
-            if !inserted & !entry_valid[e] then
-              entry_valid[e] := true;
-              inserted := true;
+          if found < ENTRIES then
+            cover waited[h] = HOSTS - 1 "line handed over at the last release of the bound";
+            entry_held[found] := false;
+            entry_owner[found] := h;
+            entry_claim[found] := h;
+          else
+            inserted := false;
+            for e: entry_id_t do
+              if !inserted & !entry_valid[e] then
+                entry_valid[e] := true;
+                entry_held[e] := false;
+                entry_owner[e] := h;
+                entry_claim[e] := h;
+                inserted := true;
+              end;
             end;
           end;
           shared_in_flight := shared_in_flight + 1;
+          waiting[h] := false;
+          waited[h] := 0;
           hosts[h].presenting := false;
           undefine hosts[h].request;
           hosts[h].budget := hosts[h].budget - 1;
@@ -477,6 +588,19 @@ begin
     undefine p1[p];
     p1[p].valid := false;
   end;
+
+  -- a line held for a host whose run condition has fallen is given up, unless the host takes it in this cycle;
+  -- the give-up fault frees it all the same and leaves the accepted write without its entry
+  taken := false;
+  for e: entry_id_t do
+    if give_up[e] then
+      taken := taken | !entry_held[e];
+      if entry_held[e] | FAULT = 6 then
+        free_entry(e);
+      end;
+    end;
+  end;
+  cover !SPENT | taken "held line taken as the run condition falls";
 end;
 
 -- P0: round robin pick among presenting hosts whose lane has room
@@ -484,7 +608,7 @@ end;
 function pickable(h: host_t; busy: boolean): boolean;
 var n: lane_t;
 begin
-  if !hosts[h].presenting | busy then return false; endif;
+  if !run | !hosts[h].presenting | busy then return false; endif;
   n := lane_of(port_of(h), false, hosts[h].request.kind);
   return reserved[n] < DEPTH;
 end;
@@ -552,6 +676,9 @@ startstate "initialized"
   end;
   for e: entry_id_t do
     entry_valid[e] := false;
+    entry_held[e] := false;
+    undefine entry_owner[e];
+    undefine entry_claim[e];
   end;
   for n: lane_t do
     reserved[n] := 0;
@@ -574,6 +701,15 @@ startstate "initialized"
     memory[l].writer := 0;
   end;
   shared_in_flight := 0;
+  for h: host_t do
+    waiting[h] := false;
+    waited[h] := 0;
+  end;
+  for p: port_t do
+    retried[p] := false;
+    undefine retried_host[p];
+  end;
+  run := true;
 end;
 
 -- one core cycle; stages are updated from the last towards the first
@@ -582,18 +718,20 @@ rule "clock"
   true
 ==>
 var in_p1: array [host_t] of boolean;
+var released: boolean;
 begin
   for h: host_t do
     in_p1[h] := p1[port_of(h)].valid & p1[port_of(h)].host = h;
   end;
+  released := false;
   return_cycle();
   bank_cycle();
   crossbar_cycle();
   for p: port_t do
-    completion_cycle(p);
+    completion_cycle(p, released);
     link_cycle(p);
   end;
-  p1_cycle();
+  p1_cycle(released);
   p0_cycle(in_p1);
 end;
 
@@ -601,7 +739,7 @@ end;
 
 ruleset h: host_t; k: kind_t; l: line_t do
   rule "host presents"
-    hosts[h].budget > 0 & !hosts[h].presenting & (h = 0 | (k = WRITE & l = 0))
+    run & hosts[h].budget > 0 & !hosts[h].presenting & (h = 0 | (k = WRITE & l = 0))
   ==>
   begin
     hosts[h].presenting := true;
@@ -617,6 +755,102 @@ begin
   hosts[0].budget := BUDGET_0;
   hosts[1].budget := BUDGET_1;
   hosts[2].budget := BUDGET_2;
+end;
+
+-- initialization with every tag of port 1 quarantined
+
+-- requests that wait for a tag of a spent port, with their golden lookups returned
+function stranded(p: port_t): boolean;
+begin
+  if !(SPENT & p = 1) | p1[p].valid | FAULT = 4 then return false; endif;
+  for k: 0..1 do
+    if reserved[4 * p + k] != ready[4 * p + k].count then return false; endif;
+  end;
+  return true;
+end;
+
+function initializable(): boolean;
+begin
+  if run then return false; endif;
+  for p: port_t do
+    if m2s[p].count != 0 | s2m[p].count != 0 then return false; endif;
+    for t: tag_t do
+      if tags[p][t].busy then return false; endif;
+    end;
+    if !stranded(p) then
+      if p1[p].valid | reserved[4 * p] != 0 | reserved[4 * p + 1] != 0 then return false; endif;
+    end;
+    if reserved[4 * p + 2] != 0 | reserved[4 * p + 3] != 0 then return false; endif;
+  end;
+  return true;
+end;
+
+rule "software clears CONTROL.run"
+  SPENT & run
+==>
+begin
+  run := false;
+  -- a waiting write is given up with the run, and its stream starts again with the next run
+  for h: host_t do
+    waiting[h] := false;
+    waited[h] := 0;
+  end;
+end;
+
+-- the initialization is one step: the drop, the clearing of the golden image, then the next run; the device's copy
+-- is set back with the image, since the model compares the versions that the device receives
+rule "initialization"
+  SPENT & initializable()
+==>
+begin
+  for p: port_t do
+    if stranded(p) then
+      for k: 0..1 do
+        for j: slot_t do
+          if j < ready[4 * p + k].count then
+            if ready[4 * p + k].slot[j].op = ISSUE_WRITE & ready[4 * p + k].slot[j].line = 0 then
+              shared_in_flight := shared_in_flight - 1;
+            end;
+          end;
+        end;
+        reserved[4 * p + k] := 0;
+        undefine ready[4 * p + k];
+        ready[4 * p + k].count := 0;
+      end;
+      -- the drop fault leaves the entries of the dropped writes
+      for e: entry_id_t do
+        if entry_valid[e] & !entry_held[e] & FAULT != 5 then
+          if port_of(entry_owner[e]) = p then
+            free_entry(e);
+          end;
+        end;
+      end;
+    end;
+  end;
+  for e: entry_id_t do
+    if entry_held[e] then
+      free_entry(e);
+    end;
+    assert !entry_valid[e] "initialization left a table entry";
+  end;
+
+  clear_stage(s3);
+  for l: line_t do
+    sram[l].version := 0;
+    sram[l].distance := 0;
+    sram[l].writer := 0;
+    golden[l] := sram[l];
+    memory[l].version := 0;
+    memory[l].writer := 0;
+  end;
+  for h: host_t do
+    undefine hosts[h].request;
+    hosts[h].presenting := false;
+  end;
+  hosts[0].budget := BUDGET_0;
+  hosts[1].budget := BUDGET_1;
+  hosts[2].budget := BUDGET_2;
+  run := true;
 end;
 
 -- device
@@ -666,3 +900,20 @@ invariant "one write in flight to the shared line"
 
 invariant "no two valid entries hold one line"
   !(entry_valid[0] & entry_valid[1]);
+
+invariant "a held entry has no write in flight"
+  forall e: entry_id_t do
+    entry_held[e] -> (entry_valid[e] & shared_in_flight = 0)
+  end;
+
+invariant "a held entry waits for its claimant"
+  forall e: entry_id_t do
+    entry_held[e] -> (hosts[entry_claim[e]].presenting
+                      & hosts[entry_claim[e]].request.kind = WRITE & hosts[entry_claim[e]].request.line = 0)
+  end;
+
+-- with HOSTS hosts a waiting write is accepted within HOSTS - 1 releases of other hosts' writes after its first retry
+invariant "waiting write accepted within HOSTS - 1 releases"
+  forall h: host_t do
+    waited[h] < HOSTS - 1 | held_for(h)
+  end;
