@@ -855,10 +855,10 @@ Where requests meet
        priority then passes to the other port.
    * - a shared write waits on a line that another host's write holds
      - At the release the line goes to the waiting host that comes first after the last writer in host order
-       (0 to 7, then 0), unless that host has stopped running. A waiting write is accepted within seven releases
-       of its line, and at the first when two hosts contend.
+       (0 to 7, then 0), unless that host has stopped running. After a write's first retry, at most seven writes
+       of other hosts to the line are accepted before it, and one when two hosts contend.
    * - a shared write compares in the cycle its line's entry is released
-     - Retry, or accept if no other host claimed the line. The order is free.
+     - It retries, and the retry claims nothing.
    * - a read and a write to one line in flight together
      - The read passes with any version in ``[lo, hi]``. Whether the device returns the old or the new data is
        free.

@@ -188,7 +188,7 @@ when ``CONTROL.run`` is clear, the issue and completion pipelines are empty and 
 (quarantined tags excepted). Until then it is held pending (``STATUS.init_pending``) and the hosts stay stopped.
 Requests that wait in a port's lane buffers for a tag when every tag of the port is quarantined would wait until a
 core reset, so they count as empty once their golden lookups have returned. The initialization drops them and frees
-the conflict entries of the shared writes among them.
+the live conflict entries that the port's hosts own, which then belong to the dropped shared writes alone.
 
 A command that the register block holds as a toggle is acted on by the core only when the core's copy of the toggle
 differs from it. While either reset or the initialization is in progress the core's copy follows the toggle without
@@ -489,9 +489,10 @@ the claim over. The claim is decided in the cycle after the retry, so a retry in
 nothing. When the write in flight completes, a claimed entry is not freed but held: it keeps its line, every
 other write to the line retries, and the claimant's next write to the line is accepted into it and becomes its new
 owner. A held entry is freed if the claimant's run condition falls. Each release thus hands the line on to a host
-that comes before every other waiting host after the previous owner, so a write that waits on a line is accepted
-within seven of its releases, and at the first when no third host writes the line. This holds between hosts of
-either port, provided the waiting host keeps its run condition. An entry that was never claimed is freed at the
+that comes before every other waiting host after the previous owner. After a write's first retry, at most seven
+writes of other hosts to its line are accepted before it, and at most one when no third host writes the line. This
+holds between hosts of either port, provided the waiting host keeps its run condition and retries while each of
+those writes is in flight. An entry that was never claimed is freed at the
 release, and the first lookup after it wins.
 
 The result is registered and reaches the host in P2, two cycles after the pick. A RETRY returns the request to its
