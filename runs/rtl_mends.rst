@@ -50,7 +50,23 @@ assertion, which is how the fault mended by 491cf62 was found. At 491cf62 the fu
 coverage 3 of 3, and at 01dfa0a the bench passed again. The mutation check failed at 491cf62: 25 of 30 drawn mutants caught (83.3%, at least 85%
 required). Two of the survivors lie in the new claim logic (the owner's port bit as read at a lookup, and the
 claimed compare of entry 1), one in control logic (the quarantine condition of the stranded requests), and three
-are the survivors known before. The tests that catch the new ones are recorded below.
+are the survivors known before.
 
-Not run here: gate-level simulation of the new RTL (that runs in sign-off of run ``release5``), and the Murphi
-and reference models (see their own record in the model README).
+Three bench additions catch them, each shown failing on its mutant (applied by hand to a copy of the RTL, and as
+sign-off's own netlist mutant) and passing on the RTL:
+
+* ``conflict_fairness`` with the roles swapped (host 4 writing without end, host 0 joining late), also after four
+  shared writes of host 5 have timed out so that port 1 inserts into entry 11: on the mutant of the owner's port
+  bit, 28 of the 48 trials fail (``host 0 has 0 of 8 writes completed after 3201 cycles, host 4 wrote 120``).
+* ``conflict_finished_owner``: host 1 leaves line B in entry 1 with nobody waiting and finishes, and host 4 must
+  then write both lines. On the mutant of entry 1's claimed compare the line stays held for host 1
+  (``host 4 has 1 of 8 writes completed after 2001 cycles``).
+* ``init_held_credits``: the initialization must wait while requests wait for the controller's credits. On the
+  mutant of the quarantine condition it started 6 cycles after ``COMMAND.init`` with requests waiting.
+
+With them, ``signoff run --only lock,design,bench,coverage,mutants`` at d5e8553 (RTL of 01dfa0a) passed: bench 15
+of 15, coverage 3 of 3, mutants 27 of 30 over all modules and 20 of 20 in control logic. The three survivors are
+those known before (``mhx_issue_arb`` busy mask, bit 27 of an event counter, ``u_golden.init_word[3]``).
+
+Not run here: gate-level simulation of the new RTL, which runs in sign-off of run ``release5``. The reference
+model's tests and the Murphi models follow the new rule; their results are in the model README.
