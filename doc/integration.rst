@@ -9,6 +9,18 @@ routed database of release 1.2 (flow of commit 01109a0, post-route repair of 58b
 ``route3`` (commit d4ac1e8) were not measured again on it. The block's sign-off status is in the README.
 
 
+Changes from release 1.2
+------------------------
+
+* The outline is larger: the core is sized at 52.3% utilization of the netlist that placement starts from, scan
+  flops included, and the die is 303.216 x 153.608 µm (290.391 x 147.196 µm before). The pin order, edges,
+  layer and pitch are unchanged. The link pins keep their pattern, and the positions below are new.
+* ``scan_en`` is timed in ``shift`` against its 5 ns budget with a minimum delay of 0, for setup and hold, so the
+  tester may switch between shift and capture with the tester clock running.
+* ``SHARED_BASE_LO`` resets to 0x00080000, the shared-line hand-over between hosts is bounded, and
+  ``COMMAND.init`` is carried out when a port's tags are all quarantined (interface document, Register map and
+  Where requests meet). No port or register changes.
+
 Outline and pins
 ----------------
 

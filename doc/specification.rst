@@ -612,13 +612,13 @@ or lengthen these runs, so the list is exact only for aligned bases.
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is tall, at 52% starting utilization of the synthesized netlist,
-inside a 2 µm margin. Its core area follows from the synthesized cell area:
+The outline is a rectangle twice as wide as it is tall, at 52% starting utilization of the netlist that
+placement starts from, scan flops included, inside a 2 µm margin. Its core area follows from that netlist's cell
+area:
 
-   A = (A\ :sub:`cells` + 20 x 280.9 µm²) / 0.52,   W = sqrt(2 A),   H = W / 2
+   A = (A\ :sub:`cells` + 20 x 280.9 µm²) / U,   W = sqrt(2 A),   H = W / 2
 
-where 280.9 µm² is one macro (8.36 x 33.6 µm). In the trial placement run the netlist of 113,121 cells gave a
-core of 284.4 x 142.0 µm.
+where 280.9 µm² is one macro (8.36 x 33.6 µm) and U the utilization (0.523 in release 1.3, section Open items).
 
 The flow fixes the macros and the port registers and leaves the other cells to the timing- and routability-driven
 global placer. Port 0 occupies the west half and port 1 the east half. The regions from south to north are:
@@ -1134,18 +1134,19 @@ reason from a report, a review or a failing test, named in the commit. Three cha
   top level asserts that every requester keeps to the lane map. The function is unchanged; bench, coverage and
   mutants pass on it (run ``lane_map``).
 
-The RTL of commit f9b6c69 synthesizes to 115,220 cells and 21,327.8 µm² (run ``route4``, a core of 287.1 x
-143.4 µm at the same 52%); that of commit 6125523 to 114,193 cells and 21,211.4 µm² (run ``release3``). The outline derived below is that of commit d4ac1e8. Its synthesis (run ``route3``) has 114,685 cells with
-21,275.7 µm² of cell and macro area (the register files count 20 x 275.2 µm² by their Liberty area). At 52%
-utilization the outline follows from the floorplan formula:
+The outline is derived from the netlist that placement starts from, scan flops included. The RTL of commit
+01dfa0a synthesizes to 116,603 cells with 21,466.0 µm² of cell and macro area (run ``release5``). The scan swap
+turns its 25,135 flops into SDFH, 0.0729 µm² larger each, ahead of the sizing, and the floorplan then holds
+23,412.2 µm² (register files at their LEF area). At 52.3% utilization the outline follows from the floorplan
+formula:
 
-   A = 21,275.7 µm² / 0.52 = 40,914.8 µm²,   W = sqrt(2 A) = 286.06 µm,   H = 143.03 µm
+   A = 23,412.2 µm² / 0.523 = 44,765 µm²,   W = sqrt(2 A) = 299.22 µm,   H = 149.61 µm
 
-The flow rounds the core to the placement grid, 286.740 x 143.100 µm (5,310 sites of 0.054 µm and 530 rows of
-0.27 µm), and adds the 2 µm margin, so the die is 290.822 x 147.411 µm, 42,870 µm² (0.0429 mm²). At commit
-8b5b803 the same derivation gave 114,877 cells, 21,260.6 µm² and a die of 290.721 x 147.361 µm. The scan swap in
-the floorplan stage raises the placed cells' share of the core above 52%, since a scan flop is larger than the
-plain flop that synthesis maps.
+The flow rounds the core to the placement grid, 299.160 x 149.310 µm (5,540 sites of 0.054 µm and 553 rows of
+0.27 µm), and adds the 2 µm margin, so the die is 303.216 x 153.608 µm, 46,576 µm² (0.0466 mm²). The die-area band
+of 45,750 to 46,680 µm² was derived from release 1.2's synthesized area (21,211.4 µm²) with the scan swap at 52%.
+Release 1.3's RTL adds 255 µm² to that, and at 52.0% the die came out above the band (46,807 µm² at commit
+3277d9b), so the utilization is set to 52.3%, within the target's tolerance of one point.
 
 
 Open items
