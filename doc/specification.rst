@@ -618,7 +618,7 @@ area:
 
    A = (A\ :sub:`cells` + 20 x 280.9 µm²) / U,   W = sqrt(2 A),   H = W / 2
 
-where 280.9 µm² is one macro (8.36 x 33.6 µm) and U the utilization (0.523 in release 1.3, section Open items).
+where 280.9 µm² is one macro (8.36 x 33.6 µm) and U the utilization (0.523 in release 1.3, section RTL freeze).
 
 The flow fixes the macros and the port registers and leaves the other cells to the timing- and routability-driven
 global placer. Port 0 occupies the west half and port 1 the east half. The regions from south to north are:
