@@ -14,7 +14,8 @@ Changes from release 1.2
 
 * The outline is larger: the core is sized at 52.3% utilization of the netlist that placement starts from, scan
   flops included, and the die is 303.216 x 153.608 µm (290.391 x 147.196 µm before). The pin order, edges,
-  layer and pitch are unchanged. The link pins keep their pattern, and the positions below are new.
+  layer and pitch are unchanged. The positions and other figures below that name run ``release4`` are release
+  1.2's, and release 1.3's follow from its final database.
 * ``scan_en`` is timed in ``shift`` against its 5 ns budget with a minimum delay of 0, for setup and hold, so the
   tester may switch between shift and capture with the tester clock running.
 * ``SHARED_BASE_LO`` resets to 0x00080000, the shared-line hand-over between hosts is bounded, and

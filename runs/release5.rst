@@ -1,0 +1,78 @@
+Release run release5
+====================
+
+A clean clone of commit 01dfa0a with an empty build folder (a link to an empty cache folder), NUM_CORES 8:
+``make signoff SIGNOFF_FLAGS=--record``, started at 23:27 UTC. It carries every change of release 1.3 into one
+layout, which needs a new run because the outline grows with the scan flops counted. Two earlier starts of the
+same run were stopped: one at the floorplan, whose die came out above the die-area band (below), and one in
+placement, where the claim registers of the new conflict-table rule were the worst endpoints behind the 40-bit
+compare (-86.5 ps before repair). Both causes were mended in the RTL and the settings, not in the flow.
+
+While the run went on, the clone was moved to later commits that touch only the bench, the models, the documents,
+the run records and the floorplan check (``flow/check_floorplan.tcl``, which no stage reads). No stage's inputs
+changed, so the stage stamps held. A CI run on a clean clone shared the machine from the tree stage to global
+route.
+
+What changed against run release4
+---------------------------------
+
+* RTL: ``SHARED_BASE_LO`` resets to 0x00080000; the conflict table hands a released line to the waiting host
+  that comes first after the owner; a port whose tags are all quarantined no longer holds ``COMMAND.init`` off
+  (``runs/rtl_mends.rst``).
+* Constraints: ``scan_en`` is timed in ``shift`` with its 5 ns budget and a minimum delay of 0 from the mean
+  arrival of ``clk``, and the flow's reading gives it the same minimum delay, so that hold repair sees its paths
+  to every SE pin and clock gate. The hold false path from ``scan_en`` is gone.
+* Floorplan: the scan swap runs ahead of the floorplan's sizing (``PRE_FLOORPLAN_TCL``), so the utilization holds
+  for the netlist that placement starts from. At 52.0 the die came out at 303.970 x 153.985 µm, 46,807 µm², above
+  the die-area band of 45,750 to 46,680 µm², which was derived before this release's RTL added 238 µm² to the
+  synthesized netlist. ``CORE_UTILIZATION`` is 52.3, within the target's tolerance of one point, and the die is
+  303.216 x 153.608 µm, 46,576 µm².
+* Sign-off configuration: ``axi_aresetn`` has its own port entry with ``BUFx8_ASAP7_75t_R``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - peak memory (GB)
+     - result
+   * - synthesis
+     - 4.3
+     - 0.8
+     - 116,603 cells, 21,466.0 µm² (release 1.2: 114,193 cells, 21,211.4 µm²)
+   * - floorplan
+     - 1.0
+     - 1.0
+     - 25,135 flops swapped to SDFH ahead of the sizing; 23,412.2 µm² at 52.3%; core 299.160 x 149.310 µm, die
+       303.216 x 153.608 µm (46,576 µm²); the floorplan check reads 52.5% after the stage's repair
+   * - placement
+     - 9.6
+     - 2.0
+     - 465 fanout, 50 capacitance and 112 long-wire violations repaired with 5,553 buffers; timing repair from
+       -102.3 ps (crossbar ``head_request``) to +0.1 ps
+   * - clock tree
+     - 52.0
+     - 3.1
+     - setup repair from -161.6 ps to -22.3 ps on 10 endpoints (clock-gate enable ``_200141_/ENA``); hold repair
+       found 4,536 endpoints (-86.3 ps, TNS -87.4 ns) and placed 2,146 hold buffers (+2.3% area), ending at +4.9 ps
+   * - global route
+     - 43.0
+     - 4.4
+     - no overflow, 1,150,892 µm; setup repair from -43.7 ps to -5.5 ps on 10 endpoints; hold repair 191 buffers
+   * - detailed route
+     - running
+     - 43 (machine total)
+     - violations 40,406 after the first pass, 4,610 after the second (about 85 minutes for both)
+
+The tree stage took 52 minutes against 9.8 in run ``release4``. Its hold repair found 4,536 endpoints and placed
+2,146 buffers (81 in run ``release4``). The new minimum delay of ``scan_en`` in the flow's reading is the one
+change of this release that adds hold endpoints, but the repair's endpoints were not sorted by kind, so that cause
+is not confirmed. Global route's repair took 43 minutes against 28, from -43.7 ps (port 1's free-tag register) to
+-5.5 ps. Its hold row ends at -23.1 ps on the first register of a chain, where global route adds 60 ps of hold
+uncertainty (FLW-0962), so the path itself had about +37 ps.
+
+Not reached when this record was written: the end of detailed routing, the post-route repair, the final stage,
+sign-off and the own scripts, ``make views`` and ``make golden-loop``.

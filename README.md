@@ -7,55 +7,69 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 ![routed design](doc/images/routed.png)
 
-Routed design of release 1.2 (run `release4`), the flow's routing picture of the final stage.
+Routed design of release 1.3 (run `release5`), the flow's routing picture of the final stage.
 
-**Status: signed off.** Release 1.2 goes out from run `release4`'s routed database, signed off at commit
-a6eb9a6: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone (flow to detailed
-routing at 01109a0, post-route repair at 58b4139) ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts (pin order, `check-targets`,
-`scan-sim`, `xcheck`) pass on the same database (`runs/release4.rst`). `signoff run --release` on that database at commit 09269f5
-ended `SIGNOFF PASS derrick_mhx: 29 passed`. The figures below come from that run at
-a6eb9a6; the commits after it change records and documents only.
+**Status: release 1.3 is not signed off.** Its RTL, constraints, floorplan settings and sign-off configuration
+are on main, and its layout, run `release5` (flow of commit 01dfa0a, `runs/release5.rst`), had reached detailed
+routing, with no overflow and -5.5 ps of setup slack after global route's repair, when this README was last written. Sign-off, the post-route repair, the own scripts, `make views` and `make golden-loop` have not run
+on release 1.3's layout. Release 1.2 (run `release4`, commit a6eb9a6) is the last layout signed off
+(`SIGNOFF PASS derrick_mhx: 28 passed`), and it holds none of the release 1.3 mends. On the RTL of release 1.3,
+`signoff run --only lock,design,bench,coverage,mutants` passed at d5e8553 (bench 15 of 15, coverage 3 of 3,
+mutants 27 of 30 and 20 of 20), and CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps at befc68f.
 
 ## Targets and results
 
-| target | specification | run `release4` (release 1.2, a6eb9a6) | run `release3` (a354d68, not released) |
+| target | specification | run `release5` (release 1.3, 01dfa0a, in progress) | run `release4` (release 1.2, a6eb9a6) |
 |---|---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | +10.1 ps WNS at SS in `func`; +642.6 ps in `shift` | +0.7 ps WNS at SS in `func` |
-| hold | SS and FF | +3.9 ps at FF, +18.7 ps at SS | -8.4 ps at FF (scan_in[0] to its first register) |
-| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | 34.3 ps at SS, 32.6 ps at TT, 33.5 ps at FF over 1,411 registers (limit 44.4 ps); 21.0 ps link, 4.3 ps AXI (`make check-targets`) | 49.5 ps at SS, 4 registers over |
-| slew, capacitance, fanout | 0.32 ns, Liberty, 32 (constraints) | worst 0.3031 ns at SS; 17.8 fF; fanout 32 | 121 pins over at FF, worst 0.5025 ns; no fanout limit |
-| routing | M1 to M7, no violation | router converged at 0 violations (38,861 after the first pass); sign-off routing passes | converged at 0 |
-| DRC deck, LVS | no marker, no short or open | pass, pass | pass, pass |
-| RTL against final netlist | proof and random cycles | pass (6 of 6 items) | pass |
-| lookup loop | every requester to every bank | least +20.4 ps setup at SS, +9.1 ps hold at FF (`make golden-loop`) | least +12.4 ps setup, +4.9 ps hold |
-| scan | 32 chains within 2% | 781 to 793, `make scan-sim` passes | 781 to 793, passes |
-| outline | 2:1 at 52% | 286.3 x 142.8 um core, 2.005:1, 52.1%; die 42,744 um2 (goal: within 1% of 42,870) | the same |
-| bench, coverage, mutants, gatesim | every run passes | pass (mutants: the same three survivors) | pass |
-| power, IR drop | 3% static drop | 208.5 mW at TT; 1.56% VDD, 1.67% VSS | 208.8 mW; 1.67% |
-| hand-off views | `make views` | built and checked | built and checked |
+| core clock | 888.9 ps at SS, 5% OCV | not signed off; global route's repair ended at -5.5 ps (flow's estimate) | +10.1 ps WNS at SS in `func`; +642.6 ps in `shift` |
+| hold | SS and FF | not signed off; the tree stage placed 2,146 hold buffers, global route 191 | +3.9 ps at FF, +18.7 ps at SS |
+| `scan_en` | 5 ns, min 0 (`shift`) | timed in `shift` and in the flow's reading; not signed off | not timed (held constant) |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | not measured | 34.3 ps at SS (limit 44.4 ps) |
+| routing | M1 to M7, no violation | global route: no overflow, 1,150,892 um; detailed routing not finished | converged at 0 |
+| outline | 2:1 at 52% of the netlist that placement starts from | 299.2 x 149.3 um core, 2.004:1, 52.3% set, 52.5% read by the floorplan check; die 46,576 um2 (band 45,750 to 46,680) | 52.1% of the synthesized netlist, 56.6% with scan flops; die 42,744 um2 |
+| scan | 32 chains within 2% | 786 to 793 registers after placement (floorplan check, CI) | 781 to 793 |
+| bench, coverage, mutants | every run passes | pass at d5e8553 (mutants: the three survivors known before) | pass |
+| DRC, LVS, RTL against netlist, power, IR, views | sign-off | not run | pass |
 
 ## Closed and open
 
-Closed on run `release4`: the three misses of run `release3`, each at its cause. Slew: the constraints limit
-fanout to 32, so that placement's repair splits the high-fanout buffer nets whose routed wires broke the limit.
-Hold at the scan inputs: global route's hold margin at the first register of each chain is 70 ps, and the
-post-route repair reads the committed constraints on the routed parasitics, so that its port budgets count from the
-routed tree's reference registers as sign-off's do. Port register skew: the post-route repair's port-register round
-takes sign-off's mean (all of a clock's registers, midway between early and late) at each loaded corner. Earlier
-runs closed the RTL comparison, detailed routing to convergence, DRC and LVS, stage stamps, and the hand-off
-scripts, which ran on run `release4`'s final database (golden-loop tables in the specification, `make views`,
-integration notes). `signoff/pending` is empty. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps on a6eb9a6 and on 09269f5 (about 20 minutes each).
+Closed in release 1.3, in one layout (run `release5`, `runs/release5.rst`):
 
-Open: nothing in `signoff/pending`.
+- `SHARED_BASE_LO` resets to 0x00080000, as the register map gives (bench test `shared_base_reset`).
+- A write that waits on a shared line is handed the line at a release: after its first retry at most seven writes
+  of other hosts are accepted before it, one when two hosts contend (specification, Conflict table; bench tests
+  `conflict_fairness` and `conflict_finished_owner`).
+- `COMMAND.init` is carried out when every tag of a port is quarantined: the requests stranded in the issue
+  pipeline count as idle and the initialization drops them (bench tests `init_quarantine` and
+  `init_held_credits`).
+- `scan_en` is timed in `shift` against its 5 ns budget with a minimum delay of 0, and the flow repairs its hold.
+- The starting utilization is held on the netlist that placement starts from, scan flops included: 52.3%
+  (`CORE_UTILIZATION`), within the target's tolerance of one point, so that the die stays in the specification's
+  die-area band (45,750 to 46,680 um2). At 52.0% the die came out at 46,807 um2, above the band, because this
+  release's RTL adds 255 um2 of cells to the netlist on which the band was derived.
+- `axi_aresetn` has its own entry in the sign-off configuration, with the `BUFx8_ASAP7_75t_R` driver of the
+  constraints.
 
-Weaknesses: the margins are small (+10.1 ps setup at SS, +3.9 ps hold at FF), and paths through the register
-files rest on their typical-only view; the clock tree has 11 levels (run `release3`), and clock gates sit high in it, so their
-enable paths lose up to 243 ps, which the post-route swaps work around rather than remove; the tree stage's hold
-repair varies widely from run to run (81 buffers here, 2,308 in run `release3`); the router's first pass leaves
-about 39,000 violations, and detailed routing peaked at 45.1 GB of the machine's 47; the worst fanout equals the
-limit; `make check-targets` measures the specification's 30 ps port-skew target on late arrivals against the port
-registers' own mean, a different basis from sign-off's.
+Each RTL mend has a bench test that failed before it and passes after it (`runs/rtl_mends.rst`); the reference
+model and the Murphi pipeline model follow the new rules (`model/README.rst`). The documents were corrected where
+they described the AXI slave's acceptance, `DRAIN`, the response screen's opcode check, stream stepping, the
+random-opcode figure, unaligned addresses, a `COMMAND` write with both clears, and the link outputs after
+`rst_n` falls. No ECO or metal-change script of release 1.2 is left that this layout does not need.
+
+Open: the layout of release 1.3. Run `release5` must finish detailed routing, the post-route repair and the
+final stage, and then pass `make signoff`; `make views`, `make golden-loop` and the integration notes' figures
+(pin positions, clock arrivals, IR drop, power, views) follow from its final database. Until then the integration
+notes give release 1.2's figures where they name run `release4`. `signoff/pending` is empty, since no sign-off
+of release 1.3's layout has run.
+
+Weaknesses: the tree stage took 52 minutes (9.8 in run `release4`) and placed 2,146 hold
+buffers (81 there); the new minimum delay of `scan_en` in the flow's reading is the one change that adds hold
+endpoints, but the endpoints were not sorted by kind, so that cause is not confirmed. Detailed routing is slower
+than in run `release4` (two passes took about 85 minutes). The margins of release 1.2 were small (+10.1 ps setup,
++3.9 ps hold), and paths through the register files rest on their typical-only view. `make check-targets` measures
+the 30 ps port-skew target on a different basis from sign-off's. A comment in the conflict table's RTL states the
+bound as seven releases, where the specification counts seven writes of other hosts after the first retry; it
+was left so as not to change the RTL under the running layout.
 
 ## Use
 
