@@ -88,17 +88,17 @@ what = "unread_input"
 names = ["p0_s2m_hdr[22]", "p1_s2m_hdr[22]"]
 reason = "the low bit of dev_load is not read: a value of 2 or 3 counts in DEVLOAD, so only the top bit decides"
 
-# the two reset synchronizers (specification, Resets); in shift mode scan owns the flops
+# the two reset synchronizers (specification, Resets), in both modes, since scan_en is no constant in shift
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first_stage"]
-modes = ["func"]
-reason = "core reset: sampled by a two-stage synchronizer on clk, since every flop resets synchronously"
+modes = ["func", "shift"]
+reason = "core reset: sampled by a two-stage synchronizer on clk, since every flop resets synchronously; shift mode's capture cycles use it as func does"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_aresetn"]
 to = ["u_axi_reset_sync.first_stage"]
-modes = ["func"]
-reason = "AXI reset: sampled by a two-stage synchronizer on aclk, the gated branch of clk, since every flop resets synchronously"
+modes = ["func", "shift"]
+reason = "AXI reset: sampled by a two-stage synchronizer on aclk, the gated branch of clk, since every flop resets synchronously; shift mode's capture cycles use it as func does"
