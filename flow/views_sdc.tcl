@@ -76,6 +76,16 @@ proc stand_alone {source target reference means model} {
       set skip 1
       continue
     }
+    # the flow's reading of scan_en: the views keep the sign-off form, with its case analysis
+    if {[regexp {^set scan_free } $line]} continue
+    if {[regexp {^if \{!\$scan_free\} \{} $line]} {
+      set keep 1
+      continue
+    }
+    if {[regexp {^if \{\$scan_free\} \{} $line]} {
+      set skip 1
+      continue
+    }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]} $line -> variable clock]} {
       dict set clocks $variable $clock
       set pin [dict get $reference $clock]
