@@ -13,6 +13,62 @@ the run records and the floorplan check (``flow/check_floorplan.tcl``, which no 
 changed, so the stage stamps held. A CI run on a clean clone shared the machine from the tree stage to global
 route.
 
+Sign-off
+--------
+
+The sign-off inside ``make signoff`` (commit befc68f) failed ``crossings``, the only failure among the 11 checks
+that had ended when it was stopped::
+
+  fail unlisted/shift: 2 crossings with no [[crossing]] entry: axi_aresetn (asynchronous) to
+  u_axi_reset_sync.first_stage (clk), rst_n (asynchronous) to u_core_reset_sync.first_stage (clk)
+
+With ``scan_en`` no longer a constant in ``shift``, capture cycles use the reset synchronizers as ``func`` does.
+The two ``[[crossing]]`` entries now name both modes (commit 649dcdc); ``signoff run --only crossings`` then passed
+6 of 6 on the same database. That sign-off was stopped, and ``signoff run signoff/derrick_mhx.toml -j 10 --record``
+ran at 649dcdc on the same database, beside the own scripts, ``make golden-loop`` and ``make views``::
+
+  SIGNOFF PASS derrick_mhx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: synth_cells=1.1658e+05 die_area_um2=46603 core_area_um2=44676 cell_area_um2=20071
+  wire_length_um=9.1432e+05 power_mw=209.19 setup_slack_ns=0.010671 hold_slack_ns=0.003771
+
+.. list-table:: Sign-off timing, worst slack (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +10.7
+     - +189.5
+     - +263.2
+     - +15.9
+     - +8.2
+     - +3.8
+   * - ``shift``
+     - +662.4
+     - +723.1
+     - +755.6
+     - +15.9
+     - +8.2
+     - +3.8
+
+``scan_en`` in ``shift``: setup +4,145.8 ps at SS (the AXI clock gate's SE pin), hold +76.1 ps at SS and +18.1 ps
+at FF. IR drop 1.58% on VDD and 1.69% on VSS. Own scripts on the final database: pin order passes, ``check-targets``
+10 of 10 (utilization 52.5% of the floorplan's netlist, link port skew 18.3 ps, AXI 4.8 ps, scan chains 786 to
+793), ``scan-sim`` and ``xcheck`` pass. ``make views`` first stopped on the new ``scan_en`` lines of the
+constraints (``views_sdc: no stand-alone form``); with ``flow/views_sdc.tcl`` taught them (commit 78b3299) it built and checked the views. ``make golden-loop``: least +27.4 ps setup at SS and +5.7 ps hold
+at FF, both on the shared return path into port 1's arbiter.
+
+.. image:: release5_routed.png
+   :width: 100%
+
+Not run on this database: ``signoff run --release``, and the integration notes' measurements (pin positions,
+clock arrivals, IR and power tables, view comparisons), which still name run ``release4``.
+
 What changed against run release4
 ---------------------------------
 

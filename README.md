@@ -9,27 +9,35 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 Routed design of release 1.3 (run `release5`), the flow's routing picture of the final stage.
 
-**Status: release 1.3 is not signed off.** Its RTL, constraints, floorplan settings and sign-off configuration
-are on main, and its layout, run `release5` (flow of commit 01dfa0a, `runs/release5.rst`), had reached detailed
-routing, with no overflow and -5.5 ps of setup slack after global route's repair, when this README was last written. Sign-off, the post-route repair, the own scripts, `make views` and `make golden-loop` have not run
-on release 1.3's layout. Release 1.2 (run `release4`, commit a6eb9a6) is the last layout signed off
-(`SIGNOFF PASS derrick_mhx: 28 passed`), and it holds none of the release 1.3 mends. On the RTL of release 1.3,
-`signoff run --only lock,design,bench,coverage,mutants` passed at d5e8553 (bench 15 of 15, coverage 3 of 3,
-mutants 27 of 30 and 20 of 20), and CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps at befc68f.
+**Status: signed off.** Release 1.3 goes out from run `release5`'s routed database (flow of commit 01dfa0a, a
+clean clone with an empty build folder; `runs/release5.rst`). On that database, `signoff run
+signoff/derrick_mhx.toml -j 10 --record` at commit 649dcdc ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts
+(pin order, `check-targets` 10 of 10, `scan-sim`, `xcheck`), `make views` and `make golden-loop` pass. The first
+sign-off of the same database, inside `make signoff` at befc68f, failed `crossings` (the only failure among the 11
+checks that had ended), on the two reset
+synchronizers in `shift` (scan_en is no constant there now); listing them for both modes (649dcdc) mended it, and
+that run was stopped to start the one above. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps at
+befc68f; the commits after it change the sign-off configuration's crossing list, the views' constraint writer,
+documents and records.
 
 ## Targets and results
 
-| target | specification | run `release5` (release 1.3, 01dfa0a, in progress) | run `release4` (release 1.2, a6eb9a6) |
+| target | specification | run `release5` (release 1.3, 649dcdc) | run `release4` (release 1.2, a6eb9a6) |
 |---|---|---|---|
-| core clock | 888.9 ps at SS, 5% OCV | not signed off; global route's repair ended at -5.5 ps (flow's estimate) | +10.1 ps WNS at SS in `func`; +642.6 ps in `shift` |
-| hold | SS and FF | not signed off; the tree stage placed 2,146 hold buffers, global route 191 | +3.9 ps at FF, +18.7 ps at SS |
-| `scan_en` | 5 ns, min 0 (`shift`) | timed in `shift` and in the flow's reading; not signed off | not timed (held constant) |
-| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | not measured | 34.3 ps at SS (limit 44.4 ps) |
-| routing | M1 to M7, no violation | global route: no overflow, 1,150,892 um; detailed routing not finished | converged at 0 |
-| outline | 2:1 at 52% of the netlist that placement starts from | 299.2 x 149.3 um core, 2.004:1, 52.3% set, 52.5% read by the floorplan check; die 46,576 um2 (band 45,750 to 46,680) | 52.1% of the synthesized netlist, 56.6% with scan flops; die 42,744 um2 |
-| scan | 32 chains within 2% | 786 to 793 registers after placement (floorplan check, CI) | 781 to 793 |
-| bench, coverage, mutants | every run passes | pass at d5e8553 (mutants: the three survivors known before) | pass |
-| DRC, LVS, RTL against netlist, power, IR, views | sign-off | not run | pass |
+| core clock | 888.9 ps at SS, 5% OCV | +10.7 ps WNS at SS in `func`; +662.4 ps in `shift` | +10.1 ps in `func`; +642.6 ps in `shift` |
+| hold | SS and FF | +3.8 ps at FF, +15.9 ps at SS (both modes) | +3.9 ps at FF, +18.7 ps at SS |
+| `scan_en` | 5 ns, min 0 (`shift`) | +4,145.8 ps setup at SS, +18.1 ps hold at FF, +76.1 ps at SS | not timed (held constant) |
+| port register skew | within 5% of the period of the mean (sign-off); 30 ps (specification, own check) | sign-off `clocks` passes; every port register within 28.2 ps of the mean in the post-route repair; 18.3 ps link, 4.8 ps AXI (`make check-targets`) | 34.3 ps at SS (limit 44.4 ps) |
+| slew, capacitance, fanout | 0.32 ns, Liberty, 32 | sign-off `electrical` passes (19 of 19) | worst 0.3031 ns; 17.8 fF; fanout 32 |
+| routing | M1 to M7, no violation | router converged at 0 violations (40,406 after the first pass); sign-off routing passes | converged at 0 |
+| DRC deck, LVS | no marker, no short or open | pass, pass | pass, pass |
+| RTL against final netlist | proof and random cycles | pass (6 of 6 items) | pass |
+| lookup loop | every requester to every bank | least +27.4 ps setup at SS, +5.7 ps hold at FF (`make golden-loop`) | +20.4 ps, +9.1 ps |
+| scan | 32 chains within 2% | 786 to 793, `make scan-sim` passes | 781 to 793 |
+| outline | 2:1 at 52% of the netlist that placement starts from | 299.2 x 149.3 um core, 2.004:1, 52.3% set, 52.5% read on the floorplan's netlist; die 46,603 um2 by sign-off's measure (band 45,750 to 46,680) | 52.1% of the synthesized netlist, 56.6% with scan flops; die 42,744 um2 |
+| bench, coverage, mutants, gatesim | every run passes | pass (mutants: the three survivors known before) | pass |
+| power, IR drop | 3% static drop | 209.2 mW at TT (sign-off); 1.58% VDD, 1.69% VSS | 208.5 mW; 1.56%, 1.67% |
+| hand-off views | `make views` | built and checked | built and checked |
 
 ## Closed and open
 
@@ -56,17 +64,15 @@ they described the AXI slave's acceptance, `DRAIN`, the response screen's opcode
 random-opcode figure, unaligned addresses, a `COMMAND` write with both clears, and the link outputs after
 `rst_n` falls. No ECO or metal-change script of release 1.2 is left that this layout does not need.
 
-Open: the layout of release 1.3. Run `release5` must finish detailed routing, the post-route repair and the
-final stage, and then pass `make signoff`; `make views`, `make golden-loop` and the integration notes' figures
-(pin positions, clock arrivals, IR drop, power, views) follow from its final database. Until then the integration
-notes give release 1.2's figures where they name run `release4`. `signoff/pending` is empty, since no sign-off
-of release 1.3's layout has run.
+Open: nothing in `signoff/pending`. The integration notes' pin positions, clock arrivals, IR and power tables
+and view figures still name run `release4` and were not measured again on run `release5`; the specification's
+results table gives run `release5`'s outline, lookup loop, port skew and scan figures.
 
 Weaknesses: the tree stage took 52 minutes (9.8 in run `release4`) and placed 2,146 hold
 buffers (81 there); the new minimum delay of `scan_en` in the flow's reading is the one change that adds hold
-endpoints, but the endpoints were not sorted by kind, so that cause is not confirmed. Detailed routing is slower
-than in run `release4` (two passes took about 85 minutes). The margins of release 1.2 were small (+10.1 ps setup,
-+3.9 ps hold), and paths through the register files rest on their typical-only view. `make check-targets` measures
+endpoints, but the endpoints were not sorted by kind, so that cause is not confirmed. Detailed routing took 146
+minutes (128 in run `release4`) and peaked at 45.8 GB of the machine's 47. The margins stay small (+10.7 ps setup
+at SS, +3.8 ps hold at FF), and paths through the register files rest on their typical-only view. `make check-targets` measures
 the 30 ps port-skew target on a different basis from sign-off's. A comment in the conflict table's RTL states the
 bound as seven releases, where the specification counts seven writes of other hosts after the first retry; it
 was left so as not to change the RTL under the running layout.
