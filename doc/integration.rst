@@ -4,18 +4,17 @@ Derrick-MHX integration notes
 Derrick-MHX is placed beside the device's two-port CXL controller and abuts it along its south edge, where all four
 link channels leave in the controller's transaction-layer order. The AXI4-Lite port, the clock, both resets, the
 AXI clock phase and scan are on the north edge. The block is flat, with 20 ``fakeregfile_128x64`` macros inside,
-and it uses the metal layers M1 to M7. Figures below name the run that produced them. Run ``release4`` is the
-routed database of release 1.2 (flow of commit 01109a0, post-route repair of 58b4139); figures that name run
-``route3`` (commit d4ac1e8) were not measured again on it. The block's sign-off status is in the README.
+and it uses the metal layers M1 to M7. Every figure below is measured on run ``release5``, the routed database of
+release 1.3 (flow of commit 01dfa0a), and each table or sentence names the script that measured it. The block's
+sign-off status is in the README.
 
 
 Changes from release 1.2
 ------------------------
 
-* The outline is larger: the core is sized at 52.3% utilization of the netlist that placement starts from, scan
-  flops included, and the die is 303.216 x 153.608 µm (290.391 x 147.196 µm before). The pin order, edges,
-  layer and pitch are unchanged. The positions and other figures below that name run ``release4`` are release
-  1.2's, and release 1.3's follow from its final database.
+* The die is 303.303 x 153.652 µm (290.391 x 147.196 µm in release 1.2). The link pins keep their order, edge,
+  layer and pitch, but port 0 now starts at x = 10.620 µm and port 1 repeats it 151.632 µm further east (7.404 µm
+  and 145.200 µm in release 1.2). Each supply rail has 28 M7 straps (27 in release 1.2).
 * ``scan_en`` is timed in ``shift`` against its 5 ns budget with a minimum delay of 0, for setup and hold, so the
   tester may switch between shift and capture with the tester clock running.
 * ``SHARED_BASE_LO`` resets to 0x00080000, the shared-line hand-over between hosts is bounded, and
@@ -30,11 +29,11 @@ Outline and pins
    :widths: 34 66
 
    * - Item
-     - Value (run ``release4``)
+     - Value (``make outline``, run ``release5``)
    * - die
-     - 290.391 x 147.196 µm, origin at the lower left corner
+     - 303.303 x 153.652 µm, origin at the lower left corner
    * - core
-     - 286.3 x 142.8 µm inside a margin of about 2 µm
+     - 299.214 x 149.310 µm, from (2.052, 2.160) to (301.266, 151.470) µm
    * - signal pins
      - 1,541 on M5, each 0.024 x 0.192 µm on an M5 track, touching the die edge
    * - south edge
@@ -43,13 +42,14 @@ Outline and pins
      - 181 pins: AXI4-Lite, ``clk``, ``rst_n``, ``aclk_en`` and ``axi_aresetn`` in the middle at 0.192 µm pitch,
        ``scan_en`` beside them, and the 32 pairs of ``scan_in`` and ``scan_out`` spread over the rest of the edge
    * - supply pins
-     - ``VDD`` and ``VSS``, 27 vertical M7 straps each
+     - ``VDD`` and ``VSS``, 28 vertical M7 straps each
 
 The link pins follow the order given in the interface document, section Pin order: port 0 M2S, port 0 S2M, port 1
-M2S and port 1 S2M from west to east. Port 0's pins run from x = 7.404 µm to 137.772 µm (pin centres), and port 1's
-pins repeat port 0's pattern translated by 145.200 µm, from 152.604 µm to 282.972 µm (run ``release4``). The hand-off views include
-the order as a list of pin names, west to east. The controller's pins must follow the same order and the same
-pitch so that every link net runs straight across the abutment on M5.
+M2S and port 1 S2M from west to east. Port 0's pins run from x = 10.620 µm to 140.988 µm (pin centres), and port
+1's pins repeat port 0's pattern translated by 151.632 µm, from 162.252 µm to 292.620 µm (``make outline``; the
+pin-order check passes on the same database). The hand-off views include the order as a list of pin names, west to
+east. The controller's pins must follow the same order and the same pitch so that every link net runs straight
+across the abutment on M5.
 
 
 Routing over the block
@@ -69,7 +69,7 @@ its own tree from that pin. The link and AXI port budgets count from the mean cl
 registers, so the device's clock tree must deliver ``clk`` to the block's pin early enough that the block's port
 registers are clocked together with the controller's registers across the abutment.
 
-.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off, run ``release4``)
+.. list-table:: Mean clock arrival at the block's registers, from the ``clk`` pin (sign-off ``clocks``, run ``release5``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -78,13 +78,13 @@ registers are clocked together with the controller's registers across the abutme
      - TT
      - FF
    * - ``clk``
-     - 386.4 ps
-     - 297.9 ps
-     - 248.4 ps
+     - 379.1 ps
+     - 292.8 ps
+     - 244.6 ps
    * - ``aclk``
-     - 392.7 ps
-     - 296.5 ps
-     - 243.5 ps
+     - 370.3 ps
+     - 279.4 ps
+     - 229.0 ps
 
 These arrivals include the delay of the ``BUFx8`` that the constraints assume drives ``clk``. The Liberty views
 give the insertion delay without that driver, as the minimum and maximum clock tree path of the ``clk`` pin.
@@ -147,12 +147,12 @@ source and ``aclk_en`` feeds only the gate at the root of the block's tree.
 The hold margin at every port uses a minimum delay outside of 0 ps. In the constraints a delay that counts from the
 mean arrival is a delay relative to one register's clock pin (``-reference_pin``), the register whose arrival lies
 nearest the mean. The stand-alone constraints of the hand-off views name the register that sign-off picks at SS.
-At FF sign-off picks other registers, and the registers named lie 3.7 ps (``clk``) and 1.3 ps (``aclk``) ahead of the
-mean arrival there (``make views``, run ``release4``), so at FF the stand-alone constraints differ from sign-off's by
-that much.
+At FF sign-off picks other registers: the ``clk`` register named lies 0.7 ps after the mean arrival there and the
+``aclk`` register 1.5 ps ahead of it (``make views``, run ``release5``), so at FF the stand-alone constraints
+differ from sign-off's by that much.
 
-On run ``route3``, ``make check-targets`` measured 237.1 ps of setup slack at SS on ``aclk_en`` with its delay
-counted from the pin, and sign-off measured +104.9 ps of setup slack at SS in the ``aclk`` path group.
+With its 444 ps counted from the ``clk`` pin, ``aclk_en`` has 144.5 ps of setup slack at SS to the AXI clock gate
+(``make views``, run ``release5``; table in section Hand-off views).
 
 
 Reset
@@ -215,14 +215,15 @@ Credits and round trip
 Power
 -----
 
-The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, 27 straps each on M7, 0.544 µm wide at a
-pitch of 10.8 µm, running from 2.151 to 145.269 µm over the core. Below them the grid has M5 and M6 straps at
-5.4 µm pitch and the M1 and M2 rails. The register files take their M4 supply pins from the M5 straps.
+The supply pins are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, 28 straps each on M7, 0.544 µm wide at a
+pitch of 10.8 µm, running from y = 2.151 to 151.479 µm over the core. The first ``VSS`` strap's left edge lies at
+x = 3.780 µm and the first ``VDD`` strap's at 4.644 µm (``make outline``). Below them the grid has M5 and M6
+straps at 5.4 µm pitch and the M1 and M2 rails. The register files take their M4 supply pins from the M5 straps.
 
-The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``release4`` measured
+The specification limits the static IR drop to 3% of the supply on each rail. Sign-off of run ``release5`` measured
 the drop inside the block with every M7 strap held at its ideal voltage:
 
-.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``release4``)
+.. list-table:: Static IR drop inside the block (sign-off ``power`` and ``ir`` checks, run ``release5``)
    :header-rows: 1
    :widths: 22 26 52
 
@@ -230,17 +231,17 @@ the drop inside the block with every M7 strap held at its ideal voltage:
      - Worst drop
      - Where
    * - ``VDD``
-     - 1.56% (10.9 mV)
-     - register file of golden bank 15, at (246.5, 88.8) µm
+     - 1.58% (11.1 mV)
+     - register file of golden bank 3, at (73.8, 90.4) µm
    * - ``VSS``
-     - 1.67% (11.7 mV)
-     - register file of golden bank 15, at (246.5, 88.4) µm
+     - 1.69% (11.9 mV)
+     - register file of golden bank 3, at (73.8, 90.0) µm
 
-The power behind these drops is 208.5 mW at TT with the activity of the bench's workload run, 147.9 mW of it in the
-register files. The drop in the parent's grid up to the block's M7 straps adds to the drop inside the block, so
-the parent must hold its own drop at the straps within what is left of the 3%: 1.44% (10.1 mV) on ``VDD`` and
-1.33% (9.3 mV) on ``VSS`` for run ``release4``. The block's figures hold only if the parent feeds all 27 straps of
-each rail. Feeding fewer raises the drop inside the block.
+The power behind these drops is 209.2 mW at TT with the activity of the bench's workload run, 148.0 mW of it in the
+register files. The drop in the parent's grid up to the block's M7 straps adds to the drop inside the block, so the
+parent must hold its own drop at the straps within what is left of the 3%: 1.42% (9.9 mV) on ``VDD`` and 1.31% (9.1
+mV) on ``VSS``. The block's figures hold only if the parent feeds all 28 straps of each rail. Feeding fewer raises
+the drop inside the block.
 
 
 Scan
@@ -248,10 +249,11 @@ Scan
 
 The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` high selects shift and opens
 every clock gate. ``scan_en`` is timed in ``shift`` against its 5 ns budget with a minimum delay of 0, so the tester
-can switch between shift and capture with the tester clock running. The chains are stitched by location after global placement and reordered by clock leaf after the
-tree is built, with the ``clk`` and ``aclk`` registers on chains of their own (two chains on ``aclk``). The RTL ties
-``scan_out`` low, and the delivered netlist holds the stitched chains. Run ``release4`` has 25,019 scan registers on
-chains of 781 to 793, above the 450 first planned, so one load takes about 7.9 µs at 100 MHz.
+can switch between shift and capture with the tester clock running. The chains are stitched by location after global
+placement and reordered by clock leaf after the tree is built, with the ``clk`` and ``aclk`` registers on chains of
+their own (two chains on ``aclk``). The RTL ties ``scan_out`` low, and the delivered netlist holds the stitched
+chains: 25,169 scan registers on chains of 786 to 793, above the 450 first planned, so one load takes about 7.9 µs
+at 100 MHz (``make scan-sim``, run ``release5``).
 
 
 Hand-off views
@@ -259,10 +261,10 @@ Hand-off views
 
 ``make views`` builds the views from the routed database into ``build/views`` (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_DEF`` and ``VIEWS_SPEF`` name other inputs). It needs the final stage's files (``make``)
-and runs four OpenROAD sessions on the full database, one at a time, about 7 minutes in all for run ``release4``, beside a sign-off run.
-The timing views are written in a session of their own for each corner, since with several corners loaded the
-fast view takes the slow corner's clock-to-output. The table gives the files as written for run ``release4``. ``manifest.txt`` lists every view with its
-size and SHA-256.
+and runs five OpenROAD sessions on the full database, one at a time, 13 minutes in all for run ``release5`` beside a
+sign-off run. The timing views are written in a session of their own for each corner, since with several corners
+loaded the fast view takes the slow corner's clock-to-output. The table gives the files as written for run
+``release5``. ``manifest.txt`` lists every view with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +274,7 @@ size and SHA-256.
      - Size
      - Content
    * - ``derrick_mhx.gds``
-     - 173.5 MB
+     - 177.7 MB
      - layout of the block. The register files are references to empty cells, since the kit gives only their
        abstract and timing views.
    * - ``derrick_mhx.lef``
@@ -282,21 +284,21 @@ size and SHA-256.
      - 1.28 MB each
      - timing view of the ports in ``func`` at SS (0.63 V, 100 °C) and FF (0.77 V, 25 °C)
    * - ``derrick_mhx.v``
-     - 16.4 MB
+     - 16.7 MB
      - routed netlist with the stitched scan chains, without fill cells
    * - ``derrick_mhx_SS.spef``, ``derrick_mhx_FF.spef``
-     - 219.3 MB each
+     - 223.6 MB each
      - parasitics extracted from the routed block with the platform's extraction rules. ASAP7 has one set of
        rules, so both files hold the same values.
    * - ``derrick_mhx_func.sdc``, ``derrick_mhx_shift.sdc``
-     - 6.3 kB, 5.3 kB
+     - 6.3 kB, 5.5 kB
      - the block's constraints of each mode, standing alone, with every delay a number and each register that a
        budget counts from named
    * - ``link_pin_order.txt``
      - 22 kB
      - the south pins, west to east
    * - ``derrick_mhx.odb``
-     - 235.4 MB
+     - 242.0 MB
      - the routed OpenROAD database
 
 ``make views`` also checks the views, and fails on a difference:
@@ -316,7 +318,7 @@ as two-cycle paths of ``clk``. Third, the reset inputs carry setup arcs to their
 should treat as asynchronous inputs as the block does. The views are written in ``func``, where ``scan_en`` is held
 low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are constant, have none either.
 
-.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``release4``)
+.. list-table:: Setup slack at SS through the SS view against the block's own timing (``make views``, run ``release5``)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -326,44 +328,44 @@ low, so ``scan_en`` has no arc, and ``axi_bresp`` and ``axi_rresp``, which are c
      - View
      - View less block
    * - ``p0_s2m_hdr[0]`` to its port register
-     - 187.9 ps
-     - 238.4 ps
-     - 236.9 ps
-     - +49.1 ps
+     - 180.8 ps
+     - 230.3 ps
+     - 230.1 ps
+     - +49.2 ps
    * - ``p0_m2s_hdr_credit`` to the credit counter
-     - 26.0 ps
-     - 83.3 ps
-     - 82.6 ps
-     - +56.5 ps
+     - 62.4 ps
+     - 117.3 ps
+     - 120.2 ps
+     - +57.8 ps
    * - port register to ``p0_m2s_hdr[0]``
-     - 376.1 ps
-     - 382.3 ps
-     - 389.3 ps
-     - +13.1 ps
+     - 380.1 ps
+     - 386.1 ps
+     - 391.5 ps
+     - +11.4 ps
    * - credit register to ``p0_s2m_hdr_credit``
-     - 357.3 ps
-     - 364.4 ps
-     - 371.3 ps
-     - +14.0 ps
+     - 361.5 ps
+     - 368.4 ps
+     - 373.9 ps
+     - +12.4 ps
    * - ``aclk_en`` to the clock gate
-     - 176.1 ps
-     - 198.6 ps
-     - 197.0 ps
-     - +20.9 ps
+     - 144.5 ps
+     - 166.7 ps
+     - 166.3 ps
+     - +21.8 ps
    * - ``axi_wdata[0]`` to its register
-     - 568.6 ps
-     - 594.8 ps
-     - 584.1 ps
-     - +15.5 ps
+     - 565.4 ps
+     - 591.4 ps
+     - 582.3 ps
+     - +16.9 ps
    * - register to ``axi_rdata[0]``
-     - 653.2 ps
-     - 658.8 ps
-     - 666.3 ps
-     - +13.0 ps
+     - 649.8 ps
+     - 655.6 ps
+     - 661.6 ps
+     - +11.8 ps
 
-The view's slack lies 1.6 ps below to 7.4 ps above the block's slack without derates on the link, ``aclk_en``
-and AXI output paths, and 10.7 ps below it on the AXI input. Against the block's own slack the view is 13.0 to
-56.5 ps optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through
+The view's slack lies 0.4 ps below to 6.0 ps above the block's slack without derates on the link, ``aclk_en``
+and AXI output paths, and 9.1 ps below it on the AXI input. Against the block's own slack the view is 11.4 to
+57.8 ps optimistic, which is the derates' share. The share is largest on the link inputs, whose paths run through
 chains of hold buffers. A parent that times the block through its views must leave that margin, or add it as a
 derate on the views' arcs. ``liberty_compare.txt`` in the views gives the figures and the paths.
 
@@ -374,9 +376,9 @@ Estimates
 The register file ``fakeregfile_128x64`` has only a typical timing view, which the constraints derate by 10% at SS
 and at FF, and its power comes from that view. The following figures rest on it and are estimates:
 
-* the setup and hold timing of every path into and out of the register files; run ``release4``'s sign-off passes
-  hold at FF by +3.9 ps and setup at SS by +10.1 ps;
-* the register files' power of 147.9 mW and with it the total of 208.5 mW and the IR drop figures above;
+* the setup and hold timing of every path into and out of the register files; run ``release5``'s sign-off passes
+  hold at FF by +3.8 ps and setup at SS by +10.7 ps;
+* the register files' power of 148.0 mW and with it the total of 209.2 mW and the IR drop figures above;
 * the clock arrivals and insertion delays, where they include the register files' taps, and the timing views'
   arcs through them;
 * the GDS, which has no layout of the register files, so drawn design rules and layout against schematic cannot be

@@ -663,10 +663,8 @@ The pin-order check (``make check-pin-order``, ``flow/check_pin_order.tcl``) rea
 of the interface document, and the layer, pin counts and pitches of this section. It compares with them the edge,
 layer and track of every pin of a placed or routed database, the order of the link pins from west to east channel by
 channel in field order, their pitch and the translation of port 1, and the grouping of the north-edge pins. It fails
-on any difference and on any table that it cannot read. On run ``route3`` (commit d4ac1e8) it passes on the placed
-and on the final database, with 1,360 link pins in the document's order at 0.192 µm, port 1 moved by 145.392 µm, and
-181 north pins. On runs ``release3`` and ``release4`` it passes on the final database with port 1 moved by 145.200 µm,
-since that synthesis is smaller and the core 0.8 µm narrower.
+on any difference and on any table that it cannot read. On run ``release5`` it passes on the final database, with
+1,360 link pins in the document's order at 0.192 µm, port 1 moved by 151.632 µm, and 181 north pins.
 
 The supply grid uses the M1 and M2 rails, M5 and M6 straps at 5.4 µm pitch, and M7 straps at 10.8 µm, which are the
 supply pins. The macros take their M4 supply pins from the M5 straps above them.
@@ -1142,11 +1140,12 @@ formula:
 
    A = 23,412.2 µm² / 0.523 = 44,765 µm²,   W = sqrt(2 A) = 299.22 µm,   H = 149.61 µm
 
-The flow rounds the core to the placement grid, 299.160 x 149.310 µm (5,540 sites of 0.054 µm and 553 rows of
-0.27 µm), and adds the 2 µm margin, so the die is 303.216 x 153.608 µm, 46,576 µm² (0.0466 mm²). The die-area band
-of 45,750 to 46,680 µm² was derived from release 1.2's synthesized area (21,211.4 µm²) with the scan swap at 52%.
-Release 1.3's RTL adds 255 µm² to that, and at 52.0% the die came out above the band (46,807 µm² at commit
-3277d9b), so the utilization is set to 52.3%, within the target's tolerance of one point.
+The floorplan stage adds the 2 µm margin and rounds the core to the placement grid: the core is 299.214 x
+149.310 µm (5,541 sites of 0.054 µm and 553 rows of 0.27 µm), from (2.052, 2.160) µm, and the die 303.303 x
+153.652 µm, 46,603 µm² (0.0466 mm²; floorplan log and ``make outline``, run ``release5``). The die-area band of
+45,750 to 46,680 µm² was derived from release 1.2's synthesized area (21,211.4 µm²) with the scan swap at 52%.
+Release 1.3's RTL adds 255 µm² to that, and at 52.0% the die lies above the band (46,807 µm² for the RTL of
+commit 3277d9b), so the utilization is 52.3%, within the target's tolerance of one point.
 
 
 Open items
@@ -1161,14 +1160,14 @@ Open items
      - Value
    * - standard-cell count and area
      - Cell count, at most 1.5 x 100,000 cells
-     - 114,193 cells at the RTL of commit 6125523; 127,509 placed in the final netlist (sign-off, run
-       ``release4``)
+     - 116,603 cells at the RTL of commit 01dfa0a (synthesis, run ``release5``); 129,376 placed in the final
+       netlist (sign-off, run ``release5``)
    * - ``CONFLICT_DEPTH``
      - 16 to 48
      - 16 (run ``synth_depth``)
    * - outline W x H
      - Floorplan formula
-     - 299.160 x 149.310 µm core, 303.216 x 153.608 µm die (run ``release5``)
+     - 299.214 x 149.310 µm core, 303.303 x 153.652 µm die (run ``release5``)
    * - placed worst slack at SS
      - at least -44 ps
      - -1.8 ps in func (run ``route1``)
@@ -1193,8 +1192,8 @@ Open items
        ``workload``, commit 3277d9b)
    * - static IR drop per rail
      - 3% with 1.2 mW per macro
-     - VDD 1.56% (10.9 mV), VSS 1.67% (11.7 mV), static, fed over the 27 pin shapes of each rail on M7
-       (sign-off on run ``release4``)
+     - VDD 1.58% (11.1 mV), VSS 1.69% (11.9 mV), static, fed over the 28 pin shapes of each rail on M7
+       (sign-off on run ``release5``)
    * - results of the Murphi models ``mhx_protocol`` and ``mhx_pipeline``
      - ordering and pipeline rules above
      - no error in the four model runs, every fault variant stopped on its error

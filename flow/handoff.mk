@@ -6,7 +6,7 @@ GOLDEN_PICTURE ?= $(FLOW_ROOT)/doc/images/macros.png
 DB ?= $(FLOW_RESULTS)/6_final.odb
 PIN_ORDER_DOC ?= doc/interface.rst
 
-.PHONY: golden-loop check-pin-order
+.PHONY: golden-loop check-pin-order outline
 
 # worst slack of the golden lookup loop per requester and bank, setup at SS and hold at FF, one session per corner
 golden-loop:
@@ -23,3 +23,7 @@ golden-loop:
 check-pin-order:
 	cd $(FLOW_ROOT) && PIN_ORDER_DB=$(abspath $(DB)) PIN_ORDER_DOC=$(abspath $(PIN_ORDER_DOC)) \
 	  openroad -exit -no_init -threads 1 flow/check_pin_order.tcl
+
+# die, core, pin centres per edge and port, and supply straps of DB, as the integration notes give them
+outline:
+	cd $(FLOW_ROOT) && OUTLINE_DB=$(abspath $(DB)) openroad -exit -no_init -threads 1 flow/report_outline.tcl

@@ -81,8 +81,8 @@ What changed against run release4
 * Floorplan: the scan swap runs ahead of the floorplan's sizing (``PRE_FLOORPLAN_TCL``), so the utilization holds
   for the netlist that placement starts from. At 52.0 the die came out at 303.970 x 153.985 µm, 46,807 µm², above
   the die-area band of 45,750 to 46,680 µm², which was derived before this release's RTL added 238 µm² to the
-  synthesized netlist. ``CORE_UTILIZATION`` is 52.3, within the target's tolerance of one point, and the die is
-  303.216 x 153.608 µm, 46,576 µm².
+  synthesized netlist (at commit 3277d9b; 255 µm² at 01dfa0a). ``CORE_UTILIZATION`` is 52.3, within the target's tolerance of one point, and the die is
+  303.303 x 153.652 µm, 46,603 µm² (floorplan log).
 * Sign-off configuration: ``axi_aresetn`` has its own port entry with ``BUFx8_ASAP7_75t_R``.
 
 Stages
@@ -102,8 +102,8 @@ Stages
    * - floorplan
      - 1.0
      - 1.0
-     - 25,135 flops swapped to SDFH ahead of the sizing; 23,412.2 µm² at 52.3%; core 299.160 x 149.310 µm, die
-       303.216 x 153.608 µm (46,576 µm²); the floorplan check reads 52.5% after the stage's repair
+     - 25,135 flops swapped to SDFH ahead of the sizing; 23,412.2 µm² at 52.3%; core 299.214 x 149.310 µm, die
+       303.303 x 153.652 µm (46,603 µm²); the floorplan check reads 52.5% after the stage's repair
    * - placement
      - 9.6
      - 2.0
