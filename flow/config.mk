@@ -24,10 +24,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The scan swap runs ahead of the sizing, so that the utilization holds for the netlist that placement starts from.
-# At 52.0 the die came out at 46,807 um2 (run release5's first floorplan), above the specification's die-area band
-# of 45,750 to 46,680 um2, which was derived before this release's RTL added 238 um2 to the synthesized netlist.
-# 52.3 keeps the die in the band and the utilization within the target's tolerance of one point.
+# The scan swap runs ahead of the sizing, so that the utilization holds for the netlist that placement starts from,
+# scan flops included. 52.3 keeps the die inside the specification's die-area band of 45,750 to 46,680 um2, which
+# 52.0 exceeds with this RTL, and the utilization within the target's tolerance of one point (specification,
+# section RTL freeze).
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export CORE_UTILIZATION = 52.3
 export CORE_ASPECT_RATIO = 0.5

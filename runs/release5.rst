@@ -66,8 +66,26 @@ at FF, both on the shared return path into port 1's arbiter.
 .. image:: release5_routed.png
    :width: 100%
 
-Not run on this database: ``signoff run --release``, and the integration notes' measurements (pin positions,
-clock arrivals, IR and power tables, view comparisons), which still name run ``release4``.
+Release bars
+------------
+
+``signoff run signoff/derrick_mhx.toml --release -j 10 --out build/signoff_release`` ran on the same database in
+a clean clone of commit ab559bf, whose build folder links to this run's, from 05:18 to 05:55 UTC on 2026-12-25
+(36.8 minutes, the machine otherwise idle). The ``record`` check compared the run's figures with
+``runs/signoff.csv`` as recorded above. Of the 93 figures in the two reports, only the RTL simulation's run time
+differs (10.5 s and 11.1 s)::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  record       17 of 17 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  SIGNOFF PASS derrick_mhx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The integration notes' figures (outline, pin centres and supply straps from ``make outline``, clock arrivals, IR
+drop and power from the sign-off above, scan from ``make scan-sim``, the views' files and timing table from ``make
+views``) are this database's.
 
 What changed against run release4
 ---------------------------------

@@ -18,4 +18,4 @@ release2,5955e1b (flow to detailed route of 0033fdb),"final (GDS; detailed route
 lane_map,6125523,floorplan (RTL comparison on the floorplan's netlist),,,,,,,"114,193 at synthesis","signoff --only rtl on the synthesised netlist: 16 registers differ at a0b43ae (port 1's writer bit, a constant 1 in the queue), all compared at 6125523; both lane-map assertions fail once on a bad input; bench, coverage and mutants pass"
 release3,a354d68 (flow of 6125523),"final (GDS; detailed route unbounded, converged at 0)",+0.7,0,-8.4,0,0,40893,"114,193 at synthesis","make signoff: SIGNOFF FAIL, 25 pass; rtl passes; failed: slack (hold scan_in[0] -8.4 ps at FF), clocks (port skew 49.5 ps at SS), electrical (slew 121 pins, 0.50 ns); pin order and check-targets pass"
 release4,a6eb9a6 (flow to detailed route of 01109a0; repair of 58b4139),"final (GDS; detailed route unbounded, converged at 0)",+10.1,0,+3.9,0,0,40893,"114,193 at synthesis","make signoff: SIGNOFF PASS, 28 pass (a first sign-off at 58b4139 failed only on the three pending rows, which held nothing); fanout limit 32, scan-input hold margin 70 ps, repair on the committed constraints and sign-off's mean; pin order, check-targets, scan-sim and xcheck pass"
-release5,649dcdc (flow of 01dfa0a),"final (GDS; detailed route unbounded, converged at 0)",+10.7,0,+3.8,0,0,44676,"116,603 at synthesis","signoff run --record at 649dcdc: SIGNOFF PASS, 28 pass (a first sign-off inside make signoff at befc68f failed crossings on the two reset synchronizers in shift, listed for both modes since); scan_en timed in shift; 52.3% of the scanned netlist, die 46,603 um2; pin order, check-targets, scan-sim, xcheck, views and golden-loop pass"
+release5,649dcdc (flow of 01dfa0a),"final (GDS; detailed route unbounded, converged at 0)",+10.7,0,+3.8,0,0,44676,"116,603 at synthesis","signoff run --record at 649dcdc: SIGNOFF PASS, 28 pass (a first sign-off inside make signoff at befc68f failed crossings on the two reset synchronizers in shift, listed for both modes since); scan_en timed in shift; 52.3% of the scanned netlist, die 46,603 um2; pin order, check-targets, scan-sim, xcheck, views and golden-loop pass; signoff run --release at ab559bf: SIGNOFF PASS, 29 pass"

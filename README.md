@@ -9,16 +9,16 @@ register-file macros (`fakeregfile_128x64`), abutting the controller along its s
 
 Routed design of release 1.3 (run `release5`), the flow's routing picture of the final stage.
 
-**Status: signed off.** Release 1.3 goes out from run `release5`'s routed database (flow of commit 01dfa0a, a
-clean clone with an empty build folder; `runs/release5.rst`). On that database, `signoff run
-signoff/derrick_mhx.toml -j 10 --record` at commit 649dcdc ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own scripts
-(pin order, `check-targets` 10 of 10, `scan-sim`, `xcheck`), `make views` and `make golden-loop` pass. The first
-sign-off of the same database, inside `make signoff` at befc68f, failed `crossings` (the only failure among the 11
-checks that had ended), on the two reset
-synchronizers in `shift` (scan_en is no constant there now); listing them for both modes (649dcdc) mended it, and
-that run was stopped to start the one above. CI (`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps at
-befc68f; the commits after it change the sign-off configuration's crossing list, the views' constraint writer,
-documents and records.
+**Status: signed off.** Release 1.3 goes out from run `release5`'s routed database (flow of commit 01dfa0a, a clean
+clone with an empty build folder; `runs/release5.rst`). On that database, `signoff run signoff/derrick_mhx.toml -j
+10 --record` at commit 649dcdc ended `SIGNOFF PASS derrick_mhx: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and the release bars, `signoff run signoff/derrick_mhx.toml --release` at commit ab559bf,
+ended `SIGNOFF PASS derrick_mhx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Those five
+are not applicable because the configuration freezes nothing, the kit has no antenna rules, no view is listed to
+rebuild, no macro is a hardened block and no planted fault is listed. The project's own scripts (pin order,
+`check-targets` 10 of 10, `scan-sim`, `xcheck`), `make views` and `make golden-loop` pass on the same database. CI
+(`.ci/run` on a clean clone, empty HOME) passed at ab559bf; the commits after it change documents, run records, a
+comment in the flow settings and the report script `make outline`.
 
 ## Targets and results
 
@@ -34,10 +34,11 @@ documents and records.
 | RTL against final netlist | proof and random cycles | pass (6 of 6 items) | pass |
 | lookup loop | every requester to every bank | least +27.4 ps setup at SS, +5.7 ps hold at FF (`make golden-loop`) | +20.4 ps, +9.1 ps |
 | scan | 32 chains within 2% | 786 to 793, `make scan-sim` passes | 781 to 793 |
-| outline | 2:1 at 52% of the netlist that placement starts from | 299.2 x 149.3 um core, 2.004:1, 52.3% set, 52.5% read on the floorplan's netlist; die 46,603 um2 by sign-off's measure (band 45,750 to 46,680) | 52.1% of the synthesized netlist, 56.6% with scan flops; die 42,744 um2 |
+| outline | 2:1 at 52% of the netlist that placement starts from | 299.214 x 149.310 um core, 2.004:1, 52.3% set, 52.5% read on the floorplan's netlist; die 303.303 x 153.652 um, 46,603 um2 (band 45,750 to 46,680) | 52.1% of the synthesized netlist, 56.6% with scan flops; die 42,744 um2 |
 | bench, coverage, mutants, gatesim | every run passes | pass (mutants: the three survivors known before) | pass |
 | power, IR drop | 3% static drop | 209.2 mW at TT (sign-off); 1.58% VDD, 1.69% VSS | 208.5 mW; 1.56%, 1.67% |
 | hand-off views | `make views` | built and checked | built and checked |
+| release bars | `signoff run --release` | pass, 29 checks at ab559bf (`record`: 17 figures within 2% of `runs/signoff.csv`) | pass, 29 checks |
 
 ## Closed and open
 
@@ -52,9 +53,8 @@ Closed in release 1.3, in one layout (run `release5`, `runs/release5.rst`):
   `init_held_credits`).
 - `scan_en` is timed in `shift` against its 5 ns budget with a minimum delay of 0, and the flow repairs its hold.
 - The starting utilization is held on the netlist that placement starts from, scan flops included: 52.3%
-  (`CORE_UTILIZATION`), within the target's tolerance of one point, so that the die stays in the specification's
-  die-area band (45,750 to 46,680 um2). At 52.0% the die came out at 46,807 um2, above the band, because this
-  release's RTL adds 255 um2 of cells to the netlist on which the band was derived.
+  (`CORE_UTILIZATION`), within the target's tolerance of one point, which keeps the die inside the specification's
+  die-area band (45,750 to 46,680 um2) with this release's RTL.
 - `axi_aresetn` has its own entry in the sign-off configuration, with the `BUFx8_ASAP7_75t_R` driver of the
   constraints.
 
@@ -64,18 +64,20 @@ they described the AXI slave's acceptance, `DRAIN`, the response screen's opcode
 random-opcode figure, unaligned addresses, a `COMMAND` write with both clears, and the link outputs after
 `rst_n` falls. No ECO or metal-change script of release 1.2 is left that this layout does not need.
 
-Open: nothing in `signoff/pending`. The integration notes' pin positions, clock arrivals, IR and power tables
-and view figures still name run `release4` and were not measured again on run `release5`; the specification's
-results table gives run `release5`'s outline, lookup loop, port skew and scan figures.
+The integration notes give run `release5`'s outline, pin centres, supply straps, clock arrivals, IR drop, power,
+scan and view figures, and say what changed for integration; the specification's results table gives its outline,
+cell count, IR drop, lookup loop, port skew and scan figures.
 
-Weaknesses: the tree stage took 52 minutes (9.8 in run `release4`) and placed 2,146 hold
-buffers (81 there); the new minimum delay of `scan_en` in the flow's reading is the one change that adds hold
-endpoints, but the endpoints were not sorted by kind, so that cause is not confirmed. Detailed routing took 146
-minutes (128 in run `release4`) and peaked at 45.8 GB of the machine's 47. The margins stay small (+10.7 ps setup
-at SS, +3.8 ps hold at FF), and paths through the register files rest on their typical-only view. `make check-targets` measures
-the 30 ps port-skew target on a different basis from sign-off's. A comment in the conflict table's RTL states the
-bound as seven releases, where the specification counts seven writes of other hosts after the first retry; it
-was left so as not to change the RTL under the running layout.
+Open: nothing in `signoff/pending`.
+
+Weaknesses: the tree stage took 52 minutes (9.8 in run `release4`) and placed 2,146 hold buffers (81 there); the new
+minimum delay of `scan_en` in the flow's reading is the one change that adds hold endpoints, but the endpoints were
+not sorted by kind, so that cause is not confirmed. Detailed routing took 146 minutes (128 in run `release4`) and
+peaked at 45.8 GB of the machine's 47. The margins stay small (+10.7 ps setup at SS, +3.8 ps hold at FF), and paths
+through the register files rest on their typical-only view. `make check-targets` measures the 30 ps port-skew target
+on a different basis from sign-off's. A comment in the conflict table's RTL states the bound as seven releases,
+where the specification counts seven writes of other hosts after the first retry; it stays as laid out, since
+changing it would change the layout's RTL input and need a new run.
 
 ## Use
 
@@ -92,6 +94,7 @@ rumur (Debian package), and `make mutant-proofs` SymbiYosys with Yices.
 | `make views` | the hand-off views from the final database, with the LEF read back and a manifest (`build/views/manifest.txt`) |
 | `make golden-loop` | worst setup (SS) and hold (FF) of the lookup loop per requester and bank, and the macro picture |
 | `make check-pin-order DB=...` | a database's pins against the interface document's order, edge, layer and pitch |
+| `make outline DB=...` | die, core, pin centres by edge and port, and supply straps of a database, as the integration notes give them |
 | `make scan-sim`, `make xcheck`, `make check-targets` | the scan shift simulation on the final netlist, the reset X check, the targets that sign-off does not measure |
 | `make mutant-proofs` | the two proofs that the equivalent surviving mutants change nothing (SymbiYosys) |
 | `make model` | both Murphi models and the reference model (outside CI, about eight minutes) |
