@@ -17,8 +17,7 @@ ended `SIGNOFF PASS derrick_mhx: 29 passed; not applicable: frozen, antenna, reb
 are not applicable because the configuration freezes nothing, the kit has no antenna rules, no view is listed to
 rebuild, no macro is a hardened block and no planted fault is listed. The project's own scripts (pin order,
 `check-targets` 10 of 10, `scan-sim`, `xcheck`), `make views` and `make golden-loop` pass on the same database. CI
-(`.ci/run` on a clean clone, empty HOME) passed at ab559bf; the commits after it change documents, run records, a
-comment in the flow settings and the report script `make outline`.
+(`.ci/run` on a clean clone, empty HOME) passed 6 of 6 steps at 747ddd1; the commit after it changes only this line.
 
 ## Targets and results
 
